@@ -1,0 +1,150 @@
+=====================================
+Zaurak-TPF Temporal Prefetcher
+=====================================
+
+-------------
+Design Review
+-------------
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed twice before the RTL was written. The first review gave
+findings R1 to R12 and the second gave cases 1 to 6, each a failing case
+worked through the plan. Every fix below is part of the Zaurak-TPF Temporal
+Prefetcher Specification.
+
+Table 1 gives each finding with its failing case, severity, fix and the
+testbench run or flow check that covers it. The table names what covers each
+case and records no result, which stands in the record of the run that makes
+it.
+
+.. table:: Table 1. Review findings
+
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | Finding  | Failing case                       | Severity | Fix                                  | Covered by                     |
+   +==========+====================================+==========+======================================+================================+
+   | R1       | Eight streams with every trigger a | High     | Issue follows confirmations by       | Workload figures               |
+   |          | first hit on its stream's oldest   |          | design. The lookahead queue has 16   | (test=workload). test=slot0    |
+   |          | prefetch pop one entry each, so    |          | entries and a distance D set over    | checks that issue equals       |
+   |          | issue settles at 500 per kcycle    |          | APB. The full load confirms slot 1,  | confirmations.                 |
+   |          | against 1000 and each stream       |          | advancing each stream by two, and    |                                |
+   |          | issues once in 16 cycles.          |          | the per-stream rate is the           |                                |
+   |          |                                    |          | round-robin guarantee measured as    |                                |
+   |          |                                    |          | stream_gap_excess.                   |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R2       | With one line in flight per stream | High     | Chunk entries are reserved per line, | Workload figures               |
+   |          | and 100 cycles of latency a stream |          | four lines in flight, one request    | (test=workload).               |
+   |          | gets 8 entries in 109 cycles, one  |          | per eight cycles per stream. rready  | test=axi_stress at 200 cycles, |
+   |          | in 13.6 against the one in 8 that  |          | falls only for a stream whose refill | variable latency and           |
+   |          | full load needs.                   |          | buffer is full. The bench memory's   | reordering across IDs.         |
+   |          |                                    |          | latency is 100 cycles.               |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R3       | rst_n falls after an AW and one W  | High     | The AXI link is reset by rst_n at    | test=reset_clk with rst_n      |
+   |          | beat. The burst is never finished, |          | both ends, as ARESETn. The mesh      | after AW, mid-W burst, R and B |
+   |          | every later burst is off by one    |          | stop's port and the bench memory     | outstanding, then traffic      |
+   |          | beat, and old R and B responses    |          | take rst_n.                          | after the sweep under a        |
+   |          | reach a master that expects none.  |          |                                      | protocol checker.              |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R4       | In a four-state start the block    | High     | Every block, unit and stream enable  | Four-state reset simulation.   |
+   |          | enable resets to idle, so          |          | is forced high in reset, sweep and   | test=idle with a trigger pair  |
+   |          | registers behind it never see      |          | scan_en, and is a function of the    | after a long idle.             |
+   |          | their reset. From idle an enable   |          | current cycle's registered state.    |                                |
+   |          | opens a cycle late and a second    |          |                                      |                                |
+   |          | trigger meets a read and a write   |          |                                      |                                |
+   |          | on one macro at one edge.          |          |                                      |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R5       | With both fill data stages gated   | High     | Stage-2 data is gated by stage 1's   | test=fill_pipe with single     |
+   |          | by fill_in_ctrl[0], a single beat  |          | registered ctrl[0]. The control      | beats, runs of beats and an    |
+   |          | leaves stage 2 closed and          |          | stages run on the ungated clock and  | rst_n pulse while a beat       |
+   |          | fill_out_ctrl[0] is set over the   |          | the fill pipe has no reset.          | arrives every cycle.           |
+   |          | previous beat's data. A control    |          |                                      |                                |
+   |          | stage under the block gate or      |          |                                      |                                |
+   |          | rst_n loses beats.                 |          |                                      |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R6       | A misses and B follows. The        | High     | The fill buffer carries the pending  | test=row_hazards with pairs    |
+   |          | write-back at B's cycle 3 finds    |          | update and merges it at the fill. A  | repeated after misses and the  |
+   |          | the victim row in the register, so |          | lookup of the row being written back | sequence X, A, A, B.           |
+   |          | A to B is recorded nowhere. With   |          | takes the updated row by a bypass. A |                                |
+   |          | X, A, A, B the second lookup of A  |          | miss without a fill buffer drops the |                                |
+   |          | reads the row before the first     |          | update with a count.                 |                                |
+   |          | update lands.                      |          |                                      |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R7       | A write waits through a long       | Medium   | An access that finds the clock       | test=reset_apb with rst_n      |
+   |          | clk-domain reset and stalls the    |          | domain in reset or sweep, or is      | alone and presetn alone during |
+   |          | APB bridge. A presetn pulse in the |          | overtaken by one, ends at once with  | an access, presetn in the      |
+   |          | sweep lets a second write complete |          | pslverr and no effect. The clock     | sweep, and an access in the    |
+   |          | on the first write's acknowledge,  |          | side acts only on a request seen to  | first cycle after each reset.  |
+   |          | and the second is never written.   |          | rise after its reset. The pclk-side  |                                |
+   |          |                                    |          | hold registers have no reset.        |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R8       | The fakeram Liberty charges 2.69   | High     | Each macro has its own gate, open    | Sign-off's ir check on the     |
+   |          | pJ a cycle on every clock edge, 96 |          | only for an access. macro_mw is the  | full-load workload. The        |
+   |          | mW for 24 macros. Locking the      |          | estimate less the macro's Liberty    | derivation in the              |
+   |          | estimates as macro_mw on top gives |          | power in the full-load run, never    | Specification, Section 17.4.   |
+   |          | 152 mW of macros and about 3% drop |          | below zero. Bumps feed over their    |                                |
+   |          | against 2.4%.                      |          | footprint, and the budget is derived |                                |
+   |          |                                    |          | in the specification.                |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R9       | With 84 um macros about 8,700 of   | Medium   | Refill buffers and registers move to | The floorplan check's          |
+   |          | 10,400 um2 of cells land in the    |          | the west strip. The fill bus runs on | per-region figures at          |
+   |          | north band, 72% of its free area   |          | M6 over the row-data field. Each     | placement. The global-route    |
+   |          | before growth, and the fill bus    |          | region is held to 65% of its free    | congestion map.                |
+   |          | needs 38 um of M6 there because M7 |          | area after growth.                   |                                |
+   |          | is vertical.                       |          |                                      |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R10      | A three-miss loop starts a stream  | Medium   | Chunk reads never pass the committed | test=streams with a short loop |
+   |          | at an entry still in a staging     |          | head.                                | that starts inside the staging |
+   |          | buffer, and AXI does not order the |          |                                      | lines.                         |
+   |          | chunk read after the log write.    |          |                                      |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R11      | A stride that keeps the bank bit   | Medium   | The bank is the parity of the line   | test=filter with a same-bank   |
+   |          | constant overflows the four-entry  |          | address, and the drop rule is        | stride and duplicate           |
+   |          | filter write buffer after four     |          | specified so that the bench can      | addresses.                     |
+   |          | grants.                            |          | predict which duplicates pass.       |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | R12      | A stream's first line arrives      | Medium   | A stream with no confirm for RETIRE  | test=streams with a stream     |
+   |          | after the demand has passed it, no |          | cycles (256 after reset) retires.    | started behind the demand.     |
+   |          | trigger matches again, and it      |          |                                      |                                |
+   |          | holds its engine.                  |          |                                      |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | Case 1   | A repeat of 2,000 distinct misses  | High     | At the fill the fetched successors   | test=row_hazards with a        |
+   |          | finds every row in DRAM. The fill  |          | are compared with the signature of   | DRAM-fetched row that starts a |
+   |          | merges the update, but candidates  |          | the trigger held in the fill buffer, | stream. Every workload start   |
+   |          | come only from a cycle-3 read, so  |          | and a match starts a stream. If that | takes this path.               |
+   |          | no stream starts.                  |          | trigger has not reached its match    |                                |
+   |          |                                    |          | stage, the successors are loaded     |                                |
+   |          |                                    |          | into the missing trigger's candidate |                                |
+   |          |                                    |          | set.                                 |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | Case 2   | Triggers come every 10 cycles and  | High     | Before its first issue a stream      | test=streams (skip).           |
+   |          | the first log line takes 100, so   |          | discards one entry for each trigger  |                                |
+   |          | the window p+1 to p+4 has passed   |          | that confirmed no stream since its   |                                |
+   |          | when a new stream first issues,    |          | start, saturated at 31. A fill start |                                |
+   |          | and it never matches.              |          | adds the triggers logged since the   |                                |
+   |          |                                    |          | buffer's trigger.                    |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | Case 3   | The recent-prefetch filter never   | Medium   | Valid bits are flops. Every          | test=filter (aging).           |
+   |          | forgets, so lines evicted from the |          | FILTER_AGE accepted triggers one     |                                |
+   |          | L2 are never prefetched again.     |          | bank is cleared, the banks           |                                |
+   |          |                                    |          | alternating.                         |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | Case 4   | Reads in flight for a retired      | High     | Each stream counts its outstanding   | test=axi_stress with a read    |
+   |          | stream land in the stream that     |          | reads. After retirement their beats  | latency above the retirement   |
+   |          | reuses its engine index.           |          | are discarded and the engine is not  | time.                          |
+   |          |                                    |          | free until the count is zero.        |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | Case 5   | Two misses on one row in flight    | High     | Each miss's row index is compared    | test=row_hazards.              |
+   |          | put the row into two ways.         |          | with the occupied fill buffers. On a |                                |
+   |          |                                    |          | match there is no second read or     |                                |
+   |          |                                    |          | allocation, and the update merges    |                                |
+   |          |                                    |          | into that buffer or is dropped with  |                                |
+   |          |                                    |          | a count.                             |                                |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+   | Case 6   | A row read overtakes the eviction  | Medium   | A row read is held while an eviction | test=axi_stress with a memory  |
+   |          | of the same row and returns the    |          | of the same row awaits its write     | that delays writes past later  |
+   |          | old data.                          |          | response.                            | reads.                         |
+   +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
+

@@ -1,0 +1,906 @@
+=====================================
+Zaurak-TPF Temporal Prefetcher
+=====================================
+
+-------------
+Specification
+-------------
+
+.. sectnum::
+
+Design
+======
+
+Zaurak-TPF is the temporal prefetcher of one server core's private L2. It
+records the L2's miss sequence in a history log held in DRAM, indexes that log
+by miss address in an index table, also in DRAM, and replays recorded
+sequences as prefetches. One instance sits beside each core's L2 controller,
+so the 96-core part carries 96.
+
+The block is one flat level, ``zaurak_tpf``, in ASAP7. Its clock ``clk`` runs
+at 1.05 GHz (952 ps) at the SS corner (0.63 V, 100 C). The plan is about
+80,000 placed instances and 24 SRAM macros with eight stream engines. The
+stream count ``STREAMS`` is the sizing parameter (4 to 10). It is set after
+the first synthesis to the value whose instance count comes nearest 80,000,
+and the chunk macros follow it. All counts in this document are estimates
+until a synthesis run gives them.
+
+The block is not partitioned. The match loop reaches every stream in one
+cycle, and a partition boundary through it would put two port budgets into
+that cycle.
+
+The trigger port accepts one trigger every two cycles and the prefetch port
+issues one prefetch per cycle. With N streams ready, each stream issues at
+least once every N cycles. The block never stalls its host on memory.
+
+Units
+=====
+
+Table 1 lists the units. Each unit is one module in one file. SRAMs, clock
+gates and synchronizers are instantiated only through their wrappers
+(``tpf_sram_*``, ``tpf_rf_*``, ``tpf_clkgate``, ``tpf_sync``,
+``tpf_rstsync``).
+
+.. table:: Table 1. Units
+
+   =====================  ==================  =============================================================
+   Unit                   Module              Function
+   =====================  ==================  =============================================================
+   Trigger unit           ``tpf_trigger``     Input register, cycle-1 bundle, match-stage register
+   Index-row cache        ``tpf_rowcache``    4 ways by 256 sets of rows, fill buffers, eviction table, sweep
+   Match unit             ``tpf_match``       Candidate sets, every lookahead queue, picker, stream state updates
+   Stream engine          ``tpf_stream``      One per stream: chunk, line requests, head register, skip, retire
+   Log appender           ``tpf_logapp``      Log position, staging buffers, log line writes, committed head
+   Issue arbiter          ``tpf_issue``       Round robin, recent-prefetch filter, prefetch output register
+   AXI master             ``tpf_axi``         AR and AW/W arbitration, row landing, refill buffers, responses
+   Fill pipe              ``tpf_fillpipe``    Two register stages of the L2 fill bus
+   Registers (clk)        ``tpf_regs``        Clock-domain side of the APB crossing, registers, counters
+   APB slave (pclk)       ``tpf_apb``         APB3 slave and the pclk side of the crossing
+   =====================  ==================  =============================================================
+
+Trigger pipeline
+================
+
+Every accepted trigger passes the same six cycles. Cycle n ends at edge En,
+and a macro captures its address and enables at the edge named. Table 2 gives
+the work of each cycle for a trigger T. P is the trigger accepted before T.
+
+.. table:: Table 2. Trigger pipeline
+
+   =====  ======================================================================================================
+   Cycle  Work
+   =====  ======================================================================================================
+   0      Handshake (``trig_valid`` and ``trig_ready``). Address and hit flag registered at E0.
+   1      sig(T) and idx(T) computed. The log appender returns ptr(T) and writes the log entry into staging at
+          E1. The four tag macros are read at set(T) (captured at E1).
+   2      Tag compare against idx(T)[23:8] and compare of idx(T) with every occupied fill buffer. The outcome
+          is hit, miss or pending. The hit way, or on an allocating miss a valid victim way, is read in its
+          two data macros (captured at E2). On an allocating miss the victim's tag word is written with
+          {valid, tag(T)}, a fill buffer and, for a valid victim, an eviction entry are taken at E2.
+   3      Row out of the two macros, way mux, row registered at E3. P's row, held in the row register since
+          P's cycle 3, is updated with successor (sig(T), ptr(T)) and written into P's way at E3.
+   4      T's candidate set registered at E4 (only if T hit and the row's trigger signature equals sig(T)).
+          T's address and signature registered into the match stage at E4.
+   5      Match of T against the candidate sets of the two previous triggers and every stream's next four
+          addresses. The winner updates stream state at E5.
+   =====  ======================================================================================================
+
+``trig_ready`` is low in the cycle after a handshake, in reset and in the
+sweep, and high otherwise. Triggers are therefore at least two cycles apart,
+so each data macro sees at most one read and one write in every two cycles,
+and a tag macro is never read and written at one edge by two triggers.
+
+A trigger is compared with the candidates of earlier triggers only, because
+its own set is registered one edge before its match stage.
+
+When CTRL.learn is 0 a trigger is accepted and matched against the streams,
+but it is not logged, no tag or data macro is read for it and no row is
+updated. An update that P's row would have received from T is then dropped
+without a count.
+
+Metadata formats
+================
+
+Index row
+---------
+
+An index row is 256 bits. It holds the signature of the trigger that owns it
+and four successors. Table 3 gives the fields.
+
+.. table:: Table 3. Index row
+
+   ============  ==========  ==============================================================
+   Bits          Field       Meaning
+   ============  ==========  ==============================================================
+   [31:0]        trigger     Signature of the owning trigger
+   [87:32]       succ0       Successor 0, the most recent
+   [143:88]      succ1       Successor 1
+   [199:144]     succ2       Successor 2
+   [255:200]     succ3       Successor 3, the oldest
+   ============  ==========  ==============================================================
+
+Successor i lies at bits [32 + 56i +: 56] and is {ptr[23:0], sig[31:0]}, with
+the signature in the low 32 bits. sig is the signature of the miss that
+followed the owner and ptr is that miss's log position. A successor of all
+zeros is empty.
+
+A row update with successor (s, p) by a trigger of signature t works as
+follows. If the row's trigger field differs from t, the row is replaced by
+{t, (s, p), empty, empty, empty}. Otherwise any slot that holds signature s is
+removed, the remaining slots move down one place (the last one drops out) and
+(s, p) enters slot 0.
+
+Row r of the index table lies at byte address INDEX_BASE + 32r and is one
+256-bit beat.
+
+Tag word
+--------
+
+Each tag macro holds one 32-bit word per set and way. Table 4 gives the
+format.
+
+.. table:: Table 4. Tag word
+
+   ========  =======  ==========================================
+   Bits      Field    Meaning
+   ========  =======  ==========================================
+   [15:0]    tag      Row tag, idx[23:8]
+   [16]      valid    Way holds a row
+   [31:17]   zero     Written as zero
+   ========  =======  ==========================================
+
+There is no dirty bit. Every valid row counts as dirty, because each lookup is
+followed by an update from the next trigger, so an evicted valid row is always
+written back.
+
+Log entry
+---------
+
+A log entry is 64 bits. Table 5 gives the format.
+
+.. table:: Table 5. Log entry
+
+   ========  ==========  ===================================
+   Bits      Field       Meaning
+   ========  ==========  ===================================
+   [45:0]    line        Line address of the trigger
+   [46]      hit         ``trig_hit`` of the trigger
+   [63:47]   zero        Written as zero
+   ========  ==========  ===================================
+
+The log position is a 24-bit count of logged triggers, modulo 2^m with
+m = LOG_SIZE. Log line L = position[23:3] lies at LOG_BASE + 64L and is two
+256-bit beats. Beat 0 holds entries 0 to 3 of the line, beat 1 entries 4 to 7,
+and entry j of a beat lies at bits [64j +: 64]. The ring holds R = 2^(m-3)
+lines.
+
+Filter word
+-----------
+
+Each filter macro word holds the 34-bit tag A[41:8] of one line address A. The
+valid bits are 2 x 256 flops outside the macros, so that a bank can be cleared
+in one cycle. Bits A[45:42] enter only the bank choice, so two lines that
+agree in A[41:0] and in the parity of A[45:42] are filtered as one.
+
+Candidates and lookahead entries
+--------------------------------
+
+A candidate is {valid, sig[31:0], ptr[23:0]} decoded from one successor slot.
+A candidate set holds four candidates and the fill-buffer id of its trigger
+when that trigger missed or was pending (otherwise none). A lookahead-queue
+entry is {valid, line[45:0]}.
+
+Hash functions
+==============
+
+Table 6 defines every hash. A is a 46-bit line address, k = INDEX_SIZE
+(8 to 24).
+
+.. table:: Table 6. Hash functions
+
+   ===============  ===========================================================
+   Function         Definition
+   ===============  ===========================================================
+   Signature        sig(A) = A[31:0] xor {18'b0, A[45:32]}
+   Row index        idx(A) = (h[23:0] xor {16'b0, h[31:24]}) and (2^k - 1), with h = sig(A)
+   Set              idx(A)[7:0]
+   Row tag          idx(A)[23:8] (zero above bit k - 1)
+   Filter bank      parity of A[45:0]
+   Filter index     A[7:0]
+   Filter tag       A[41:8]
+   ===============  ===========================================================
+
+The byte address of line A is {A, 6'b0}.
+
+Memories
+========
+
+Table 7 lists the macros at ``STREAMS`` = 8. The fakeram macros have one port.
+The fakeregfile macros have one read and one write port, and both their clock
+pins take the wrapper's one gated clock. The Liberty of every macro is typical
+only, so every SRAM figure in this document (timing, power and the IR
+contribution) is an estimate.
+
+.. table:: Table 7. Macros
+
+   ===========  =====  ==================  ============  ============================================
+   Use          Count  Macro               Size (um)     Access
+   ===========  =====  ==================  ============  ============================================
+   Row data     8      fakeram_256x128     16.72 x 84.0  Way w low half and high half, set address
+   Tags         4      fakeram7_256x32     8.36 x 42.0   One per way, set address
+   Chunks       8      fakeregfile_32x46   6.08 x 16.8   One per stream (``STREAMS`` copies)
+   Log staging  2      fakeregfile_64x64   8.36 x 28.0   Double buffer, eight lines each
+   Filter       2      fakeram7_256x34     8.93 x 42.0   Bank 0 and bank 1, filter index address
+   ===========  =====  ==================  ============  ============================================
+
+Read data appears after the edge that captured the read and is valid only in
+the following cycle. A read and a write of one regfile address at one edge
+return the old data, and no unit relies on it. Every wrapper gates its
+macro's clock with its own gate, open only in a cycle with an access, and
+holds every chip enable low while ``scan_en`` is high.
+
+Table 8 gives the access rules of each macro. A chip enable is asserted only
+for a read whose data is used or for a write.
+
+.. table:: Table 8. Macro access rules
+
+   ===========  ========================================================================================
+   Macro        Rules
+   ===========  ========================================================================================
+   Row data     At most one read per edge, at a trigger's E2, of the hit way or a valid victim way (both
+                halves). At most one write per edge over all eight macros, from one 256-bit write
+                register, into a way that is not read at that edge. Write priority: fill, then the
+                cycle-3 update, then the oldest queued update.
+   Tags         Read at E1 in all four ways for a trigger with CTRL.learn = 1. Written at E2 in the victim
+                way of an allocating miss. Written with zero in all four ways of set i in sweep cycle i.
+   Chunks       Written one entry per cycle from the stream's refill buffer. Read one entry per cycle at
+                most, to refill the head register or to discard a skipped entry.
+   Log staging  Written at a trigger's E1, word p[5:0] of buffer p[6]. Read one word per cycle while the
+                buffer is written out.
+   Filter       Read at a grant edge in the bank of the granted address. A write-buffer entry is written
+                at an edge without a read of its bank.
+   ===========  ========================================================================================
+
+Index-row cache
+===============
+
+Lookup
+------
+
+A lookup of T has one of three outcomes at cycle 2. It is pending when idx(T)
+equals the row index of an occupied fill buffer, whatever the tags say,
+because that way's data has not arrived. Otherwise it is a hit when a valid
+way's tag equals idx(T)[23:8], and a miss when none does. ROW_HITS counts
+hits and ROW_MISSES counts misses and pending lookups.
+
+A hit reads its way. Its candidates are registered at E4 when the row's
+trigger field equals sig(T).
+
+A lookup whose set and way match a queued update takes the queued row instead
+of the macro data (queue bypass). If T's row is P's row (same set and way, P
+a hit), T's row register takes P's updated row at E3 (row bypass). The row
+bypass applies whether P's update is written at E3 or queued.
+
+Misses and fill buffers
+-----------------------
+
+There are eight fill buffers. Each holds metadata only: the row index, the
+way, the owner signature (sig of the missing trigger), one pending update
+{owner, sig, ptr} with the time of its trigger's match stage, and flags. A
+miss is handled in this order:
+
+1. Pending: no buffer, no read, no tag write. The lookup's candidate set is
+   tagged with the matching buffer's id. The update made to this row by the
+   next trigger is merged into that buffer when the buffer's update slot is
+   free and its owner equals the buffer's owner signature, and is otherwise
+   dropped and counted in UPDATE_DROPS.
+2. Victim choice: the first invalid way, else the way at or after a 2-bit
+   round-robin victim counter (one counter for all sets, advanced by one for
+   each allocating miss). A way with an occupied fill buffer and the way held
+   in the row register for P's update are never chosen.
+3. No allocation: when no fill buffer is free, when every way of the set is
+   excluded, or when the victim is valid and no eviction entry is free, the
+   miss allocates nothing, writes no tag and evicts nothing. It is counted
+   once in FILL_DROPS, and the next trigger's update of its row is discarded
+   without a further count.
+4. Allocation: the miss takes a fill buffer and writes the victim's tag word
+   at E2. A valid victim's row is read at E2 (or taken from a queued update,
+   whose queue entry is then removed) and written back as an AXI write with
+   AWID 0 and one beat to INDEX_BASE + 32 x victim index.
+5. Row read: the buffer issues an AXI read with ARID 0 and one beat to
+   INDEX_BASE + 32 x idx(T). It waits while an entry of the eviction table
+   holds the same row index, until that eviction's write response returns.
+
+The eviction table holds four entries, each freed by the write response of
+its eviction.
+
+Fill landing
+------------
+
+A row beat lands in the two-entry row landing and is processed in the cycle F
+in which it is written into its way. Let X be the missing trigger and B the
+trigger after it.
+
+1. If the fetched trigger field equals the buffer's owner signature, the
+   fetched successors are candidates. If the buffer holds B's update and B's
+   match stage was at cycle F or earlier, they are compared with sig(B), slot 0
+   first. On a match in slot j the row cache requests a stream start at
+   ptr_j + 1 (mod 2^m) with initial skip (p_next - ptr(B) - 1), saturated
+   at 31, where p_next is the position that the next logged trigger would
+   get.
+2. Otherwise, if the newest candidate set tagged with this buffer's id is
+   still held by the match unit (the new set, set A or set B), the fetched
+   candidates are loaded into it at edge F and are seen from cycle F + 1.
+3. The row written is the fetched row updated with B's successor (the update
+   rule of the index-row format, with owner sig(X)), or the fetched row
+   unchanged when no update is held.
+4. If X is still the newest trigger, the written row is also loaded into the
+   row register, so that B's update at its cycle 3 proceeds as for a hit.
+5. The buffer is freed at F.
+
+Row-data slot rules
+-------------------
+
+A fill that is ready to write takes the write slot. When that displaces the
+cycle-3 update, the update enters a two-entry queue and, if the queue is
+full, is dropped and counted in UPDATE_DROPS. Queued updates are written
+oldest first at any edge where their way is not read and no fill or cycle-3
+update writes. A newer update of the same set and way replaces a queued
+entry, because the newer row was built from it.
+
+Sweep
+-----
+
+After the clock-domain reset ends the row cache writes zero into all four tag
+ways of set i in sweep cycle i, for i = 0 to 255. The output ``ready`` is
+low during reset and the sweep.
+
+Match unit
+==========
+
+The match unit holds three candidate sets: the new set (registered at a
+trigger's E4), set A (of the previous trigger) and set B (of the one before).
+At T's cycle 5 T is compared with set A and set B, and at E5 set B takes set
+A and set A the new set. It also holds every stream's lookahead queue (LQ).
+
+The match for T follows these rules in order.
+
+1. Streams: for every active stream s and slot j = 0 to 3 of LQ[s], T's
+   address is compared with the entry (46 bits, entry valid). The lowest s
+   with a hit wins, and within it the lowest j. LQ[s] pops j + 1 entries and
+   s receives ``confirm``. No other stream is changed.
+2. Candidates: if rule 1 found nothing and CTRL.prefetch is 1, the first
+   valid candidate whose signature equals sig(T) wins, set A before set B and
+   slot 0 first within a set. A stream starts at ptr + 1 (mod 2^m) with skip 0
+   on the lowest free engine. With no free engine the start is dropped and
+   counted in START_DROPS.
+3. Unmatched: if rule 1 found nothing, ``unmatched`` pulses to every stream.
+
+A stream start requested by a fill waits in a one-entry register and is
+served in the first cycle without a start by rule 2. A second request while
+the register is full is dropped and counted in START_DROPS, and so is a
+served request that finds no free engine. With CTRL.prefetch at 0 fill start
+requests are discarded without a count. No start is checked against the
+pointers of running streams. STARTS counts every stream started.
+
+The start outputs are registered at the match edge, so a started engine
+leaves the free state at the edge after it. The match unit does not count an
+engine as free in the cycle after it started it. The LQ of the started engine
+is cleared at the match edge.
+
+The lookahead queue of each stream has 16 entries of 46 bits, entry 0 the
+oldest. Every address granted for stream s is pushed. A push and a pop in one
+cycle both apply. A start or a retirement clears the queue and wins over a
+push in the same cycle. ``credit[s]`` is high while the occupancy of LQ[s] is
+below D = DISTANCE.
+
+Stream engines
+==============
+
+States
+------
+
+A stream engine is free, active or draining. A free engine can be allocated.
+A retired engine with line reads outstanding is draining: the beats of those
+reads are accepted and discarded, and the engine becomes free when its
+outstanding count reaches zero.
+
+Start and chunk
+---------------
+
+A stream that starts at entry position p requests line L = p[23:3] first, and
+the entries of that line below p[2:0] are discarded. The chunk (one 32 x 46
+regfile) holds four line slots of eight entries. A line read (ARID 1 + s, two
+beats, to LOG_BASE + 64L) is requested only when all of these hold:
+
+* a line slot is free, and it is then reserved for the line,
+* fewer than four line reads of the stream are outstanding,
+* eight cycles or more have passed since the stream's previous read handshake,
+* the line is committed (Section 11).
+
+Lines are requested in order L, L + 1, ... modulo R. Each line lands from the
+refill buffer one entry per cycle into its slot, and a line slot is free again
+when its eight entries have been issued or discarded.
+
+Head, skip and requests
+-----------------------
+
+The head register holds the next address to issue, read ahead from the chunk,
+so that the stream can be granted in consecutive cycles. Before its first
+grant the stream discards one entry per cycle while its skip counter is
+non-zero. The counter starts at the start's initial skip and counts each
+``unmatched`` pulse from the cycle after the start until the first grant,
+saturated at 31. The stream requests issue (``req``) when it is active, its
+head is valid and its skip counter is zero.
+
+Retirement
+----------
+
+An idle timer counts the cycles since the start or the last ``confirm``. When
+it reaches RETIRE the stream retires: its LQ and chunk are cleared, RETIRES
+counts one, and it becomes draining, or free when no read is outstanding. A
+``confirm`` in the cycle the timer expires wins. An address already granted is
+sent as a prefetch with the stream's old tag even if the stream retires
+meanwhile.
+
+Issue arbiter and filter
+========================
+
+The issue arbiter grants one stream per cycle, round robin from the stream
+after the last one granted, among the streams with ``req`` and ``credit``
+high. The granted address is pushed into the stream's LQ at the grant edge,
+whether or not the filter later drops it.
+
+The filter runs in two cycles. In the grant cycle G the filter macro of the
+address's bank is read at the filter index, and the valid flop is read. In
+G + 1 the tag is compared with A[41:8], and the address is compared with all
+46 bits of each write-buffer entry. A hit drops the address and counts in
+FILTERED. A miss sends the address to the output stage and inserts it into
+the four-entry write buffer.
+
+A read always has its bank. The oldest write-buffer entry whose bank is not
+read at an edge is written then, and its valid flop is set. When an insert
+finds the write buffer full, the oldest entry is dropped and counted in
+FILTER_DROPS. A dropped entry never reaches the filter, so a later grant of
+the same line passes.
+
+Every FILTER_AGE accepted triggers (0: never) all 256 valid flops of one bank
+are cleared, bank 0 first and then alternating. The write-buffer entries are
+kept. A write into the cleared bank at the same edge sets its valid flop.
+
+``pf_valid``, ``pf_addr`` and ``pf_tag`` are registered. ``pf_ready`` stalls
+the pipeline through a skid buffer, so no combinational path runs from
+``pf_ready`` into the grant logic. While ``pf_ready`` is low no address is
+lost and grants stop from the cycle after the output stage fills. One
+prefetch leaves every cycle while ``pf_ready`` is high and streams have
+addresses, whatever the filter does.
+
+Log appender and committed head
+===============================
+
+Each logged trigger gets position p (ptr(T)) at cycle 1, and its entry is
+written at E1 into staging buffer p[6], word p[5:0]. When the buffer for p
+is still being written out or waits for write responses, the entry is
+dropped, LOG_DROPS counts one, p does not advance, and ptr(T) is p.
+
+A buffer is written out once all 64 words are in: eight lines, each an AW
+with AWID 1 and AWLEN 1 to LOG_BASE + 64L and two W beats. The words are read
+one per cycle and packed four to a beat. The buffer can take entries again
+once the write responses of all eight of its lines have returned, so at most
+16 lines are uncommitted. A partly filled buffer is never written out, so
+the last entries before an idle period stay in staging.
+
+The committed head H is the number of log lines whose write response has
+returned, modulo R. U is the number of lines from H up to and including the
+line that holds the next position, counted without wrapping (at most 17). A
+stream may request line L only when (L - H) mod R is at least U, so no chunk
+read passes the committed head.
+
+AXI master
+==========
+
+The block has one AXI4 master port with 4-bit IDs, 52-bit byte addresses and
+256-bit data. Every burst uses AxSIZE 5 (32 bytes) and INCR. The ID map,
+lengths and ordering rules are given in the Zaurak-TPF Interface, Section 3.
+
+Reads are arbitrated round robin over the row cache and the ``STREAMS``
+stream requests. A read is issued only when its data has a reserved place.
+Row beats go through the two-entry row landing to the row cache. Stream beats
+go through the stream's two-beat refill buffer into its chunk at one entry
+per cycle, eight cycles a line. The R channel has a two-entry input buffer,
+and ``axi_rready`` is registered from its occupancy. It therefore falls only
+while a beat held there belongs to a stream whose refill buffer is full.
+
+Writes come from the eviction table (AWID 0) and the log appender (AWID 1),
+chosen round robin at each burst. The W beats of a burst follow the AW
+handshake by at least one cycle, bursts are never interleaved, and the next
+AW is presented no earlier than the last W beat of the previous burst.
+
+A non-zero RRESP or BRESP counts in AXI_ERRORS, and read data is used as
+returned.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``clk`` clocks everything but ``tpf_apb``. ``pclk`` (100 MHz) is asynchronous
+to ``clk`` and clocks only ``tpf_apb`` and its half of the synchronizers. An
+APB access crosses by a four-phase request and acknowledge with two-flop
+synchronizers. Address and write data are held while the request is high, and
+read data while the acknowledge is high. The access protocol and the register
+map are given in the Zaurak-TPF Interface, Sections 5 and 6.
+
+Resets
+------
+
+``rst_n`` resets the clock domain and ``presetn`` the pclk domain. Each is
+asynchronous at its pin and passes a two-flop reset synchronizer in its own
+domain. The block is in reset from the second ``clk`` edge after ``rst_n``
+falls to the second edge after it rises, and the pclk side likewise.
+
+Every flop has a synchronous reset, because the ASAP7 scan flops have none,
+except the fill pipe, the pclk-side address and data hold registers, the
+pclk-side synchronizers of the acknowledge and of the ready status, and wide
+data registers qualified by a valid bit that is reset.
+
+A reset of the clock domain alone clears every stream, queue, fill buffer,
+eviction entry, staging buffer, counter and register, sets the log position
+and committed head to zero, and then runs the 256-cycle sweep. The index
+table and log in DRAM keep their contents. The AXI link is reset with it,
+because the mesh stop's port takes ``rst_n`` as ARESETn. The pclk side stays
+up and ends every access with ``apb_pslverr`` while the clock domain is in
+reset or in the sweep.
+
+A reset of the pclk domain alone resets only ``tpf_apb``. The registers,
+counters and all traffic in the clock domain carry on. An access that the
+clock domain has already taken completes there with its own address and data.
+
+Table 9 gives what each port does while the logic behind it is in reset.
+
+.. table:: Table 9. Ports in reset
+
+   ================================================  =============  ==============================================
+   Ports                                             Reset          Value
+   ================================================  =============  ==============================================
+   ``trig_ready``                                    rst and sweep  0
+   ``pf_valid``                                      rst            0, with ``pf_addr`` and ``pf_tag`` undefined
+   ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``  rst and sweep  0
+   ``axi_rready``, ``axi_bready``                    rst            0
+   AXI address, data and ID outputs                  rst and sweep  Undefined (qualified by the valids)
+   ``apb_pready``, ``apb_pslverr``, ``apb_prdata``   prst           0
+   ``fill_out_ctrl``, ``fill_out_data``              any            Pass through, two cycles late
+   ``scan_out``                                      any            Chain outputs, no function in func mode
+   ================================================  =============  ==============================================
+
+Modes
+-----
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
+``clk`` and ``pclk`` driven at 10 ns by the tester). Every flop is a scan
+flop. There are 32 chains. No chain mixes clock domains (chain 31 is the pclk
+domain), and no chain ends on the first stage of a synchronizer. While
+``scan_en`` is high every clock gate is open through its SE pin and every
+SRAM chip enable is low.
+
+Clock gating
+============
+
+Clock gates stand at four levels. The block gate ``u_block_gate`` sits at the
+root beside the ``clk`` pin. Each unit has its own gate on the block clock.
+Each stream engine and each lookahead queue has one more. Every macro has its
+own gate inside its wrapper. Synthesis adds register-level gates below these.
+
+The block gate opens while any unit is busy, a trigger is in the input
+register, an APB request has been seen, an AXI transaction is outstanding or
+a stream is active. Every unit and stream gate enable is a function of the
+registered state of the current cycle, so the edge after a trigger's
+acceptance already reaches every unit it needs.
+
+Every block, unit and stream gate enable is forced high while the
+synchronized reset or the sweep is active, and every gate is open while
+``scan_en`` is high. The macro gates follow their access enables in reset and
+in the sweep, since the macros hold no reset state (the tag macros are
+accessed in the sweep).
+
+Two gates take their enable from a port. The trigger input register's gate,
+on the raw clock, opens for a handshake and in reset, and the register holds
+data only. Its valid flag is a flop with reset on the ungated clock, and the
+block gate opens on it for cycle 1. The fill pipe's stage-1 data gate opens on ``fill_in_ctrl[0]`` and
+its stage-2 data gate on stage 1's registered ``ctrl[0]``. The fill pipe's
+control stages run on the ungated clock, and the fill pipe, the trigger input
+register, the reset synchronizers, the APB synchronizers and ``tpf_apb`` lie
+outside the block gate.
+
+Macro clock pins sit at the tree depth of their unit's registers, and clock
+tree synthesis balances macro and register pins together.
+
+Workloads
+=========
+
+Bench memory
+------------
+
+The testbench's memory is a byte-addressed memory, zero at the start and
+reset with ``rst_n`` as ARESETn. In the three workloads it answers every read
+with its first beat 100 cycles after the AR handshake and the beats of a
+burst on consecutive cycles, returns each write response 100 cycles after the
+last W beat, keeps its ready signals high and answers in request order.
+
+Before reset ends the bench preloads the memory for each stream k used:
+
+* log entries {hit 0, A(2048k + i)} at positions 32,768 + 2,048k + i for
+  i = 0 to 2,047,
+* the index row of X_k = A(2048k), with trigger sig(X_k) and successor 0
+  {ptr 32,768 + 2,048k + 1, sig(A(2048k + 1))}.
+
+Here A(n) = 0x5A0000 + ((40503 n) mod 65536). With the reset values of the
+registers (INDEX_SIZE 16, LOG_SIZE 16) every such address has its own row
+index, so every trigger of the workloads misses the row cache.
+
+For each stream k in turn the bench then offers X_k and, two cycles later,
+Y_k = A(2048k + 1), both with ``trig_hit`` 0, and waits for the first
+prefetch of the new stream. X_k misses, Y_k's update merges into the fill
+buffer and the landing row starts the stream at position
+32,768 + 2,048k + 2 with skip 0.
+
+The bench's L2 owes one fill beat for each accepted trigger and each prefetch
+handshake, and drives one owed beat per cycle at most, with random data and
+``fill_in_ctrl[0]`` set. ``pf_ready`` is high throughout.
+
+Full load (test=workload)
+-------------------------
+
+After eight streams have started, a trigger is offered every other cycle. The
+triggers rotate over the eight streams, and each is the second-oldest
+prefetch of its stream that no trigger has confirmed yet, with ``trig_hit``
+1. It therefore matches slot 1 and advances its stream by two, and the issue
+port is saturated. If a stream has fewer than two unconfirmed prefetches the
+slot is left empty. The window is 4,000 cycles from 1,000 cycles after the
+first full-load trigger. The run prints these figures:
+
+.. table:: Table 10. Workload figures
+
+   ==========================================  =============================================================  ===========
+   Figure line                                 Meaning                                                        Target
+   ==========================================  =============================================================  ===========
+   ``FIGURE prefetches_per_kcycle N``          Prefetch handshakes per 1,000 cycles in the window             1000
+   ``FIGURE triggers_per_kcycle N``            Triggers accepted per 1,000 cycles in the window               500
+   ``FIGURE stream_gap_excess N``              Longest interval between two prefetches of one stream in the   0 or less
+                                               window, less the number of active streams
+   ==========================================  =============================================================  ===========
+
+Partial load (test=partial)
+---------------------------
+
+Two streams (k = 0 and 1) are started as above. A trigger is then offered
+every eighth cycle, alternating between the two streams, each the
+second-oldest unconfirmed prefetch of its stream with ``trig_hit`` 1. The
+window is 4,000 cycles from 1,000 cycles after the first partial-load
+trigger.
+
+Idle (test=idle)
+----------------
+
+After the sweep the clock runs with no trigger, no APB access and no fill
+beat for 5,000 cycles, and the window is cycles 1,000 to 5,000 of that
+period. The run then offers a trigger pair two cycles apart and checks it as
+any other traffic.
+
+Power figures
+-------------
+
+Each workload run prints the start and end of its window as
+``FIGURE window_start_ns`` and ``FIGURE window_end_ns``. Standard-cell power
+is total power less macro power, at the sign-off power corner (typical), from
+the final netlist with extracted parasitics and the netlist simulation of the
+window. Idle must be at most 15% and partial load at most 40% of full load.
+No SRAM chip enable may be asserted in a cycle without an access in any of
+the three windows.
+
+Floorplan and supply
+====================
+
+Outline
+-------
+
+The die is a rectangle at 1.6:1, long side east-west, fixed at RTL freeze.
+The core is sized then to 62% utilization, counted as placed standard-cell
+area (taps in, fill out) plus macro area over core area. Section 17 gives the
+first estimate, 254 um by 159 um. Coordinates below are core coordinates with
+the origin at the south-west corner.
+
+Regions
+-------
+
+Table 11 places the regions along the data flow. At RTL freeze the cells of
+no region may fill more than 65% of its free area (area less macros and
+halos) once the placed cell area is raised by 15% for clock tree, repair and
+hold buffering.
+
+.. table:: Table 11. Regions
+
+   ===============  =================================  ===========================================================
+   Region           Place                              Contents
+   ===============  =================================  ===========================================================
+   West strip       x < 45 um                          AXI master, refill buffers, log appender and its two macros,
+                                                       registers (north part). Fill stage 1 (south part)
+   Row-data field   y < 86 um, 45 um to 238.76 um      Eight row-data macros flush with the south edge in four
+                                                       facing pairs: ways 0 and 1 low, ways 2 and 3 low, ways 0 and
+                                                       1 high, ways 2 and 3 high. Pins face a 15 um channel that
+                                                       holds the first way-mux level
+   Row logic        above the field centre             Second mux level, row register, write register, candidate decode
+   Tags, trigger    north centre                       Trigger unit by the ``trig_*`` pins, four tag macros below it
+   Match cluster    centre of the north band           Match unit with every lookahead queue, comparators, picker
+   Streams          around the match cluster           Chunk macros and stream engines
+   Issue            north-east                         Issue arbiter and filter macros by the ``pf_*`` pins
+   East strip       x > 238.76 um                      Fill stage 2 by the ``fill_out_*`` pins
+   ===============  =================================  ===========================================================
+
+The fill pipe's registers are named ``stage1_*`` and ``stage2_*``, so that
+the floorplan places stage 1 in the west strip and stage 2 in the east strip
+by name.
+
+Macro field and channels
+------------------------
+
+The row-data macros have their pins on one long edge (on M4). In each pair
+the western macro is mirrored so that both pin edges face the pair's 15 um
+channel, and pairs abut back to back. The macros block M1 to M4 only. The
+first mux level in each channel reduces 256 bits to 128, and the 512 bits
+rise on M7 to the row logic above the field. The shared write data (128 bits
+per pair) comes down the same way.
+
+Pins
+----
+
+Table 12 gives the pin edges.
+
+.. table:: Table 12. Pin edges
+
+   ======================================================  ==============================  =======================
+   Ports                                                   Edge                            Layer
+   ======================================================  ==============================  =======================
+   ``trig_*``                                              North, above the trigger unit   M5
+   ``pf_*``                                                North, north-east part          M5
+   ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``    North, west part                M5
+   ``axi_*``                                               West, y > 86 um                 M4 and M6, alternating
+   ``fill_in_*``                                           West, y < 86 um                 M6
+   ``fill_out_*``                                          East, same heights as input     M6
+   ``scan_en``, ``scan_in``, ``scan_out``                  South, x < 45 um                M5
+   ======================================================  ==============================  =======================
+
+Fill input bit i and fill output bit i stand at the same height, so each bit
+runs straight west to east on M6 over the field.
+
+Routing layers and supply
+-------------------------
+
+Signals route on M1 to M7. M6 over the field is kept for the fill bus and M7
+carries the row data vertically, so the two do not compete. M8 and M9 carry
+only VDD and VSS.
+
+Each rail's bumps lie on a 50 um square grid, with the VSS columns 25 um east
+of the VDD columns and the pattern of both rails centred on the die. The VDD
+columns are at x = x_c - 12.5 + 50i and the VSS columns at x_c + 12.5 + 50i,
+the rows at y = y_c + 50j, where (x_c, y_c) is the die centre. Only bumps
+whose 10 um square feed footprint lies inside the die are used, which on the
+estimated outline gives five columns and three rows, 15 bumps per rail. M9
+straps run under the bump columns and M8 straps under the bump rows (VDD
+south and VSS north of the row line), and the grid steps down through M7 and
+M5 to the followpin rails and to grids on M5 over each macro. Over the field
+the step from M7 to M5 uses stacked vias and no M6 straps. Each bump feeds
+the grid over its footprint.
+
+Derived sizes and margins
+=========================
+
+Macro area and outline
+----------------------
+
+Table 13 derives the macro area from the LEF sizes.
+
+.. table:: Table 13. Macro area
+
+   ==================  =====  ==============  ===========
+   Macro               Count  Size (um)       Area (um2)
+   ==================  =====  ==============  ===========
+   fakeram_256x128     8      16.72 x 84.0    11,235.8
+   fakeram7_256x32     4      8.36 x 42.0     1,404.5
+   fakeregfile_32x46   8      6.08 x 16.8     817.2
+   fakeregfile_64x64   2      8.36 x 28.0     468.2
+   fakeram7_256x34     2      8.93 x 42.0     750.1
+   Total               24                     14,676
+   ==================  =====  ==============  ===========
+
+With an estimated 10,400 um2 of standard cells, the core area at 62% is
+(14,676 + 10,400) / 0.62 = 40,445 um2. At 1.6:1 that is 254 um by 159 um.
+The figure is an estimate until the synthesis run at RTL freeze.
+
+The row-data field takes four pairs of 2 x 16.72 + 15 = 48.44 um, so it is
+193.76 um wide and runs from x = 45 um to 238.76 um. With the 15 um east
+strip the core must be at least 253.76 um wide, which the 254 um outline
+meets with 0.24 um to spare. The field is 86 um tall (84 um macros and a
+2 um halo), which leaves a north band of 73 um.
+
+The fill bus has 592 bits. On every second M6 track (0.128 um pitch) it takes
+75.8 um of the field's height, within the 84 um of the macros. Each pair
+offers 757 M7 tracks (48.44 um at 0.064 um) for its 128 read bits, 128 write
+bits and about 20 controls, a third of them.
+
+Throughput
+----------
+
+At full load each of the eight streams issues once every eight cycles, so it
+uses one log line every 64 cycles. A line's round trip is about 111 cycles
+(100 cycles of latency, two beats and eight cycles into the chunk), so a
+stream needs 111 / 64 = 1.7 lines in flight against the four allowed, and
+keeps about two lines (18 entries, about 144 cycles) buffered against
+latency spread. Four lines in flight sustain this rate up to a read latency
+of about 245 cycles. A single stream alone is limited to 32 entries per round
+trip, one prefetch in about 3.5 cycles at 100 cycles, so one prefetch per
+cycle needs at least four active streams.
+
+Each stream receives a trigger every 16 cycles that pops two entries, so its
+confirmations also allow one issue every eight cycles, and with DISTANCE 16
+the lookahead queue never holds the stream back. Round robin over eight
+streams with addresses ready gives each a grant exactly every eight cycles.
+
+The AR channel carries 8 / 64 = 0.125 chunk reads per cycle and the R channel
+0.25 chunk beats per cycle. At full load every trigger misses, but with eight
+fill buffers held about 105 cycles each only about one miss in six allocates
+(eight of the 52 triggers in 104 cycles), and the eviction table limits
+write-backs to four in flight. The other misses count in FILL_DROPS. Log
+writes take 2 beats every 16 cycles.
+
+Port budgets
+------------
+
+Budgets are input and output delays against the mean clock arrival at the
+registers, in the functional mode. Table 14 gives the share left inside the
+block after the 30 ps setup uncertainty.
+
+.. table:: Table 14. Port budgets
+
+   ===============  ==========  ================  ==========================================
+   Group            External    Inside the block  Path inside
+   ===============  ==========  ================  ==========================================
+   Trigger          380 ps      542 ps            Pin to input register and to its gate enable
+   Prefetch         380 ps      542 ps            Output register to pin
+   AXI4             475 ps      447 ps            Registers at both ends, no pin-to-pin path
+   Fill in          430 ps      492 ps            Pin to stage 1 and to its gate enable
+   Fill out         430 ps      492 ps            Stage 2 to pin
+   APB (10 ns)      4 ns        5.97 ns           Pin to pclk registers and back
+   ===============  ==========  ================  ==========================================
+
+The two gates enabled from ports (trigger input and fill stage 1) see their
+clock earlier than the registers behind them, so their enable paths have
+less than the table's share, by the gate's insertion delay and setup. No
+path runs combinationally from one port to another. Fill stage 1 to stage 2
+is a full 952 ps register path over about 200 um of M6.
+
+IR drop
+-------
+
+Static drop is linear in load current. The limit of 3% per rail at 1.25
+times full load is therefore 3% / 1.25 = 2.4% at full load, which the
+full-load window is held to (16.8 mV of the typical corner's 0.70 V).
+
+Each macro counts at the requirement's estimate for an access every cycle:
+4.0 mW for fakeram_256x128, 1.5 mW for fakeram7_256x32 and fakeram7_256x34,
+and 1.2 mW for fakeregfile_32x46 and fakeregfile_64x64, 53 mW for the 24
+macros. Sign-off adds ``macro_mw`` to each macro's own Liberty power, so
+``macro_mw`` of each macro is its estimate less its Liberty power in the
+full-load run, never below zero, taken for the instance of that macro with
+the least Liberty power. The fakeram Liberty charges 2.69 pJ a cycle on its
+clock pin (2.82 mW at 1.05 GHz when clocked every cycle) and the fakeregfile
+Liberty twice that on its two clock pins (5.65 mW), so a register file
+accessed in more than about a fifth of the cycles already counts above its
+estimate and gets 0. A row-data macro gets at least 4.0 - 2.82 = 1.18 mW.
+
+With 15 bumps per rail each bump carries P / (0.70 V x 15) at full-load power
+P, 9.5 mA per 100 mW. The strap widths of M8 and M9 are set in the power grid
+script and held to the limit by sign-off's ir check on the full-load window.
+Every figure of this section rests on the typical-only fakeram Liberty and on
+estimates, and none of them is a measured result.
