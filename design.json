@@ -1,0 +1,54 @@
+{
+  "top": "zaurak_tpf",
+  "files": [
+    "rtl/tpf_pkg.sv",
+    "rtl/tpf_clkgate.sv",
+    "rtl/tpf_sync.sv",
+    "rtl/tpf_rstsync.sv",
+    "rtl/tpf_sram_256x128.sv",
+    "rtl/tpf_sram_256x32.sv",
+    "rtl/tpf_sram_256x34.sv",
+    "rtl/tpf_rf_32x46.sv",
+    "rtl/tpf_rf_64x64.sv",
+    "rtl/tpf_trigger.sv",
+    "rtl/tpf_rowcache.sv",
+    "rtl/tpf_match.sv",
+    "rtl/tpf_stream.sv",
+    "rtl/tpf_logapp.sv",
+    "rtl/tpf_issue.sv",
+    "rtl/tpf_axi.sv",
+    "rtl/tpf_fillpipe.sv",
+    "rtl/tpf_apb.sv",
+    "rtl/tpf_regs.sv",
+    "rtl/zaurak_tpf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
+    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tb_zaurak_tpf",
+    "files": ["tb/tb_zaurak_tpf.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_256x34",
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,26 @@
+// ------------------------------------------------------------------
+// fakeram7_256x32.v
+// Behavioural model, single-port SRAM 256x32
+// ------------------------------------------------------------------
+
+module fakeram7_256x32 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [31:0] wd_in,
+  output reg  [31:0] rd_out
+);
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,442 @@
+// ------------------------------------------------------------------
+// tpf_issue.sv
+// Issue arbiter, recent-prefetch filter, prefetch output
+// ------------------------------------------------------------------
+
+module tpf_issue
+  import tpf_pkg::*;
+#(
+  parameter int STREAMS = 8
+) (
+  input  logic                           clk,
+  input  logic                           rst,
+  input  logic                           sweep,
+  input  logic                           scan_en,
+
+  // Streams
+  input  logic [STREAMS-1:0]             req,
+  input  logic [STREAMS-1:0][LINE_W-1:0] addr,
+  input  logic [STREAMS-1:0]             credit,
+  output logic [STREAMS-1:0]             grant,
+
+  // Lookahead queue push
+  output logic                           push_valid,
+  output logic [3:0]                     push_stream,
+  output logic [LINE_W-1:0]              push_addr,
+
+  // Prefetch port
+  output logic                           pf_valid,
+  output logic [LINE_W-1:0]              pf_addr,
+  output logic [3:0]                     pf_tag,
+  input  logic                           pf_ready,
+
+  // Filter aging
+  input  logic                           trig_pulse,
+  input  logic [15:0]                    filter_age,
+
+  // Events and state
+  output logic                           ev_prefetch,
+  output logic                           ev_filtered,
+  output logic                           ev_filter_drop,
+  output logic                           busy
+);
+
+  // ----------------------------------------------------------------
+  // Sizes
+  // ----------------------------------------------------------------
+  localparam int STREAM_W = $clog2(STREAMS);
+  localparam int BUFFER_N = 4;
+  localparam int QUEUE_N  = 4;
+
+  // ----------------------------------------------------------------
+  // Unit clock
+  // ----------------------------------------------------------------
+  logic unit_enable;
+  logic unit_clk;
+
+  tpf_clkgate u_unit_gate (
+    .CLK  (clk),
+    .EN   (unit_enable),
+    .SE   (scan_en),
+    .GCLK (unit_clk)
+  );
+
+  // ----------------------------------------------------------------
+  // Stage registers
+  // ----------------------------------------------------------------
+  logic                read_valid_q;
+  logic [LINE_W-1:0]   read_addr_q;
+  logic [3:0]          read_stream_q;
+  logic                check_valid_q;
+  logic [LINE_W-1:0]   check_addr_q;
+  logic [3:0]          check_stream_q;
+  logic                check_bank_q;
+  logic                check_stored_q;
+  logic [QUEUE_N-1:0]  queue_valid_q;
+  logic [QUEUE_N-1:0][LINE_W-1:0] queue_addr_q;
+  logic [QUEUE_N-1:0][3:0]        queue_tag_q;
+
+  // ----------------------------------------------------------------
+  // Grant
+  // ----------------------------------------------------------------
+  // Every address in the read and check stages or in the output queue
+  // holds a queue place. The count is registered, so pf_ready never
+  // reaches the grant, and four places keep one grant a cycle.
+  logic [STREAMS-1:0]  eligible;
+  logic [STREAMS-1:0]  above;
+  logic [STREAMS-1:0]  pick;
+  logic [STREAM_W-1:0] pick_id;
+  logic [LINE_W-1:0]   pick_addr;
+  logic [STREAM_W-1:0] last_q;
+  logic [2:0]          queue_count;
+  logic [3:0]          occupancy;
+  logic                can_grant;
+
+  assign eligible = req & credit;
+
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) begin
+      above[i] = eligible[i] && (STREAM_W'(i) > last_q);
+    end
+  end
+
+  always_comb begin
+    pick = '0;
+    for (int i = STREAMS - 1; i >= 0; i--) begin
+      if (eligible[i]) begin
+        pick = '0;
+        pick[i] = 1'b1;
+      end
+    end
+    if (|above) begin
+      pick = '0;
+      for (int i = STREAMS - 1; i >= 0; i--) begin
+        if (above[i]) begin
+          pick = '0;
+          pick[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pick_id = '0;
+    pick_addr = '0;
+    for (int i = 0; i < STREAMS; i++) begin
+      if (pick[i]) begin
+        pick_id = pick_id | STREAM_W'(i);
+        pick_addr = pick_addr | addr[i];
+      end
+    end
+  end
+
+  always_comb begin
+    queue_count = '0;
+    for (int i = 0; i < QUEUE_N; i++) begin
+      queue_count = queue_count + 3'(queue_valid_q[i]);
+    end
+  end
+
+  assign occupancy = 4'(read_valid_q) + 4'(check_valid_q) + 4'(queue_count);
+  assign can_grant = occupancy < 4'(QUEUE_N);
+
+  assign grant       = can_grant ? pick : '0;
+  assign push_valid  = can_grant && |eligible;
+  assign push_stream = 4'(pick_id);
+  assign push_addr   = pick_addr;
+
+  // ----------------------------------------------------------------
+  // Write buffer
+  // ----------------------------------------------------------------
+  // Entries are kept packed from slot 0, oldest first.
+  logic [BUFFER_N-1:0]              buffer_valid_q;
+  logic [BUFFER_N-1:0]              buffer_bank_q;
+  logic [BUFFER_N-1:0][7:0]         buffer_index_q;
+  logic [BUFFER_N-1:0][FTAG_W-1:0]  buffer_tag_q;
+
+  // ----------------------------------------------------------------
+  // Filter read and buffer write
+  // ----------------------------------------------------------------
+  // A read has the bank. The oldest buffered insert whose bank is not
+  // read in this cycle is written.
+  logic                          read_bank;
+  logic [7:0]                    read_index;
+  logic                          write_enable;
+  logic [$clog2(BUFFER_N)-1:0]   write_slot;
+  logic                          write_bank;
+  logic [7:0]                    write_index;
+  logic [FTAG_W-1:0]             write_tag;
+  logic [1:0]                    bank_ce;
+  logic [1:0]                    bank_we;
+  logic [1:0][7:0]               bank_addr;
+  logic [1:0][FTAG_W-1:0]        bank_rdata;
+  logic [1:0][255:0]             filter_valid_q;
+
+  assign read_bank  = filter_bank(read_addr_q);
+  assign read_index = filter_index(read_addr_q);
+
+  always_comb begin
+    write_enable = 1'b0;
+    write_slot   = '0;
+    for (int i = BUFFER_N - 1; i >= 0; i--) begin
+      if (buffer_valid_q[i] && (!read_valid_q || buffer_bank_q[i] != read_bank)) begin
+        write_enable = 1'b1;
+        write_slot   = ($clog2(BUFFER_N))'(i);
+      end
+    end
+  end
+
+  assign write_bank  = buffer_bank_q[write_slot];
+  assign write_index = buffer_index_q[write_slot];
+  assign write_tag   = buffer_tag_q[write_slot];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic bank_read;
+    logic bank_write;
+
+    assign bank_read    = read_valid_q && read_bank == 1'(b);
+    assign bank_write   = write_enable && write_bank == 1'(b);
+    assign bank_ce[b]   = bank_read || bank_write;
+    assign bank_we[b]   = bank_write;
+    assign bank_addr[b] = bank_read ? read_index : write_index;
+
+    tpf_sram_256x34 u_filter (
+      .clk     (unit_clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce[b]),
+      .we      (bank_we[b]),
+      .addr    (bank_addr[b]),
+      .wdata   (write_tag),
+      .rdata   (bank_rdata[b])
+    );
+  end
+
+  // ----------------------------------------------------------------
+  // Filter compare
+  // ----------------------------------------------------------------
+  logic [FTAG_W-1:0] check_tag;
+  logic [7:0]        check_index;
+  logic              stored_hit;
+  logic              buffer_hit;
+  logic              filtered;
+  logic              send;
+
+  assign check_tag   = filter_tag(check_addr_q);
+  assign check_index = filter_index(check_addr_q);
+  assign stored_hit  = check_stored_q && bank_rdata[check_bank_q] == check_tag;
+
+  always_comb begin
+    buffer_hit = 1'b0;
+    for (int i = 0; i < BUFFER_N; i++) begin
+      if (buffer_valid_q[i]
+          && buffer_bank_q[i] == check_bank_q
+          && buffer_index_q[i] == check_index
+          && buffer_tag_q[i] == check_tag) begin
+        buffer_hit = 1'b1;
+      end
+    end
+  end
+
+  assign filtered = check_valid_q && (stored_hit || buffer_hit);
+  assign send     = check_valid_q && !(stored_hit || buffer_hit);
+
+  // ----------------------------------------------------------------
+  // Write buffer update
+  // ----------------------------------------------------------------
+  // The written entry leaves first. An insert into a full buffer then
+  // pushes out the oldest entry.
+  logic [BUFFER_N-1:0]             buffer_valid_next;
+  logic [BUFFER_N-1:0]             buffer_bank_next;
+  logic [BUFFER_N-1:0][7:0]        buffer_index_next;
+  logic [BUFFER_N-1:0][FTAG_W-1:0] buffer_tag_next;
+  logic                            buffer_drop;
+
+  always_comb begin
+    buffer_valid_next = buffer_valid_q;
+    buffer_bank_next  = buffer_bank_q;
+    buffer_index_next = buffer_index_q;
+    buffer_tag_next   = buffer_tag_q;
+    buffer_drop       = 1'b0;
+
+    if (write_enable) begin
+      for (int i = 0; i < BUFFER_N - 1; i++) begin
+        if (i >= int'(write_slot)) begin
+          buffer_valid_next[i] = buffer_valid_next[i + 1];
+          buffer_bank_next[i]  = buffer_bank_next[i + 1];
+          buffer_index_next[i] = buffer_index_next[i + 1];
+          buffer_tag_next[i]   = buffer_tag_next[i + 1];
+        end
+      end
+      buffer_valid_next[BUFFER_N - 1] = 1'b0;
+    end
+
+    if (send) begin
+      if (buffer_valid_next[BUFFER_N - 1]) begin
+        buffer_drop = 1'b1;
+        for (int i = 0; i < BUFFER_N - 1; i++) begin
+          buffer_bank_next[i]  = buffer_bank_next[i + 1];
+          buffer_index_next[i] = buffer_index_next[i + 1];
+          buffer_tag_next[i]   = buffer_tag_next[i + 1];
+        end
+        buffer_bank_next[BUFFER_N - 1]  = check_bank_q;
+        buffer_index_next[BUFFER_N - 1] = check_index;
+        buffer_tag_next[BUFFER_N - 1]   = check_tag;
+      end else begin
+        for (int i = BUFFER_N - 1; i >= 0; i--) begin
+          if (!buffer_valid_next[i] && (i == 0 || buffer_valid_next[i - 1])) begin
+            buffer_valid_next[i] = 1'b1;
+            buffer_bank_next[i]  = check_bank_q;
+            buffer_index_next[i] = check_index;
+            buffer_tag_next[i]   = check_tag;
+          end
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Output queue
+  // ----------------------------------------------------------------
+  // Slot 0 drives the port. pf_ready only selects between holding and
+  // shifting each slot.
+  logic                           depart;
+  logic [QUEUE_N-1:0]             shifted_valid;
+  logic [QUEUE_N-1:0]             queue_valid_next;
+  logic [QUEUE_N-1:0][LINE_W-1:0] queue_addr_next;
+  logic [QUEUE_N-1:0][3:0]        queue_tag_next;
+
+  assign depart = pf_valid && pf_ready;
+
+  always_comb begin
+    shifted_valid = depart ? {1'b0, queue_valid_q[QUEUE_N-1:1]} : queue_valid_q;
+    queue_valid_next = shifted_valid;
+    queue_addr_next  = depart ? {queue_addr_q[QUEUE_N-1], queue_addr_q[QUEUE_N-1:1]} : queue_addr_q;
+    queue_tag_next   = depart ? {queue_tag_q[QUEUE_N-1], queue_tag_q[QUEUE_N-1:1]} : queue_tag_q;
+    for (int i = 0; i < QUEUE_N; i++) begin
+      if (send && !shifted_valid[i] && (i == 0 || shifted_valid[i - 1])) begin
+        queue_valid_next[i] = 1'b1;
+        queue_addr_next[i]  = check_addr_q;
+        queue_tag_next[i]   = check_stream_q;
+      end
+    end
+  end
+
+  assign pf_valid = queue_valid_q[0] && !rst;
+  assign pf_addr  = queue_addr_q[0];
+  assign pf_tag   = queue_tag_q[0];
+
+  // ----------------------------------------------------------------
+  // Aging
+  // ----------------------------------------------------------------
+  // age_count_q numbers the next trigger of the period, from 1. The
+  // bank is cleared in the cycle after the trigger that ends the
+  // period, so the compare does not drive the 256 valid bits.
+  logic [15:0] age_count_q;
+  logic        age_bank_q;
+  logic        age_end;
+  logic        age_clear_q;
+
+  assign age_end = trig_pulse && filter_age != 16'd0 && age_count_q >= filter_age;
+
+  // ----------------------------------------------------------------
+  // State
+  // ----------------------------------------------------------------
+  logic ev_prefetch_q;
+  logic ev_filtered_q;
+  logic ev_filter_drop_q;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      last_q           <= '0;
+      read_valid_q     <= 1'b0;
+      read_stream_q    <= '0;
+      check_valid_q    <= 1'b0;
+      check_stream_q   <= '0;
+      check_bank_q     <= 1'b0;
+      check_stored_q   <= 1'b0;
+      queue_valid_q    <= '0;
+      queue_tag_q      <= '0;
+      buffer_valid_q   <= '0;
+      filter_valid_q   <= '0;
+      age_count_q      <= 16'd1;
+      age_bank_q       <= 1'b0;
+      age_clear_q      <= 1'b0;
+      ev_prefetch_q    <= 1'b0;
+      ev_filtered_q    <= 1'b0;
+      ev_filter_drop_q <= 1'b0;
+    end else begin
+      if (push_valid) begin
+        last_q <= pick_id;
+      end
+
+      // Read stage
+      read_valid_q  <= push_valid;
+      read_stream_q <= push_stream;
+
+      // Check stage
+      check_valid_q  <= read_valid_q;
+      check_stream_q <= read_stream_q;
+      check_bank_q   <= read_bank;
+      check_stored_q <= read_valid_q && filter_valid_q[read_bank][read_index];
+
+      // Output queue and write buffer
+      queue_valid_q  <= queue_valid_next;
+      queue_tag_q    <= queue_tag_next;
+      buffer_valid_q <= buffer_valid_next;
+
+      // Valid bits, a write after the bank clear
+      if (trig_pulse && filter_age != 16'd0) begin
+        age_count_q <= age_end ? 16'd1 : age_count_q + 16'd1;
+      end
+      age_clear_q <= age_end;
+      if (age_clear_q) begin
+        age_bank_q <= !age_bank_q;
+        filter_valid_q[age_bank_q] <= '0;
+      end
+      if (write_enable) begin
+        filter_valid_q[write_bank][write_index] <= 1'b1;
+      end
+
+      ev_prefetch_q    <= depart;
+      ev_filtered_q    <= filtered;
+      ev_filter_drop_q <= buffer_drop;
+    end
+  end
+
+  // Addresses and tags are qualified by the valid bits
+  always_ff @(posedge unit_clk) begin
+    if (push_valid) begin
+      read_addr_q <= push_addr;
+    end
+    if (read_valid_q) begin
+      check_addr_q <= read_addr_q;
+    end
+    queue_addr_q     <= queue_addr_next;
+    buffer_bank_q    <= buffer_bank_next;
+    buffer_index_q   <= buffer_index_next;
+    buffer_tag_q     <= buffer_tag_next;
+  end
+
+  assign ev_prefetch    = ev_prefetch_q;
+  assign ev_filtered    = ev_filtered_q;
+  assign ev_filter_drop = ev_filter_drop_q;
+
+  // ----------------------------------------------------------------
+  // Busy and unit gate enable
+  // ----------------------------------------------------------------
+  assign busy = read_valid_q
+             || check_valid_q
+             || queue_valid_q[0]
+             || buffer_valid_q[0]
+             || ev_prefetch_q
+             || ev_filtered_q
+             || ev_filter_drop_q
+             || age_clear_q;
+
+  assign unit_enable = busy
+                    || |eligible
+                    || trig_pulse
+                    || rst
+                    || sweep;
+
+endmodule
