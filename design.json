@@ -33,13 +33,17 @@
   ],
   "bench": {
     "top": "tb_zaurak_tpf",
-    "files": ["tb/tb_zaurak_tpf.sv"],
-    "inc": [],
+    "files": ["model/tpf_model_pkg.sv", "tb/tpf_axi_memory.sv", "tb/tpf_axi_checker.sv", "tb/tb_zaurak_tpf.sv"],
+    "inc": ["tb"],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=reset_clk",
+                 "+test=reset_apb", "+test=registers", "+test=axi_stress", "+test=fill_pipe",
+                 "+test=filter", "+test=row_hazards", "+test=streams", "+test=slot0"]
   },
   "spec": "doc/spec.rst",
-  "model": "model/",
+  "model": "model/tpf_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",

@@ -409,7 +409,7 @@ package tpf_model_pkg;
     longint last_emit [line_t];
     longint slot_owner_time [logic [8:0]];
     line_t  slot_owner [logic [8:0]];
-    longint bank_times [2][$];
+    int     emits_at [longint];
     longint aging_times [2][$];
     int     margin = 12;
 
@@ -417,10 +417,12 @@ package tpf_model_pkg;
       last_emit.delete();
       slot_owner_time.delete();
       slot_owner.delete();
+      emits_at.delete();
       for (int b = 0; b < 2; b++) begin
-        bank_times[b].delete();
         aging_times[b].delete();
       end
+      busy_from.delete();
+      busy_to.delete();
     endfunction
 
     function logic [8:0] slot_of(line_t a);
@@ -431,13 +433,20 @@ package tpf_model_pkg;
       last_emit[a] = now;
       slot_owner[slot_of(a)] = a;
       slot_owner_time[slot_of(a)] = now;
-      bank_times[filter_bank(a)].push_back(now);
-      if (bank_times[filter_bank(a)].size() > 64) void'(bank_times[filter_bank(a)].pop_front());
+      emits_at[now] = emits_at.exists(now) ? emits_at[now] + 1 : 1;
     endfunction
 
-    // Granted and filtered, so it read its bank
-    function void refreshed(line_t a, longint now);
-      bank_times[filter_bank(a)].push_back(now);
+    longint busy_from [$];
+    longint busy_to [$];
+
+    // Filtered grants fell somewhere in this interval
+    function void filtered_between(longint first, longint last);
+      busy_from.push_back(first);
+      busy_to.push_back(last);
+      if (busy_from.size() > 256) begin
+        void'(busy_from.pop_front());
+        void'(busy_to.pop_front());
+      end
     endfunction
 
     function void aged(int bank, longint now);
@@ -455,13 +464,14 @@ package tpf_model_pkg;
       return slot_owner.exists(slot) && slot_owner[slot] != a && slot_owner_time[slot] > after;
     endfunction
 
+    // Overflowed write buffers can keep a displaced line, so only aging rules one out
     function bit possibly_filtered(line_t a, longint now);
       if (!last_emit.exists(a)) return 0;
       if (aged_between(filter_bank(a), last_emit[a] + margin, now)) return 0;
-      if (displaced(a, last_emit[a] + margin)) return 0;
       return 1;
     endfunction
 
+    // Only away from bursts, filtered grants, aging and index conflicts
     function bit surely_filtered(line_t a, longint now);
       longint t;
       int crowd;
@@ -471,9 +481,8 @@ package tpf_model_pkg;
       if (aged_between(filter_bank(a), t - margin, now)) return 0;
       if (displaced(a, t - margin)) return 0;
       crowd = 0;
-      foreach (bank_times[filter_bank(a)][i]) begin
-        if (bank_times[filter_bank(a)][i] >= t - 8 && bank_times[filter_bank(a)][i] <= t + 8) crowd++;
-      end
+      for (longint c = t - 8; c <= t + 8; c++) if (emits_at.exists(c)) crowd += emits_at[c];
+      foreach (busy_from[i]) if (busy_from[i] <= t + 40 && busy_to[i] >= t - 40) return 0;
       return crowd <= 3;
     endfunction
   endclass

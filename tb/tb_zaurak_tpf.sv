@@ -1,0 +1,1135 @@
+// ------------------------------------------------------------------
+// tb_zaurak_tpf.sv
+// Self-checking top-level testbench of the prefetcher
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_zaurak_tpf;
+
+  import tpf_model_pkg::*;
+
+  localparam int STREAMS = 8;
+
+  // ================================================================
+  // Clocks and resets
+  // ================================================================
+
+  real  period_ns = 0.952;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #5.0 pclk = ~pclk;
+
+  // ================================================================
+  // Device under test
+  // ================================================================
+
+  logic         trig_valid = 0;
+  logic         trig_ready;
+  logic [45:0]  trig_addr = 0;
+  logic         trig_hit = 0;
+  logic         pf_valid;
+  logic         pf_ready = 1;
+  logic [45:0]  pf_addr;
+  logic [3:0]   pf_tag;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = 0;
+  logic [31:0]  apb_pwdata = 0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [3:0]   axi_awid;
+  logic [51:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_arid;
+  logic [51:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [3:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [575:0] fill_in_data = 0;
+  logic [15:0]  fill_in_ctrl = 0;
+  logic [575:0] fill_out_data;
+  logic [15:0]  fill_out_ctrl;
+  logic         scan_en = 0;
+  logic [31:0]  scan_in = 0;
+  logic [31:0]  scan_out;
+
+  zaurak_tpf dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .trig_valid    (trig_valid),
+    .trig_ready    (trig_ready),
+    .trig_addr     (trig_addr),
+    .trig_hit      (trig_hit),
+    .pf_valid      (pf_valid),
+    .pf_ready      (pf_ready),
+    .pf_addr       (pf_addr),
+    .pf_tag        (pf_tag),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rid       (axi_rid),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .fill_in_data  (fill_in_data),
+    .fill_in_ctrl  (fill_in_ctrl),
+    .fill_out_data (fill_out_data),
+    .fill_out_ctrl (fill_out_ctrl),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  tpf_axi_memory u_memory (
+    .clk     (clk),
+    .aresetn (rst_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  tpf_axi_checker #(.STREAMS(STREAMS)) u_checker (
+    .clk     (clk),
+    .aresetn (rst_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  // ================================================================
+  // Bench state
+  // ================================================================
+
+  string  test_name = "workload";
+  bit     debug = 0;
+  longint cycle = 0;
+  longint pclk_cycle = 0;
+  int     errors = 0;
+  string  first_error = "";
+
+  tpf_log_model    log_model = new(16);
+  tpf_reg_model    regs = new(STREAMS);
+  tpf_filter_model filter_model = new();
+
+  longint trig_count;
+  longint learned_count;
+  longint pf_count;
+  longint trig_fire_cycle = -1;
+  longint confirms;
+  longint inferred_filtered;
+  longint log_lines_written;
+  bit     abort_triggers = 0;
+  bit     credit_check = 1;
+  bit     expect_no_log_drops = 1;
+  bit     strict_rows = 1;
+  bit     quiet_window = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= 20) $display("BENCH FAIL %s, cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // One process per edge keeps the monitors in a fixed order
+  always @(posedge clk) begin
+    cycle++;
+    watch_reset();
+    watch_triggers();
+    watch_prefetches();
+    watch_prefetch_port();
+    watch_memory_port();
+    watch_fill_bus();
+  end
+  always @(posedge pclk) pclk_cycle++;
+
+  // ================================================================
+  // Reset and sweep window
+  // ================================================================
+
+  bit     powered = 0;
+  bit     seen_ready = 0;
+  longint first_ready_cycle = -1;
+
+  longint fall_cycle = 0;
+  longint rise_cycle = -1000;
+
+  always @(negedge rst_n) fall_cycle = cycle;
+  always @(posedge rst_n) rise_cycle = cycle;
+
+  // The block is in reset from the second edge after the fall, and its
+  // registered outputs show it from the third
+  task automatic watch_reset();
+    bit in_reset;
+    bit in_sweep;
+    in_reset = cycle - fall_cycle >= 4 && (!rst_n || cycle - rise_cycle <= 2);
+    in_sweep = cycle - fall_cycle >= 4 && rst_n && cycle - rise_cycle <= 258;
+    if (rst_n && cycle - rise_cycle <= 2) seen_ready = 0;
+    if (in_reset || in_sweep) begin
+      if (trig_ready !== 1'b0) fail("trig_ready not low in reset or sweep");
+      if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0) fail("AXI valid not low in reset or sweep");
+    end
+    if (in_reset) begin
+      if (pf_valid !== 1'b0) fail("pf_valid not low in reset");
+      if (axi_rready !== 1'b0 || axi_bready !== 1'b0) fail("AXI rready or bready not low in reset");
+    end
+
+    // Control outputs known once the reset has acted
+    if (cycle - fall_cycle >= 4 && powered) begin
+      if ($isunknown({trig_ready, pf_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_rready, axi_bready})) begin
+        fail("control output unknown after reset");
+      end
+    end
+
+    if (rst_n && cycle - rise_cycle > 2 && trig_ready === 1'b1 && !seen_ready) begin
+      seen_ready = 1;
+      first_ready_cycle = cycle;
+      if (cycle - rise_cycle < 259) fail($sformatf("trig_ready rose %0d cycles after rst_n, before the sweep ended", cycle - rise_cycle));
+    end
+    if (rst_n && cycle - rise_cycle == 264 && !seen_ready) fail("trig_ready still low 264 cycles after rst_n rose");
+    if (!rst_n && cycle - fall_cycle >= 2) powered = 1;
+  endtask
+
+  // ================================================================
+  // Trigger monitor and lookahead model
+  // ================================================================
+
+  line_t  lookahead [STREAMS][$];
+  longint candidates [STREAMS][$];
+  bit     chain_active [STREAMS];
+  longint last_activity [STREAMS];
+  longint last_prefetch [STREAMS];
+  longint issued [STREAMS];
+  longint chains [STREAMS];
+  longint chain_first_cycle [STREAMS];
+  line_t  chain_first_address [STREAMS];
+  longint chain_first_position [STREAMS];
+  longint stream_confirms [STREAMS];
+
+  function automatic void clear_streams();
+    for (int s = 0; s < STREAMS; s++) begin
+      lookahead[s].delete();
+      candidates[s].delete();
+      chain_active[s] = 0;
+      last_activity[s] = 0;
+      last_prefetch[s] = -1;
+      issued[s] = 0;
+      chains[s] = 0;
+      chain_first_cycle[s] = -1;
+      chain_first_position[s] = -1;
+      stream_confirms[s] = 0;
+    end
+  endfunction
+
+  function automatic longint chains_seen();
+    longint n;
+    n = 0;
+    for (int s = 0; s < STREAMS; s++) n += chains[s];
+    return n;
+  endfunction
+
+  function automatic bit stream_may_be_retired(int s);
+    return cycle - last_activity[s] > longint'(regs.retire_cycles()) + 8;
+  endfunction
+
+  // Lowest stream, then lowest slot, among the four oldest entries
+  function automatic int predict_match(line_t a);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!chain_active[s] || stream_may_be_retired(s)) continue;
+      for (int j = 0; j < 4 && j < lookahead[s].size(); j++) begin
+        if (lookahead[s][j] == a) begin
+          for (int k = 0; k <= j; k++) void'(lookahead[s].pop_front());
+          last_activity[s] = cycle;
+          stream_confirms[s]++;
+          confirms++;
+          return s;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  int     fill_pending = 0;
+  longint age_count = 0;
+  int     age_bank = 0;
+  longint count_lag [2];
+
+  task automatic watch_triggers();
+    count_lag[1] = count_lag[0];
+    count_lag[0] = log_model.count;
+    if (rst_n && trig_valid && trig_ready === 1'b1) begin
+      trig_fire_cycle = cycle;
+      trig_count++;
+      age_count++;
+      if (regs.get(REG_FILTER_AGE) != 0 && age_count >= longint'(regs.get(REG_FILTER_AGE))) begin
+        filter_model.aged(age_bank, cycle);
+        age_bank ^= 1;
+        age_count = 0;
+      end
+      if (regs.learn()) begin
+        void'(log_model.append(trig_addr, trig_hit));
+        learned_count++;
+      end
+      void'(predict_match(trig_addr));
+      fill_pending++;
+      if (quiet_window) fail("trigger accepted in the quiet window");
+    end
+  endtask
+
+  // ================================================================
+  // Prefetch monitor
+  // ================================================================
+
+  bit     window_open = 0;
+  longint window_prefetches;
+  longint window_triggers;
+  longint window_last [STREAMS];
+  longint window_gap;
+  longint window_start_cycle;
+  longint window_end_cycle;
+  longint prefetch_cycle [line_t];
+  int     prefetch_times [line_t];
+  int     prefetch_tag [line_t];
+
+  task automatic watch_prefetches();
+    if (rst_n && window_open && trig_valid && trig_ready === 1'b1) window_triggers++;
+    if (rst_n && pf_valid === 1'b1 && pf_ready) begin
+      pf_count++;
+      fill_pending++;
+      check_prefetch(int'(pf_tag), pf_addr);
+      filter_model.emitted(pf_addr, cycle);
+      prefetch_cycle[pf_addr] = cycle;
+      prefetch_times[pf_addr] = prefetch_times.exists(pf_addr) ? prefetch_times[pf_addr] + 1 : 1;
+      prefetch_tag[pf_addr] = int'(pf_tag);
+      if (quiet_window) fail("prefetch in the quiet window");
+      if (window_open) begin
+        window_prefetches++;
+        if (window_last[pf_tag] >= 0 && cycle - window_last[pf_tag] > window_gap) window_gap = cycle - window_last[pf_tag];
+        window_last[pf_tag] = cycle;
+      end
+    end
+  endtask
+
+  logic        pf_waiting = 0;
+  logic [45:0] pf_addr_q;
+  logic [3:0]  pf_tag_q;
+  bit          pf_stalls = 0;
+
+  task automatic watch_prefetch_port();
+    if (rst_n && pf_waiting && !(pf_valid === 1'b1 && pf_addr == pf_addr_q && pf_tag == pf_tag_q)) begin
+      fail("prefetch dropped or changed while pf_ready was low");
+    end
+    pf_waiting = rst_n && pf_valid === 1'b1 && !pf_ready;
+    pf_addr_q = pf_addr;
+    pf_tag_q = pf_tag;
+  endtask
+
+  always @(negedge clk) pf_ready = pf_stalls ? ($urandom_range(99) >= 30) : 1'b1;
+
+  task automatic check_prefetch(int s, line_t a);
+    longint next [$];
+    line_t  skipped [$];
+    bit     found;
+    longint r;
+    if (s >= STREAMS) begin
+      fail($sformatf("prefetch tag %0d beyond the stream count", s));
+      return;
+    end
+    if (filter_model.surely_filtered(a, cycle)) begin
+      fail($sformatf("stream %0d prefetched %012h again although the filter holds it", s, a));
+    end
+
+    // Next log entry of the chain, past filtered ones
+    found = 0;
+    if (chain_active[s]) begin
+      foreach (candidates[s][i]) begin
+        line_t passed [$];
+        r = candidates[s][i] + 1;
+        while (log_model.has(r) && r - candidates[s][i] <= 40) begin
+          if (log_model.at(r) == a) begin
+            next.push_back(r);
+            if (!found) skipped = passed;
+            found = 1;
+            break;
+          end
+          if (!filter_model.possibly_filtered(log_model.at(r), cycle)) break;
+          passed.push_back(log_model.at(r));
+          r++;
+        end
+      end
+    end
+
+    if (found) begin
+      candidates[s] = next;
+      foreach (skipped[i]) begin
+        lookahead[s].push_back(skipped[i]);
+        inferred_filtered++;
+      end
+      if (skipped.size() > 0) filter_model.filtered_between(last_prefetch[s], cycle);
+      lookahead[s].push_back(a);
+    end else begin
+      if (chain_active[s] && cycle - last_activity[s] < longint'(regs.retire_cycles())) begin
+        fail($sformatf("stream %0d prefetched %012h, which does not follow its log position %0d, %0d cycles after its last confirmation",
+                       s, a, candidates[s].size() ? candidates[s][0] : -1, cycle - last_activity[s]));
+      end
+      if (!log_model.positions_of.exists(a)) begin
+        fail($sformatf("stream %0d prefetched %012h, which is not in the log", s, a));
+        candidates[s].delete();
+      end else begin
+        candidates[s] = log_model.positions_of[a];
+      end
+      lookahead[s].delete();
+      lookahead[s].push_back(a);
+      chain_active[s] = 1;
+      chains[s]++;
+      chain_first_cycle[s] = cycle;
+      chain_first_address[s] = a;
+      chain_first_position[s] = candidates[s].size() ? candidates[s][0] : -1;
+      last_activity[s] = cycle;
+    end
+
+    if (credit_check && lookahead[s].size() > regs.distance()) begin
+      fail($sformatf("stream %0d has %0d unconfirmed prefetches, DISTANCE is %0d", s, lookahead[s].size(), regs.distance()));
+    end
+    last_prefetch[s] = cycle;
+    issued[s]++;
+  endtask
+
+  // ================================================================
+  // Memory port scoreboard
+  // ================================================================
+
+  typedef struct {
+    logic [3:0]  id;
+    logic [51:0] addr;
+  } address_t;
+
+  address_t     aw_open [$];
+  logic [255:0] w_beats [$];
+  logic [51:0]  evictions_pending [$];
+  longint       log_pending [$];
+  longint       committed_lines;
+  row_t         row_fetched [logic [51:0]];
+  logic [51:0]  row_read_order [$];
+  int           line_generation [longint];
+  longint       row_reads [logic [51:0]];
+  longint       eviction_count;
+  longint       row_read_count;
+  longint       chunk_read_count;
+  bit           axi_seen_in_window;
+
+  function automatic void clear_memory_scoreboard();
+    aw_open.delete();
+    w_beats.delete();
+    evictions_pending.delete();
+    log_pending.delete();
+    committed_lines = 0;
+    row_fetched.delete();
+    row_read_order.delete();
+    line_generation.delete();
+    row_reads.delete();
+  endfunction
+
+  function automatic bit address_in_flight(logic [51:0] addr, int beats_of_row);
+    foreach (aw_open[i]) begin
+      if (aw_open[i].id == 4'd0 && aw_open[i].addr == addr) return 1;
+    end
+    foreach (evictions_pending[i]) if (evictions_pending[i] == addr) return 1;
+    return 0;
+  endfunction
+
+  task automatic complete_write(address_t aw, logic [255:0] beats [$]);
+    logic [51:0] offset;
+    if (aw.id == 4'd1) begin
+      longint line_number;
+      longint generation;
+      log_line_t expected;
+      log_line_t seen;
+      offset = aw.addr - regs.log_base();
+      line_number = longint'(offset >> 6);
+      if (aw.addr < regs.log_base() || line_number >= (log_model.ring() >> 3)) begin
+        fail($sformatf("log write to %0h outside the log", aw.addr));
+        return;
+      end
+      generation = line_generation.exists(line_number) ? line_generation[line_number] : 0;
+      line_generation[line_number] = int'(generation + 1);
+      if (log_model.count < generation * log_model.ring() + (line_number / 8 + 1) * 64) begin
+        fail($sformatf("log line %0d written before its buffer of 64 entries was full (%0d logged)", line_number, log_model.count));
+      end
+      expected = log_model.line_content(line_number, generation);
+      seen = {beats[1], beats[0]};
+      if (seen !== expected) begin
+        for (int j = 0; j < 8; j++) begin
+          if (seen[64*j +: 64] !== expected[64*j +: 64]) begin
+            fail($sformatf("log line %0d entry %0d is %016h, expected %016h", line_number, j, seen[64*j +: 64], expected[64*j +: 64]));
+            break;
+          end
+        end
+      end
+      log_pending.push_back(line_number);
+      log_lines_written++;
+    end else begin
+      logic [23:0] r;
+      string problem;
+      offset = aw.addr - regs.index_base();
+      r = 24'(offset >> 5);
+      if (aw.addr < regs.index_base() || (offset >> 5) >= (52'd1 << regs.index_size())) begin
+        fail($sformatf("eviction to %0h outside the index table", aw.addr));
+        return;
+      end
+      // A row written back as it was fetched carries older history
+      if (row_fetched.exists(aw.addr) && row_fetched[aw.addr] == beats[0]) begin
+        problem = "";
+        if (beats[0] != '0 && row_index_of_sig(row_trigger(beats[0]), regs.index_size()) != r) problem = "row written back unchanged under another index";
+      end else begin
+        problem = row_check(beats[0], r, regs.index_size(), log_model, strict_rows);
+      end
+      if (problem != "") fail({"evicted ", problem});
+      evictions_pending.push_back(aw.addr);
+      eviction_count++;
+      last_eviction_row = beats[0];
+      last_eviction_addr = aw.addr;
+    end
+  endtask
+
+  row_t        last_eviction_row;
+  logic [51:0] last_eviction_addr;
+  row_t        evicted_rows [logic [51:0]];
+
+  task automatic watch_memory_port();
+    if (!rst_n) begin
+      clear_memory_scoreboard();
+    end else begin
+      if ((axi_awvalid || axi_arvalid) && quiet_window) axi_seen_in_window = 1;
+
+      if (debug && axi_awvalid && axi_awready) $display("%0d AW id %0d addr %0h", cycle, axi_awid, axi_awaddr);
+      if (debug && axi_arvalid && axi_arready) $display("%0d AR id %0d addr %0h", cycle, axi_arid, axi_araddr);
+      if (debug && axi_rvalid && axi_rready) $display("%0d R id %0d data %064h", cycle, axi_rid, axi_rdata);
+      if (debug && axi_bvalid && axi_bready) $display("%0d B id %0d", cycle, axi_bid);
+      if (debug && axi_wvalid && axi_wready) $display("%0d W last %0d data %064h", cycle, axi_wlast, axi_wdata);
+      if (debug && axi_awvalid && !axi_awready) $display("%0d AW waiting", cycle);
+      if (debug && trig_valid && trig_ready) $display("%0d TRIG %012h", cycle, trig_addr);
+      if (debug && pf_valid && pf_ready) $display("%0d PF %0d %012h", cycle, pf_tag, pf_addr);
+      if (axi_awvalid && axi_awready) begin
+        address_t aw;
+        aw.id = axi_awid;
+        aw.addr = axi_awaddr;
+        aw_open.push_back(aw);
+      end
+
+      // Pair beats with addresses in order, whichever came first
+      if (axi_wvalid && axi_wready) w_beats.push_back(axi_wdata);
+      while (aw_open.size() > 0 && w_beats.size() >= ((aw_open[0].id == 4'd1) ? 2 : 1)) begin
+        logic [255:0] beats [$];
+        int n;
+        n = (aw_open[0].id == 4'd1) ? 2 : 1;
+        for (int i = 0; i < n; i++) beats.push_back(w_beats.pop_front());
+        complete_write(aw_open[0], beats);
+        if (aw_open[0].id == 4'd0) evicted_rows[aw_open[0].addr] = beats[0];
+        void'(aw_open.pop_front());
+      end
+
+      if (axi_bvalid && axi_bready) begin
+        if (axi_bid == 4'd1 && log_pending.size() > 0) begin
+          committed_lines++;
+          void'(log_pending.pop_front());
+        end
+        if (axi_bid == 4'd0 && evictions_pending.size() > 0) void'(evictions_pending.pop_front());
+      end
+
+      if (axi_rvalid && axi_rready && axi_rid == 4'd0 && row_read_order.size() > 0) begin
+        row_fetched[row_read_order[0]] = axi_rdata;
+        void'(row_read_order.pop_front());
+      end
+
+      if (axi_arvalid && axi_arready) begin
+        logic [51:0] offset;
+        if (axi_arid == 4'd0) begin
+          row_read_order.push_back(axi_araddr);
+          offset = axi_araddr - regs.index_base();
+          row_read_count++;
+          if (row_reads.exists(axi_araddr)) row_reads[axi_araddr]++;
+          else row_reads[axi_araddr] = 1;
+          if (axi_araddr < regs.index_base() || (offset >> 5) >= (52'd1 << regs.index_size())) begin
+            fail($sformatf("row read at %0h outside the index table", axi_araddr));
+          end
+          if (address_in_flight(axi_araddr, 1)) fail($sformatf("row read at %0h while its eviction awaits its write response", axi_araddr));
+        end else begin
+          longint line_number;
+          offset = axi_araddr - regs.log_base();
+          line_number = longint'(offset >> 6);
+          chunk_read_count++;
+          if (axi_araddr < regs.log_base() || line_number >= (log_model.ring() >> 3)) begin
+            fail($sformatf("chunk read at %0h outside the log", axi_araddr));
+          end else begin
+            longint lines;
+            longint head_line;
+            lines = log_model.ring() >> 3;
+            head_line = count_lag[1] >> 3;
+            for (longint a = committed_lines; a <= head_line; a++) begin
+              if (a % lines == line_number) begin
+                fail($sformatf("stream %0d read log line %0d, which is in staging or awaits its write response (%0d lines committed, next position %0d)",
+                               axi_arid - 1, line_number, committed_lines, count_lag[1]));
+                break;
+              end
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // ================================================================
+  // Fill bus
+  // ================================================================
+
+  bit           fill_manual = 0;
+  bit           fill_random_ctrl = 0;
+  logic [575:0] fill_data_1;
+  logic [575:0] fill_data_2;
+  logic [15:0]  fill_ctrl_1;
+  logic [15:0]  fill_ctrl_2;
+  int           fill_edges = 0;
+  longint       fill_beats_checked = 0;
+
+  function automatic logic [575:0] random_fill();
+    logic [575:0] value;
+    for (int i = 0; i < 18; i++) value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  always @(negedge clk) begin
+    if (!fill_manual) begin
+      if (fill_pending > 0) begin
+        fill_pending--;
+        fill_in_data = random_fill();
+        fill_in_ctrl = {15'($urandom), 1'b1};
+      end else begin
+        fill_in_ctrl = fill_random_ctrl ? {15'($urandom), 1'b0} : 16'h0;
+      end
+    end
+  end
+
+  task automatic watch_fill_bus();
+    if (fill_edges >= 2) begin
+      if (fill_out_ctrl !== fill_ctrl_2) fail($sformatf("fill_out_ctrl %04h, expected %04h from two cycles before", fill_out_ctrl, fill_ctrl_2));
+      if (fill_ctrl_2[0] === 1'b1) begin
+        fill_beats_checked++;
+        if (fill_out_data !== fill_data_2) fail("fill_out_data differs from fill_in_data of two cycles before");
+      end
+    end
+    fill_data_2 = fill_data_1;
+    fill_ctrl_2 = fill_ctrl_1;
+    fill_data_1 = fill_in_data;
+    fill_ctrl_1 = fill_in_ctrl;
+    fill_edges++;
+  endtask
+
+  // ================================================================
+  // APB master
+  // ================================================================
+
+  longint      apb_fire_cycle = -1;
+  logic [31:0] apb_read_data;
+  logic        apb_error;
+
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+      apb_fire_cycle = pclk_cycle;
+      apb_read_data = apb_prdata;
+      apb_error = apb_pslverr;
+    end
+  end
+
+  // Returns the pclk cycles of the access phase, or -1 when presetn cut it
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr, output int length);
+    int waited;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    waited = 0;
+    length = -1;
+    rdata = 'x;
+    slverr = 'x;
+    forever begin
+      @(negedge pclk);
+      waited++;
+      if (!presetn) break;
+      if (apb_fire_cycle == pclk_cycle) begin
+        rdata = apb_read_data;
+        slverr = apb_error;
+        length = waited;
+        break;
+      end
+      if (waited > 400) begin
+        fail($sformatf("APB access to %03h not completed after 400 pclk cycles", addr));
+        break;
+      end
+    end
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] unused;
+    logic        slverr;
+    int          length;
+    apb_access(1, addr, data, unused, slverr, length);
+    if (slverr !== expect_error) fail($sformatf("write of %08h to %03h gave pslverr %b", data, addr, slverr));
+
+    // Streams idle for the old RETIRE have retired before the new one acts
+    if (slverr === 1'b0 && addr == REG_RETIRE) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (chain_active[s] && cycle - last_activity[s] >= longint'(regs.retire_cycles())) chain_active[s] = 0;
+      end
+    end
+    if (slverr === 1'b0) regs.write(addr, data);
+    if (slverr === 1'b0 && addr == REG_FILTER_AGE) age_count = 0;
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    logic slverr;
+    int   length;
+    apb_access(0, addr, 0, data, slverr, length);
+    if (slverr !== expect_error) fail($sformatf("read of %03h gave pslverr %b", addr, slverr));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value, string what = "");
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) fail($sformatf("register %03h%s reads %08h, expected %08h", addr, what, data, value));
+  endtask
+
+  function automatic logic [31:0] counter_value(longint n);
+    return 32'(n);
+  endfunction
+
+  // ================================================================
+  // Trigger driver
+  // ================================================================
+
+  task automatic idle(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  // Called at a falling edge, returns at the falling edge after acceptance
+  task automatic send_trigger(line_t a, bit hit = 0);
+    trig_valid = 1;
+    trig_addr = a;
+    trig_hit = hit;
+    do @(negedge clk); while (trig_fire_cycle != cycle && !abort_triggers);
+    trig_valid = 0;
+  endtask
+
+  // ================================================================
+  // Histories
+  // ================================================================
+
+  class tpf_sequence;
+    line_t  p;
+    line_t  t;
+    line_t  body [$];
+    longint t_position;
+  endclass
+
+  bit used_address [line_t];
+  int p_count = 0;
+  int t_count = 0;
+  int body_count = 0;
+  int misc_count = 0;
+
+  function automatic line_t fresh_address(int set, int tag, int bank = -1);
+    line_t a;
+    logic [23:0] idx;
+    idx = {8'(tag >> 8), 8'(tag), 8'(set)};
+    forever begin
+      a = address_for_index(idx, regs.index_size(), 14'($urandom), 8'($urandom), 16'($urandom));
+      if (used_address.exists(a)) continue;
+      if (bank >= 0 && filter_bank(a) != bank[0]) continue;
+      break;
+    end
+    used_address[a] = 1;
+    return a;
+  endfunction
+
+  // Start pairs own sets 0 to 15, bodies sets 16 to 31, others the rest
+  function automatic line_t p_address();
+    p_count++;
+    return fresh_address((p_count - 1) % 8, 1 + (p_count - 1) / 8);
+  endfunction
+
+  function automatic line_t t_address();
+    t_count++;
+    return fresh_address(8 + (t_count - 1) % 8, 1 + (t_count - 1) / 8);
+  endfunction
+
+  function automatic line_t body_address(int bank = -1);
+    body_count++;
+    return fresh_address(16 + (body_count - 1) % 16, ((body_count - 1) / 16) % 192, bank);
+  endfunction
+
+  function automatic line_t misc_address(int bank = -1);
+    misc_count++;
+    return fresh_address(32 + (misc_count - 1) % 224, ((misc_count - 1) / 224) % 256, bank);
+  endfunction
+
+  function automatic tpf_sequence make_sequence(int length);
+    tpf_sequence s;
+    s = new();
+    s.p = p_address();
+    s.t = t_address();
+    for (int i = 0; i < length; i++) s.body.push_back(body_address());
+    return s;
+  endfunction
+
+  // Each pair is recorded into a fresh fill buffer, the bodies at full rate
+  task automatic record(tpf_sequence seqs [$]);
+    foreach (seqs[i]) begin
+      idle(60 + u_memory.read_latency + u_memory.read_jitter);
+      send_trigger(seqs[i].p);
+      seqs[i].t_position = log_model.count;
+      send_trigger(seqs[i].t);
+      foreach (seqs[i].body[j]) send_trigger(seqs[i].body[j]);
+    end
+    pad_log();
+  endtask
+
+  // Fill the staging buffer so that the recorded lines are committed
+  task automatic pad_log();
+    while (log_model.count % 64 != 0) send_trigger(misc_address());
+    idle(160);
+  endtask
+
+  task automatic start_stream(tpf_sequence s);
+    send_trigger(s.p);
+    send_trigger(s.t);
+  endtask
+
+  // Four misses in a row on each set empty all of its ways
+  task automatic flush_sets(int first, int last, int tag_base);
+    for (int set = first; set <= last; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        send_trigger(fresh_address(set, tag_base + way));
+        idle(19);
+      end
+    end
+    idle(160);
+  endtask
+
+  // Stream whose chain starts at address a, or -1 after the timeout
+  task automatic wait_chain(line_t a, int timeout, output int tag);
+    tag = -1;
+    repeat (timeout) begin
+      @(negedge clk);
+      for (int s = 0; s < STREAMS; s++) begin
+        if (chain_active[s] && chain_first_address[s] == a && chain_first_cycle[s] >= 0) tag = s;
+      end
+      if (tag >= 0) break;
+    end
+  endtask
+
+  task automatic wait_quiet(int cycles_without_prefetch, int timeout);
+    longint start;
+    start = cycle;
+    forever begin
+      longint last;
+      @(negedge clk);
+      last = 0;
+      for (int s = 0; s < STREAMS; s++) if (last_prefetch[s] > last) last = last_prefetch[s];
+      if (cycle - last >= cycles_without_prefetch && cycle - trig_fire_cycle >= cycles_without_prefetch) break;
+      if (cycle - start > timeout) begin
+        fail("prefetches did not stop");
+        break;
+      end
+    end
+  endtask
+
+  // ================================================================
+  // Confirmation driver and measurement window
+  // ================================================================
+
+  // One trigger every period cycles on lookahead slot `slot`, rotating
+  task automatic drive_confirms(int tags [$], int period, int slot, longint stop_cycle);
+    int turn;
+    turn = 0;
+    while (cycle < stop_cycle && !abort_triggers) begin
+      int chosen;
+      chosen = -1;
+      for (int tries = 0; tries < tags.size(); tries++) begin
+        int s;
+        s = tags[(turn + tries) % tags.size()];
+        if (lookahead[s].size() > slot) begin
+          chosen = s;
+          turn = (turn + tries + 1) % tags.size();
+          break;
+        end
+      end
+      if (chosen < 0) begin
+        @(negedge clk);
+        continue;
+      end
+      send_trigger(lookahead[chosen][slot], 1);
+      idle(period - 1);
+    end
+  endtask
+
+  task automatic open_window();
+    window_open = 1;
+    window_prefetches = 0;
+    window_triggers = 0;
+    window_gap = 0;
+    window_start_cycle = cycle;
+    for (int s = 0; s < STREAMS; s++) window_last[s] = -1;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+  endtask
+
+  task automatic close_window(output int active);
+    window_open = 0;
+    window_end_cycle = cycle;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    active = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (window_last[s] >= 0) begin
+        active++;
+        if (cycle - window_last[s] > window_gap) window_gap = cycle - window_last[s];
+      end
+    end
+  endtask
+
+  // ================================================================
+  // Common checks
+  // ================================================================
+
+  task automatic check_counters(bit exact_filtered = 0);
+    logic [31:0] value;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    reg_expect(REG_TRIGGERS, counter_value(trig_count), " (TRIGGERS)");
+    reg_expect(REG_PREFETCHES, counter_value(pf_count), " (PREFETCHES)");
+    reg_read(REG_ROW_HITS, hits);
+    reg_read(REG_ROW_MISSES, misses);
+    if (hits + misses !== counter_value(learned_count)) begin
+      fail($sformatf("ROW_HITS %0d plus ROW_MISSES %0d differ from %0d learned triggers", hits, misses, learned_count));
+    end
+    if (expect_no_log_drops) reg_expect(REG_LOG_DROPS, 0, " (LOG_DROPS)");
+    reg_expect(REG_AXI_ERRORS, counter_value(u_memory.r_errors_sent + u_memory.b_errors_sent), " (AXI_ERRORS)");
+    reg_read(REG_STARTS, value);
+    if (value < chains_seen()) fail($sformatf("STARTS %0d below the %0d streams seen to start", value, chains_seen()));
+    if (exact_filtered) reg_expect(REG_FILTERED, counter_value(inferred_filtered), " (FILTERED)");
+    if (expect_no_log_drops && regs.learn()) begin
+      longint expected_lines;
+      expected_lines = (learned_count / 64) * 8;
+      if (log_lines_written != expected_lines) begin
+        fail($sformatf("%0d log lines written for %0d logged triggers, expected %0d", log_lines_written, learned_count, expected_lines));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    if (u_checker.errors > 0 && errors == 0) first_error = u_checker.first_error;
+    errors += u_checker.errors;
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d triggers, %0d prefetches, %0d confirmations, %0d chains, %0d evictions, %0d row reads, %0d chunk reads, %0d fill beats checked",
+             test_name, trig_count, pf_count, confirms, chains_seen(), eviction_count, row_read_count, chunk_read_count, fill_beats_checked);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+      $error("%s", first_error);
+    end
+    $finish;
+  endtask
+
+  // ================================================================
+  // Resets
+  // ================================================================
+
+  function automatic void reset_models();
+    log_model.clear(16);
+    regs.reset();
+    filter_model.clear();
+    clear_streams();
+    trig_count = 0;
+    learned_count = 0;
+    pf_count = 0;
+    confirms = 0;
+    inferred_filtered = 0;
+    log_lines_written = 0;
+    fill_pending = 0;
+    age_count = 0;
+    age_bank = 0;
+  endfunction
+
+  // The pclk side sees the ready status two of its edges after the sweep
+  task automatic wait_ready(bit settle = 1);
+    repeat (400) begin
+      @(negedge clk);
+      if (rst_n && seen_ready) begin
+        if (settle) repeat (3) @(negedge pclk);
+        return;
+      end
+    end
+    fail("block not ready after reset");
+  endtask
+
+  task automatic power_on(int preloaded = 0);
+    rst_n = 0;
+    presetn = 0;
+    reset_models();
+    for (int k = 0; k < preloaded; k++) preload_stream(k);
+    idle(8);
+    @(negedge pclk);
+    presetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    wait_ready();
+  endtask
+
+  // Reset pin falls between edges, as from an asynchronous source
+  task automatic clk_reset(int low_cycles);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    reset_models();
+    idle(low_cycles);
+    rst_n = 1;
+  endtask
+
+`include "tb_zaurak_tpf_tests.svh"
+
+  // ================================================================
+  // Run selection and watchdog
+  // ================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    debug = $test$plusargs("debug");
+    u_memory.debug = debug;
+    clear_streams();
+    run_test(test_name);
+    finish_run();
+  end
+
+  initial begin
+    #400us;
+    fail("watchdog expired");
+    finish_run();
+  end
+
+endmodule

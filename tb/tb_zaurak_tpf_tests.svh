@@ -1,0 +1,972 @@
+// ------------------------------------------------------------------
+// tb_zaurak_tpf_tests.svh
+// Runs of the top-level testbench
+// ------------------------------------------------------------------
+
+  // ================================================================
+  // Helpers for the runs
+  // ================================================================
+
+  task automatic wait_new_chain(longint chains_before, int timeout, output int tag);
+    tag = -1;
+    repeat (timeout) begin
+      @(negedge clk);
+      if (chains_seen() > chains_before) begin
+        longint latest;
+        latest = -1;
+        for (int s = 0; s < STREAMS; s++) begin
+          if (chain_active[s] && chain_first_cycle[s] > latest) begin
+            latest = chain_first_cycle[s];
+            tag = s;
+          end
+        end
+        break;
+      end
+    end
+  endtask
+
+  // Each later pair pulses unmatched twice before the earlier streams issue
+  task automatic start_all(tpf_sequence seqs [$], output int tags [$]);
+    foreach (seqs[i]) start_stream(seqs[i]);
+    foreach (seqs[i]) begin
+      int tag;
+      wait_chain(seqs[i].body[2 * (seqs.size() - 1 - i)], 500, tag);
+      if (tag < 0) fail($sformatf("no stream started on sequence %0d after skipping %0d entries", i, 2 * (seqs.size() - 1 - i)));
+      else tags.push_back(tag);
+    end
+  endtask
+
+  function automatic logic [51:0] row_address(line_t a);
+    return regs.index_base() + 52'(row_index(a, regs.index_size())) * 52'd32;
+  endfunction
+
+  function automatic longint row_reads_of(line_t a);
+    logic [51:0] addr;
+    addr = row_address(a);
+    return row_reads.exists(addr) ? row_reads[addr] : 0;
+  endfunction
+
+  task automatic read_counter(logic [11:0] addr, output longint value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    value = longint'(data);
+  endtask
+
+  // Log and row of stream k placed in memory while the block is in reset
+  task automatic preload_stream(int k);
+    row_t row;
+    line_t first;
+    for (int i = 0; i < 2048; i++) begin
+      longint position;
+      position = 32768 + 2048 * k + i;
+      log_model.preload(position, workload_address(2048 * k + i), 0);
+      u_memory.poke_entry(regs.log_base() + 52'(position * 8), log_entry(workload_address(2048 * k + i), 0));
+    end
+    first = workload_address(2048 * k);
+    row = '0;
+    row[31:0] = signature(first);
+    row[32 +: 56] = {24'(32768 + 2048 * k + 1), signature(workload_address(2048 * k + 1))};
+    u_memory.poke(row_address(first), row);
+  endtask
+
+  // X and Y of stream k, then the first prefetch from the fetched row
+  task automatic start_preloaded(int k, output int tag);
+    send_trigger(workload_address(2048 * k));
+    send_trigger(workload_address(2048 * k + 1));
+    wait_chain(workload_address(2048 * k + 2), 800, tag);
+    if (tag < 0) begin
+      logic [31:0] starts;
+      logic [31:0] status;
+      reg_read(REG_STARTS, starts);
+      reg_read(REG_STATUS, status);
+      fail($sformatf("stream %0d did not start from its fetched row (STARTS %0d, STATUS %08h, %0d chunk reads)", k, starts, status, chunk_read_count));
+    end
+  endtask
+
+  // Confirmations on one lookahead slot, one offer every period cycles
+  task automatic drive_slots(int tags [$], int period, int slot, longint stop_cycle);
+    longint next_slot;
+    int turn;
+    next_slot = cycle;
+    turn = 0;
+    while (cycle < stop_cycle && !abort_triggers) begin
+      int s;
+      while (cycle < next_slot) @(negedge clk);
+      s = tags[turn % tags.size()];
+      turn++;
+      next_slot += period;
+      if (lookahead[s].size() > slot) send_trigger(lookahead[s][slot], 1);
+    end
+  endtask
+
+  task automatic spec_load(int n, int period, int slot, int lead, int window, bit full_figures);
+    int tags [$];
+    int active;
+    longint hits_before;
+    longint hits_after;
+    longint first_trigger;
+    reg_write(REG_RETIRE, 4096);
+    for (int k = 0; k < n; k++) begin
+      int tag;
+      start_preloaded(k, tag);
+      if (tag < 0) return;
+      tags.push_back(tag);
+      if (chain_first_position[tag] != 32768 + 2048 * k + 2) begin
+        fail($sformatf("stream %0d started at position %0d, expected %0d with skip 0", k, chain_first_position[tag], 32768 + 2048 * k + 2));
+      end
+    end
+    read_counter(REG_ROW_HITS, hits_before);
+    first_trigger = cycle + 1;
+    fork
+      drive_slots(tags, period, slot, first_trigger + lead + window + 20);
+      begin
+        while (cycle < first_trigger + lead) @(negedge clk);
+        open_window();
+        idle(window);
+        close_window(active);
+      end
+    join
+    idle(20);
+    read_counter(REG_ROW_HITS, hits_after);
+    $display("%s window: %0d prefetches and %0d triggers in %0d cycles, %0d streams active, longest stream gap %0d, %0d row hits",
+             test_name, window_prefetches, window_triggers, window, active, window_gap, hits_after - hits_before);
+    if (full_figures) begin
+      $display("FIGURE prefetches_per_kcycle %0d", window_prefetches * 1000 / window);
+      $display("FIGURE triggers_per_kcycle %0d", window_triggers * 1000 / window);
+      $display("FIGURE stream_gap_excess %0d", window_gap - active);
+    end
+    if (hits_after != hits_before) fail($sformatf("%0d triggers hit the row cache during the load, expected none", hits_after - hits_before));
+    if (active != n) fail($sformatf("%0d of %0d streams issued in the window", active, n));
+    if (slot == 0) begin
+      longint difference;
+      difference = window_prefetches - window_triggers;
+      if (difference < 0) difference = -difference;
+      if (difference > 2 * n) fail($sformatf("slot 0 load issued %0d prefetches for %0d confirmations", window_prefetches, window_triggers));
+    end
+    wait_quiet(200, 4000);
+    foreach (tags[i]) begin
+      int s;
+      s = tags[i];
+      if (slot == 0 && issued[s] != regs.distance() + stream_confirms[s]) begin
+        fail($sformatf("stream %0d issued %0d, expected DISTANCE plus its %0d confirmations", s, issued[s], stream_confirms[s]));
+      end
+      if (slot == 1 && issued[s] > regs.distance() + 2 * stream_confirms[s]) begin
+        fail($sformatf("stream %0d issued %0d for %0d confirmations on slot 1", s, issued[s], stream_confirms[s]));
+      end
+    end
+  endtask
+
+  // ================================================================
+  // Workloads
+  // ================================================================
+
+  task automatic test_workload();
+    power_on(STREAMS);
+    spec_load(STREAMS, 2, 1, 1000, 4000, 1);
+    check_counters();
+  endtask
+
+  task automatic test_partial();
+    power_on(2);
+    spec_load(2, 8, 1, 1000, 4000, 0);
+    check_counters();
+  endtask
+
+  task automatic test_slot0();
+    power_on(STREAMS);
+    spec_load(STREAMS, 2, 0, 500, 1500, 0);
+    check_counters();
+  endtask
+
+  task automatic test_idle();
+    int active;
+    int tag;
+    longint count_before;
+    power_on(2);
+
+    // Clock running, nothing offered
+    axi_seen_in_window = 0;
+    quiet_window = 1;
+    idle(1000);
+    open_window();
+    idle(4000);
+    close_window(active);
+    quiet_window = 0;
+    if (axi_seen_in_window) fail("AXI request while idle");
+
+    // Trigger pair straight out of idle
+    count_before = trig_count;
+    send_trigger(workload_address(0));
+    if (trig_fire_cycle != cycle) fail("trigger after idle not accepted at once");
+    send_trigger(workload_address(1));
+    if (trig_count != count_before + 2) fail("trigger pair after idle not accepted");
+    wait_chain(workload_address(2), 800, tag);
+    if (tag < 0) fail("trigger pair after idle started no stream");
+    else if (chain_first_position[tag] != 32768 + 2) fail($sformatf("stream after idle started at %0d, expected %0d", chain_first_position[tag], 32768 + 2));
+
+    // Idle again after the stream retires, then another pair
+    idle(600);
+    quiet_window = 1;
+    idle(1000);
+    quiet_window = 0;
+    send_trigger(workload_address(2048));
+    send_trigger(workload_address(2049));
+    wait_chain(workload_address(2050), 800, tag);
+    if (tag < 0) fail("second trigger pair after idle started no stream");
+    else if (tag != 0) fail($sformatf("stream after retirement took engine %0d, engine 0 is free", tag));
+    wait_quiet(300, 2000);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Resets
+  // ================================================================
+
+  task automatic test_reset_clk();
+    tpf_sequence seqs [$];
+    int tags [$];
+    int waited;
+    line_t first;
+    power_on();
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < 2; i++) seqs.push_back(make_sequence(200));
+    record(seqs);
+    reg_write(REG_CTRL, 32'h3);
+    start_all(seqs, tags);
+
+    // Catch a log burst half written, with reads and responses open
+    fork
+      drive_confirms(tags, 4, 1, cycle + 100000);
+    join_none
+    idle(100);
+    u_memory.trap_skip = 1;
+    u_memory.hold_b = 1;
+    u_memory.trap_w = 1;
+    waited = 0;
+    while (!(u_memory.trap_fired && u_memory.outstanding_reads() > 0 && u_memory.responses.size() > 0) && waited < 6000) begin
+      idle(1);
+      waited++;
+    end
+    if (waited >= 6000) fail("memory never held a half-written burst with reads and responses open");
+    $display("reset_clk: rst_n falls with %0d reads and %0d writes open in the memory", u_memory.outstanding_reads(), u_memory.outstanding_writes());
+    abort_triggers = 1;
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    reset_models();
+    idle(20);
+    abort_triggers = 0;
+    u_memory.trap_w = 0;
+    u_memory.hold_b = 0;
+
+    // First trigger waits at the port through the sweep
+    first = misc_address();
+    fork
+      send_trigger(first);
+    join_none
+    idle(2);
+    rst_n = 1;
+    wait_ready();
+    idle(2);
+    if (trig_fire_cycle != first_ready_cycle) fail($sformatf("first trigger accepted at cycle %0d, trig_ready rose at %0d", trig_fire_cycle, first_ready_cycle));
+
+    // Traffic after the reset
+    seqs.delete();
+    tags.delete();
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < 2; i++) seqs.push_back(make_sequence(100));
+    record(seqs);
+    reg_write(REG_CTRL, 32'h3);
+    start_all(seqs, tags);
+    drive_confirms(tags, 4, 1, cycle + 800);
+    wait_quiet(200, 3000);
+    check_counters();
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic slverr;
+    int length;
+    longint count_before;
+    power_on();
+    reg_write(REG_DISTANCE, 9);
+    reg_expect(REG_DISTANCE, 9);
+    apb_access(0, REG_DISTANCE, 0, data, slverr, length);
+    $display("reset_apb: a read takes %0d pclk cycles in the access phase", length);
+
+    // presetn alone, during a write that the clk side has taken
+    fork
+      apb_access(1, REG_DISTANCE, 7, data, slverr, length);
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        #2.0;
+        presetn = 0;
+      end
+    join
+    if (length >= 0) $display("reset_apb: write completed before presetn fell");
+    regs.write(REG_DISTANCE, 7);
+    repeat (3) @(negedge pclk);
+    if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0) fail("APB outputs not 0 while presetn is low");
+    presetn = 1;
+    apb_access(0, REG_DISTANCE, 0, data, slverr, length);
+    if (length < 0) fail("read in the first cycle after presetn did not complete");
+    else if (slverr === 1'b0 && data !== 32'd7) fail($sformatf("DISTANCE reads %0d after presetn, the write taken before it must stand", data));
+    reg_expect(REG_DISTANCE, 7, " after presetn");
+    reg_expect(REG_RETIRE, 256, " after presetn");
+    reg_expect(REG_TRIGGERS, 0, " after presetn");
+
+    // presetn during the sweep
+    clk_reset(4);
+    apb_access(1, REG_DISTANCE, 5, data, slverr, length);
+    if (slverr !== 1'b1) fail("write during the sweep did not end with pslverr");
+    if (length > 8) fail($sformatf("write during the sweep took %0d pclk cycles", length));
+    @(negedge pclk);
+    presetn = 0;
+    repeat (2) @(negedge pclk);
+    presetn = 1;
+    apb_access(1, REG_DISTANCE, 6, data, slverr, length);
+    if (length < 0) fail("write after presetn in the sweep did not complete");
+    if (slverr !== 1'b1) fail("write after presetn in the sweep did not end with pslverr");
+    if (seen_ready) fail("sweep ended before the second write, the case is not exercised");
+    wait_ready(0);
+
+    // First access once the sweep is over
+    apb_access(1, REG_DISTANCE, 11, data, slverr, length);
+    if (slverr === 1'b0) regs.write(REG_DISTANCE, 11);
+    reg_expect(REG_DISTANCE, regs.distance(), " after the sweep");
+
+    // rst_n alone, during a write
+    fork
+      apb_access(1, REG_DISTANCE, 8, data, slverr, length);
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        #1.0;
+        rst_n = 0;
+        reset_models();
+      end
+    join
+    if (length < 0 || length > 8) fail($sformatf("write overtaken by rst_n took %0d pclk cycles", length));
+    repeat (10) @(negedge pclk);
+    apb_access(0, REG_ID, 0, data, slverr, length);
+    if (slverr !== 1'b1) fail("read during rst_n did not end with pslverr");
+    if (length > 8) fail($sformatf("read during rst_n took %0d pclk cycles", length));
+    idle(1500);
+    apb_access(1, REG_RETIRE, 99, data, slverr, length);
+    if (slverr !== 1'b1) fail("write during a long rst_n did not end with pslverr");
+    @(negedge clk);
+    rst_n = 1;
+    wait_ready(0);
+    apb_access(0, REG_ID, 0, data, slverr, length);
+    if (slverr === 1'b0 && data !== ID_VALUE) fail($sformatf("ID reads %08h in the first access after the sweep", data));
+    reg_expect(REG_DISTANCE, 16, " after rst_n");
+    reg_expect(REG_RETIRE, 256, " after rst_n");
+
+    // Traffic still runs
+    begin
+      tpf_sequence seqs [$];
+      int tags [$];
+      reg_write(REG_CTRL, 32'h1);
+      seqs.push_back(make_sequence(40));
+      record(seqs);
+      reg_write(REG_CTRL, 32'h3);
+      start_all(seqs, tags);
+      wait_quiet(200, 2000);
+    end
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Register map
+  // ================================================================
+
+  task automatic test_registers();
+    logic [11:0] unmapped [$] = '{12'h01C, 12'h02C, 12'h03C, 12'h074, 12'h078, 12'h07C, 12'h080, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    logic [31:0] patterns [$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    logic [31:0] data;
+    power_on();
+
+    // Reset values
+    for (int offset = 0; offset < 12'h074; offset += 4) begin
+      if (reg_access(12'(offset)) == ACCESS_NONE) continue;
+      reg_expect(12'(offset), reg_reset_value(12'(offset), STREAMS), " at reset");
+    end
+
+    // Unmapped offsets
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, 1);
+      if (data !== 0) fail($sformatf("unmapped %03h reads %08h", unmapped[i], data));
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 1);
+    end
+
+    // Read-write fields and clamps
+    for (int offset = 0; offset < 12'h074; offset += 4) begin
+      if (reg_access(12'(offset)) != ACCESS_RW) continue;
+      foreach (patterns[i]) begin
+        reg_write(12'(offset), patterns[i]);
+        reg_expect(12'(offset), regs.get(12'(offset)));
+      end
+    end
+    begin
+      logic [11:0] clamp_offset [$] = '{REG_INDEX_SIZE, REG_INDEX_SIZE, REG_INDEX_SIZE, REG_INDEX_SIZE,
+                                        REG_LOG_SIZE, REG_LOG_SIZE, REG_LOG_SIZE, REG_LOG_SIZE,
+                                        REG_DISTANCE, REG_DISTANCE, REG_DISTANCE, REG_DISTANCE,
+                                        REG_RETIRE, REG_RETIRE, REG_RETIRE, REG_RETIRE,
+                                        REG_FILTER_AGE, REG_FILTER_AGE, REG_CTRL};
+      logic [31:0] clamp_value [$]  = '{7, 8, 24, 25,
+                                        5, 6, 24, 25,
+                                        3, 4, 16, 17,
+                                        15, 16, 32'hFFFF, 32'h1_0010,
+                                        0, 32'h1_2345, 32'h6};
+      foreach (clamp_offset[i]) begin
+        reg_write(clamp_offset[i], clamp_value[i]);
+        reg_expect(clamp_offset[i], reg_written_value(clamp_offset[i], clamp_value[i]),
+                   $sformatf(" after writing %0h", clamp_value[i]));
+      end
+    end
+
+    // Read-only registers ignore writes
+    for (int offset = 0; offset < 12'h074; offset += 4) begin
+      access_t kind;
+      kind = reg_access(12'(offset));
+      if (kind != ACCESS_RO && kind != ACCESS_COUNTER) continue;
+      reg_write(12'(offset), 32'hFFFF_FFFF);
+      if (offset == REG_STATUS) continue;
+      reg_expect(12'(offset), reg_reset_value(12'(offset), STREAMS), " after a write");
+    end
+    foreach (unmapped[i]) reg_write(unmapped[i], 32'h0, 1);
+
+    // Bases and sizes move the traffic
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_INDEX_BASE_LO, 32'hABCD_EF00);
+    reg_write(REG_INDEX_BASE_HI, 32'h0001_2345);
+    reg_write(REG_LOG_BASE_LO, 32'h1234_5640);
+    reg_write(REG_LOG_BASE_HI, 32'h0000_0003);
+    reg_write(REG_INDEX_SIZE, 12);
+    reg_write(REG_LOG_SIZE, 9);
+    reg_write(REG_DISTANCE, 16);
+    reg_write(REG_RETIRE, 256);
+    reg_write(REG_FILTER_AGE, 512);
+    log_model.clear(9);
+    idle(20);
+    repeat (700) send_trigger(misc_address());
+    idle(200);
+    for (int i = 0; i < 48; i++) begin
+      send_trigger(fresh_address(40, i % 16 + 16 * (i / 16 % 2)));
+      idle(20);
+    end
+    idle(200);
+    if (eviction_count == 0) fail("no eviction with the index table at 2^12 rows");
+
+    // Learn off: accepted, neither logged nor looked up
+    reg_write(REG_CTRL, 32'h0);
+    repeat (10) send_trigger(misc_address());
+    idle(20);
+    reg_write(REG_CTRL, 32'h1);
+    repeat (80) send_trigger(misc_address());
+    idle(300);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // AXI stress
+  // ================================================================
+
+  task automatic test_axi_stress();
+    tpf_sequence early;
+    tpf_sequence second;
+    tpf_sequence seqs [$];
+    tpf_sequence all [$];
+    int tags [$];
+    int tag;
+    longint count_before;
+    power_on();
+    u_memory.read_latency = 200;
+    u_memory.read_jitter = 60;
+    u_memory.write_latency = 30;
+    u_memory.write_jitter = 200;
+    u_memory.stall_percent = 25;
+    u_memory.reorder = 1;
+    u_memory.late_writes = 1;
+    reg_write(REG_CTRL, 32'h1);
+    early = make_sequence(40);
+    second = make_sequence(40);
+    all.push_back(early);
+    all.push_back(second);
+    for (int i = 0; i < 3; i++) begin
+      seqs.push_back(make_sequence(150));
+      all.push_back(seqs[i]);
+    end
+    record(all);
+    idle(600);
+
+    // A stream retired before its first line lands
+    reg_write(REG_RETIRE, 16);
+    reg_write(REG_CTRL, 32'h3);
+    count_before = pf_count;
+    start_stream(early);
+    idle(40);
+    reg_write(REG_RETIRE, 1000);
+    start_stream(second);
+    wait_chain(second.body[0], 900, tag);
+    if (tag < 0) fail("stream started beside a draining one never issued");
+    else if (tag != 1) fail($sformatf("stream started beside a draining one took engine %0d, engine 0 is not free yet", tag));
+    idle(600);
+    foreach (early.body[i]) begin
+      if (prefetch_times.exists(early.body[i])) fail($sformatf("retired stream prefetched %012h", early.body[i]));
+    end
+
+    // Several streams under stalls, reordering and late writes
+    pf_stalls = 1;
+    u_memory.r_errors = 2;
+    u_memory.b_errors = 1;
+    start_all(seqs, tags);
+    drive_confirms(tags, 4, 1, cycle + 2500);
+    wait_quiet(300, 4000);
+    pf_stalls = 0;
+    idle(400);
+    if (u_memory.r_errors_sent + u_memory.b_errors_sent != 3) fail("error responses were not all sent");
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Fill pipe
+  // ================================================================
+
+  task automatic fill_beat(bit beat);
+    @(negedge clk);
+    fill_in_data = random_fill();
+    fill_in_ctrl = {15'($urandom), beat};
+  endtask
+
+  task automatic test_fill_pipe();
+    int lengths [$] = '{1, 2, 3, 5, 8, 1, 1, 13};
+    longint checked;
+    power_on();
+    fill_manual = 1;
+
+    // Single beats and runs
+    repeat (20) begin
+      fill_beat(1);
+      repeat (1 + $urandom_range(3)) fill_beat(0);
+    end
+    foreach (lengths[i]) begin
+      repeat (lengths[i]) fill_beat(1);
+      repeat (1 + i % 3) fill_beat(0);
+    end
+
+    // A beat every cycle through a reset pulse
+    checked = fill_beats_checked;
+    fork
+      repeat (80) fill_beat(1);
+      begin
+        idle(30);
+        clk_reset(5);
+      end
+    join
+    repeat (4) fill_beat(0);
+    if (fill_beats_checked - checked < 78) fail($sformatf("only %0d beats seen through the reset pulse", fill_beats_checked - checked));
+    fill_manual = 0;
+    wait_ready();
+    reg_expect(REG_CTRL, 32'h3, " after the reset pulse");
+    $display("fill_pipe: %0d beats checked", fill_beats_checked);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Filter
+  // ================================================================
+
+  task automatic test_filter();
+    tpf_sequence duplicates;
+    tpf_sequence stride;
+    tpf_sequence stride_again;
+    tpf_sequence aged;
+    tpf_sequence aged_again;
+    line_t unique_lines [$];
+    line_t bank_lines [$];
+    line_t age_lines [$];
+    bit index_used [logic [7:0]];
+    int tag;
+    int run;
+    int longest;
+    longint filtered_before;
+    longint filtered_after;
+    longint drops;
+    longint chains_before;
+    int emitted;
+    power_on();
+    reg_write(REG_FILTER_AGE, 0);
+    reg_write(REG_DISTANCE, 12);
+    reg_write(REG_CTRL, 32'h1);
+
+    // Duplicates, banks alternating
+    for (int i = 0; i < 8; i++) unique_lines.push_back(body_address(i % 2));
+    duplicates = new();
+    duplicates.p = p_address();
+    duplicates.t = t_address();
+    begin
+      int order [12] = '{0, 1, 1, 2, 3, 1, 4, 0, 5, 6, 2, 7};
+      foreach (order[i]) duplicates.body.push_back(unique_lines[order[i]]);
+    end
+
+    // One bank, distinct filter indices
+    while (bank_lines.size() < 12) begin
+      line_t a;
+      a = body_address(0);
+      if (index_used.exists(filter_index(a))) continue;
+      index_used[filter_index(a)] = 1;
+      bank_lines.push_back(a);
+    end
+    stride = new();
+    stride.p = p_address();
+    stride.t = t_address();
+    stride.body = bank_lines;
+    stride_again = new();
+    stride_again.p = p_address();
+    stride_again.t = t_address();
+    stride_again.body = bank_lines;
+
+    // Aging
+    for (int i = 0; i < 12; i++) age_lines.push_back(body_address(i % 2));
+    aged = new();
+    aged.p = p_address();
+    aged.t = t_address();
+    aged.body = age_lines;
+    aged_again = new();
+    aged_again.p = p_address();
+    aged_again.t = t_address();
+    aged_again.body = age_lines;
+    record('{duplicates, stride, stride_again, aged, aged_again});
+    reg_write(REG_CTRL, 32'h3);
+
+    // Duplicates in one stream
+    read_counter(REG_FILTERED, filtered_before);
+    start_stream(duplicates);
+    wait_chain(duplicates.body[0], 500, tag);
+    if (tag < 0) fail("duplicate sequence started no stream");
+    idle(300);
+    read_counter(REG_FILTERED, filtered_after);
+    foreach (unique_lines[i]) begin
+      if (!prefetch_times.exists(unique_lines[i]) || prefetch_times[unique_lines[i]] != 1) begin
+        fail($sformatf("line %0d of the duplicate sequence prefetched %0d times, expected once", i,
+                       prefetch_times.exists(unique_lines[i]) ? prefetch_times[unique_lines[i]] : 0));
+      end
+    end
+    if (filtered_after - filtered_before != 4) fail($sformatf("FILTERED rose by %0d for 4 duplicates", filtered_after - filtered_before));
+
+    // Same-bank run overflows the write buffer
+    read_counter(REG_FILTER_DROPS, drops);
+    start_stream(stride);
+    wait_chain(stride.body[0], 500, tag);
+    if (tag < 0) fail("stride sequence started no stream");
+    idle(300);
+    begin
+      longint dropped;
+      read_counter(REG_FILTER_DROPS, dropped);
+      drops = dropped - drops;
+    end
+    run = 1;
+    longest = 1;
+    for (int i = 1; i < 12; i++) begin
+      if (prefetch_cycle.exists(bank_lines[i]) && prefetch_cycle.exists(bank_lines[i - 1]) &&
+          prefetch_cycle[bank_lines[i]] == prefetch_cycle[bank_lines[i - 1]] + 1) run++;
+      else run = 1;
+      if (run > longest) longest = run;
+    end
+    $display("filter: same-bank run of 12 issued with %0d back to back, %0d write-buffer drops", longest, drops);
+    if (longest >= 6 && drops == 0) fail("six or more same-bank grants back to back dropped no write-buffer entry");
+    if (drops > 12) fail($sformatf("%0d write-buffer drops for 12 inserts", drops));
+
+    // Second pass passes exactly the dropped ones, oldest first
+    read_counter(REG_FILTERED, filtered_before);
+    chains_before = chains_seen();
+    start_stream(stride_again);
+    idle(500);
+    read_counter(REG_FILTERED, filtered_after);
+    emitted = 0;
+    foreach (bank_lines[i]) begin
+      int times;
+      times = prefetch_times.exists(bank_lines[i]) ? prefetch_times[bank_lines[i]] : 0;
+      if (i < drops && times != 2) fail($sformatf("line %0d of the bank run was dropped from the write buffer but not prefetched again", i));
+      if (i >= drops && times != 1) fail($sformatf("line %0d of the bank run was prefetched %0d times, the filter holds it", i, times));
+    end
+    if (filtered_after - filtered_before != 12 - drops) fail($sformatf("FILTERED rose by %0d on the second pass, expected %0d", filtered_after - filtered_before, 12 - drops));
+
+    // Both banks cleared by aging
+    reg_write(REG_FILTER_AGE, 8);
+    start_stream(aged);
+    wait_chain(aged.body[0], 500, tag);
+    if (tag < 0) fail("aging sequence started no stream");
+    idle(200);
+    repeat (20) begin
+      send_trigger(misc_address());
+      idle(3);
+    end
+    idle(50);
+    start_stream(aged_again);
+    idle(500);
+    foreach (age_lines[i]) begin
+      int times;
+      times = prefetch_times.exists(age_lines[i]) ? prefetch_times[age_lines[i]] : 0;
+      if (times != 2) fail($sformatf("line %0d prefetched %0d times, aging should have let it through again", i, times));
+    end
+    wait_quiet(300, 2000);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Row hazards
+  // ================================================================
+
+  task automatic test_row_hazards();
+    tpf_sequence quick;
+    tpf_sequence spaced;
+    tpf_sequence fetched;
+    line_t a;
+    line_t x;
+    line_t y;
+    line_t b;
+    line_t c [$];
+    line_t m;
+    line_t n;
+    line_t o;
+    line_t q [$];
+    longint reads_before;
+    longint drops_before;
+    longint drops_after;
+    int tag;
+    int set;
+    row_t expected;
+    power_on();
+    reg_write(REG_CTRL, 32'h1);
+
+    // Pair after a miss, update in flight and update after the fill
+    quick = make_sequence(16);
+    record('{quick});
+    spaced = make_sequence(16);
+    idle(160);
+    send_trigger(spaced.p);
+    idle(300);
+    spaced.t_position = log_model.count;
+    send_trigger(spaced.t);
+    foreach (spaced.body[i]) send_trigger(spaced.body[i]);
+    idle(160);
+
+    // X, A, A, B with A's row on chip
+    a = p_address();
+    x = misc_address();
+    y = misc_address();
+    b = t_address();
+    for (int i = 0; i < 16; i++) c.push_back(body_address());
+    send_trigger(a);
+    idle(200);
+    send_trigger(y);
+    idle(200);
+    send_trigger(x);
+    send_trigger(a);
+    send_trigger(a);
+    send_trigger(b);
+    foreach (c[i]) send_trigger(c[i]);
+    idle(160);
+
+    // Two misses on one row in flight
+    m = p_address();
+    n = misc_address();
+    o = misc_address();
+    for (int i = 0; i < 4; i++) q.push_back(body_address());
+    read_counter(REG_UPDATE_DROPS, drops_before);
+    reads_before = row_reads_of(m);
+    send_trigger(m);
+    send_trigger(n);
+    send_trigger(m);
+    send_trigger(o);
+    foreach (q[i]) send_trigger(q[i]);
+    idle(300);
+    read_counter(REG_UPDATE_DROPS, drops_after);
+    if (row_reads_of(m) - reads_before != 1) fail($sformatf("%0d row reads for two misses on one row", row_reads_of(m) - reads_before));
+    if (drops_after - drops_before != 1) fail($sformatf("UPDATE_DROPS rose by %0d, the second update of a pending row must be dropped once", drops_after - drops_before));
+
+    // Keep the replay of M and N clear of the next sequence
+    pad_log();
+
+    // Row written back to memory, then a stream from the fetched row
+    fetched = make_sequence(16);
+    record('{fetched});
+    set = int'(row_set(row_index(fetched.p, regs.index_size())));
+    for (int i = 0; i < 8; i++) begin
+      send_trigger(fresh_address(set, 100 + i));
+      idle(20);
+    end
+    idle(300);
+    expected = '0;
+    expected[31:0] = signature(fetched.p);
+    expected[32 +: 56] = {24'(fetched.t_position), signature(fetched.t)};
+    if (!evicted_rows.exists(row_address(fetched.p))) fail("row not written back after eight misses in its set");
+    else if (evicted_rows[row_address(fetched.p)] !== expected) begin
+      fail($sformatf("written-back row is %064h, expected %064h", evicted_rows[row_address(fetched.p)], expected));
+    end
+
+    // Replays
+    reg_write(REG_CTRL, 32'h3);
+    start_stream(quick);
+    wait_chain(quick.body[0], 500, tag);
+    if (tag < 0) fail("pair recorded while its row was in flight started no stream");
+    start_stream(spaced);
+    wait_chain(spaced.body[0], 500, tag);
+    if (tag < 0) fail("pair recorded after its row's fill started no stream");
+    send_trigger(a);
+    send_trigger(b);
+    wait_chain(c[0], 500, tag);
+    if (tag < 0) fail("A then B after X, A, A, B started no stream");
+    send_trigger(a);
+    send_trigger(a);
+    wait_chain(b, 500, tag);
+    if (tag < 0) fail("A then A after X, A, A, B started no stream, the first update was lost");
+    send_trigger(m);
+    send_trigger(n);
+    wait_chain(m, 500, tag);
+    if (tag < 0) fail("pair recorded beside a pending row started no stream");
+    start_stream(fetched);
+    wait_chain(fetched.body[0], 800, tag);
+    if (tag < 0) fail("row fetched from memory started no stream");
+    else if (chain_first_position[tag] != fetched.t_position + 1) fail("stream from a fetched row skipped entries with no trigger after it");
+    wait_quiet(300, 2000);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Streams
+  // ================================================================
+
+  task automatic test_streams();
+    tpf_sequence lonely;
+    tpf_sequence behind;
+    tpf_sequence unused;
+    line_t x;
+    line_t y;
+    line_t z;
+    int tag;
+    int main_tag;
+    longint started;
+    longint retires_before;
+    longint retires_after;
+    longint chains_before;
+    logic [31:0] status;
+    power_on();
+    credit_check = 0;
+    reg_write(REG_CTRL, 32'h1);
+    lonely = make_sequence(40);
+    behind = make_sequence(120);
+    unused = make_sequence(20);
+    record('{lonely, behind, unused});
+    reg_write(REG_CTRL, 32'h3);
+
+    // A stream that nothing confirms retires
+    reg_write(REG_RETIRE, 300);
+    read_counter(REG_RETIRES, retires_before);
+    start_stream(lonely);
+    started = cycle;
+    wait_chain(lonely.body[0], 500, tag);
+    if (tag < 0) begin
+      fail("lone stream did not start");
+    end else begin
+      while (cycle < started + 150) idle(1);
+      reg_read(REG_STATUS, status);
+      if (!status[16 + tag]) fail($sformatf("stream %0d not active 150 cycles after its start", tag));
+      while (cycle < started + 520) idle(1);
+      reg_read(REG_STATUS, status);
+      if (status[16 + tag]) fail($sformatf("stream %0d still active 520 cycles after its start, RETIRE is 300", tag));
+      read_counter(REG_RETIRES, retires_after);
+      if (retires_after - retires_before != 1) fail($sformatf("RETIRES rose by %0d for one retired stream", retires_after - retires_before));
+      if (issued[tag] != regs.distance()) fail($sformatf("unconfirmed stream issued %0d, DISTANCE is %0d", issued[tag], regs.distance()));
+    end
+    reg_write(REG_RETIRE, 256);
+    idle(200);
+
+    // Started behind the demand, the skip catches up
+    chains_before = chains_seen();
+    start_stream(behind);
+    started = cycle;
+    foreach (behind.body[i]) begin
+      send_trigger(behind.body[i], prefetch_times.exists(behind.body[i]));
+      idle(9);
+    end
+    main_tag = -1;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (chain_active[s] && chain_first_cycle[s] > started && chain_first_position[s] > behind.t_position &&
+          chain_first_position[s] <= behind.t_position + 120 &&
+          (main_tag < 0 || chain_first_cycle[s] < chain_first_cycle[main_tag])) main_tag = s;
+    end
+    if (main_tag < 0) begin
+      fail("stream behind the demand never issued");
+    end else begin
+      longint skipped;
+      skipped = chain_first_position[main_tag] - behind.t_position - 1;
+      $display("streams: behind the demand, stream %0d skipped %0d entries, %0d confirmations, %0d issued",
+               main_tag, skipped, stream_confirms[main_tag], issued[main_tag]);
+      if (skipped < 4) fail($sformatf("stream behind the demand skipped only %0d entries", skipped));
+      if (stream_confirms[main_tag] < 60) fail($sformatf("stream behind the demand got %0d confirmations, it did not catch up", stream_confirms[main_tag]));
+      if (chains[main_tag] != 1 + (main_tag == tag ? 1 : 0)) fail("stream behind the demand restarted");
+    end
+    wait_quiet(300, 3000);
+    idle(300);
+
+    // Learn and prefetch controls
+    reg_write(REG_CTRL, 32'h2);
+    repeat (10) send_trigger(misc_address());
+    idle(20);
+    reg_write(REG_CTRL, 32'h1);
+    chains_before = chains_seen();
+    start_stream(unused);
+    idle(400);
+    if (chains_seen() != chains_before) fail("stream started with CTRL.prefetch clear");
+
+    // Short loop starts streams inside the staging lines, which wait
+    reg_write(REG_RETIRE, 4000);
+    x = misc_address();
+    y = misc_address();
+    z = misc_address();
+    send_trigger(x);
+    idle(150);
+    send_trigger(y);
+    idle(150);
+    send_trigger(z);
+    idle(150);
+    reg_write(REG_CTRL, 32'h3);
+    repeat (30) begin
+      send_trigger(x);
+      idle(3);
+      send_trigger(y);
+      idle(3);
+      send_trigger(z);
+      idle(3);
+    end
+    pad_log();
+    idle(600);
+    if (!prefetch_times.exists(z)) fail("stream started inside the staging lines never issued");
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Dispatch
+  // ================================================================
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":    test_workload();
+      "partial":     test_partial();
+      "idle":        test_idle();
+      "reset_clk":   test_reset_clk();
+      "reset_apb":   test_reset_apb();
+      "registers":   test_registers();
+      "axi_stress":  test_axi_stress();
+      "fill_pipe":   test_fill_pipe();
+      "filter":      test_filter();
+      "row_hazards": test_row_hazards();
+      "streams":     test_streams();
+      "slot0":       test_slot0();
+      default:       fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
