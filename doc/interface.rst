@@ -167,9 +167,9 @@ Ordering rules
 
 * Responses with one ID return in request order (AXI rule). The block accepts
   any order across IDs.
-* The block never presents a W beat before the AW handshake of its burst.
-  Bursts are never interleaved, and W data follows AW order. The next AW is
-  presented no earlier than the cycle of the previous burst's last W beat.
+* A W beat is presented no earlier than the cycle in which the AW of its
+  burst is presented, and it may be accepted before the AW handshake, as
+  AXI4 allows. Bursts are never interleaved, and W data follows AW order.
 * Reads are arbitrated round robin over the row cache and the streams, and
   writes round robin between evictions and log lines, at each burst.
 * ``axi_rready`` is low in reset. Otherwise it falls only while a beat held

@@ -512,9 +512,10 @@ and ``axi_rready`` is registered from its occupancy. It therefore falls only
 while a beat held there belongs to a stream whose refill buffer is full.
 
 Writes come from the eviction table (AWID 0) and the log appender (AWID 1),
-chosen round robin at each burst. The W beats of a burst follow the AW
-handshake by at least one cycle, bursts are never interleaved, and the next
-AW is presented no earlier than the last W beat of the previous burst.
+chosen round robin at each burst. A W beat is presented no earlier than the
+cycle in which its burst's AW is presented, and it may be accepted before the
+AW handshake, as AXI4 allows. Bursts are never interleaved, and W data
+follows AW order.
 
 A non-zero RRESP or BRESP counts in AXI_ERRORS, and read data is used as
 returned.
