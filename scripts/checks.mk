@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------
+# checks.mk
+# Own checks of the targets that sign-off does not measure
+# ------------------------------------------------------------------
+
+# Gate-level simulation command, the same as the scan simulation's
+GATE_SIM    ?= $(SCAN_SIM)
+CHECK_DIR   := $(BUILD_DIR)/checks
+CHECK_NET   ?= $(SYNTH_NETLIST)
+VT_DESIGN   ?= $(BUILD_DIR)/7_final.def
+TREE_DEF    ?= $(BUILD_DIR)/4_cts.def
+PLACED_DEF  ?= $(BUILD_DIR)/3_place.def
+POWER_DIR   := $(BUILD_DIR)/power
+CASES       := tests/cases/own_checks
+
+.PHONY: own-checks own-checks-fault reset-xcheck gated-flops vt-share sram-enables power-runs \
+        power-ratio clock-report reset-xcheck-fault gated-flops-fault vt-share-fault \
+        sram-enables-fault power-ratio-fault clock-report-fault
+
+own-checks: reset-xcheck gated-flops vt-share sram-enables power-ratio clock-report
+
+own-checks-fault: reset-xcheck-fault gated-flops-fault vt-share-fault sram-enables-fault \
+                  power-ratio-fault clock-report-fault
+
+reset-xcheck:
+	SIM="$(SIM)" scripts/reset_xcheck $(CHECK_DIR)/reset_rtl
+	GATE_SIM="$(GATE_SIM)" scripts/reset_xcheck --netlist $(CHECK_NET) $(CHECK_DIR)/reset_netlist
+
+gated-flops:
+	scripts/gated_flops $(CHECK_NET)
+
+vt-share:
+	scripts/vt_share $(VT_DESIGN)
+
+sram-enables:
+	GATE_SIM="$(GATE_SIM)" scripts/sram_enables --netlist $(CHECK_NET) $(CHECK_DIR)/sram_enables
+
+# One power run of the sign-off command for each workload
+power-runs:
+	for workload in workload partial idle; do \
+	  signoff run signoff/$(DESIGN).toml --only power -D workload=$$workload --out $(POWER_DIR)/$$workload; \
+	done
+
+power-ratio:
+	scripts/power_ratio $(POWER_DIR)
+
+clock-report:
+	for corner in slow fast; do \
+	  DEF=$(TREE_DEF) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/clock_report.tcl || exit 1; \
+	done
+
+# Bad inputs, each of which must fail its check
+reset-xcheck-fault:
+	SIM="$(SIM)" scripts/reset_xcheck --drop-reset tpf_issue.sv:queue_valid_q --expect-fail $(CHECK_DIR)/reset_fault
+
+gated-flops-fault:
+	scripts/gated_flops --expect-fail $(CASES)/gated_flops_ungated.v
+
+vt-share-fault:
+	scripts/vt_share --expect-fail $(CASES)/vt_share_over.def
+
+sram-enables-fault:
+	GATE_SIM="$(GATE_SIM)" scripts/sram_enables --netlist $(CHECK_NET) --tests idle \
+	  --open-gate 'u_issue.g_bank[1].u_filter.u_gate.u_icg' --expect-fail $(CHECK_DIR)/sram_enables_fault
+
+power-ratio-fault:
+	scripts/power_ratio --expect-fail $(CASES)/power_ratio_idle_over
+
+clock-report-fault:
+	DEF=$(PLACED_DEF) CORNER=slow EXPECT_FAIL=1 PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/clock_report.tcl
