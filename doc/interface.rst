@@ -172,10 +172,10 @@ Ordering rules
   AXI4 allows. Bursts are never interleaved, and W data follows AW order.
 * Reads are arbitrated round robin over the row cache and the streams, and
   writes round robin between evictions and log lines, at each burst.
-* ``axi_rready`` is low in reset. Otherwise it falls only while a beat held
-  in the block's two-entry R input buffer belongs to a stream whose refill
-  buffer is full. Row beats never hold it low, because a row read is issued
-  only with a landing place reserved. ``axi_bready`` is high out of reset.
+* ``axi_rready`` is low in reset. Otherwise it falls only while the beat
+  held in the block's R input register belongs to a stream whose refill
+  buffer is full, or is a row beat (ID 0) and the two-entry row landing is
+  full. ``axi_bready`` is high out of reset.
 * Every valid is low while the clock domain is in reset or in the sweep, and
   nothing is outstanding when the sweep ends, because the slave is reset by
   ``rst_n`` too.
@@ -266,7 +266,8 @@ domain alone.
    ======  ===============  ======  ===========  =======  ==========================================================
 
 DISTANCE and RETIRE act from the cycle after the write. A write to
-FILTER_AGE restarts its trigger count. INDEX_BASE, INDEX_SIZE, LOG_BASE and
+FILTER_AGE restarts its trigger count when the clock domain performs it,
+before the access completes. INDEX_BASE, INDEX_SIZE, LOG_BASE and
 LOG_SIZE are meant to be written while CTRL is 0 and STATUS shows no active
 stream. A write at another time keeps the block live and its AXI traffic
 legal, but which rows, log lines and prefetches follow is not specified.

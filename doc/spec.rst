@@ -188,7 +188,7 @@ Candidates and lookahead entries
 A candidate is {valid, sig[31:0], ptr[23:0]} decoded from one successor slot.
 A candidate set holds four candidates and the fill-buffer id of its trigger
 when that trigger missed or was pending (otherwise none). A lookahead-queue
-entry is {valid, line[45:0]}.
+entry is {valid, sig[31:0]}, the signature of the granted line address.
 
 Hash functions
 ==============
@@ -254,7 +254,7 @@ for a read whose data is used or for a write.
    Tags         Read at E1 in all four ways for a trigger with CTRL.learn = 1. Written at E2 in the victim
                 way of an allocating miss. Written with zero in all four ways of set i in sweep cycle i.
    Chunks       Written one entry per cycle from the stream's refill buffer. Read one entry per cycle at
-                most, to refill the head register or to discard a skipped entry.
+                most, to refill the head entries or to discard a skipped entry.
    Log staging  Written at a trigger's E1, word p[5:0] of buffer p[6]. Read one word per cycle while the
                 buffer is written out.
    Filter       Read at a grant edge in the bank of the granted address. A write-buffer entry is written
@@ -365,10 +365,10 @@ A and set A the new set. It also holds every stream's lookahead queue (LQ).
 
 The match for T follows these rules in order.
 
-1. Streams: for every active stream s and slot j = 0 to 3 of LQ[s], T's
-   address is compared with the entry (46 bits, entry valid). The lowest s
-   with a hit wins, and within it the lowest j. LQ[s] pops j + 1 entries and
-   s receives ``confirm``. No other stream is changed.
+1. Streams: for every active stream s and slot j = 0 to 3 of LQ[s], sig(T)
+   is compared with the entry (32 bits, entry valid). The lowest s with a hit
+   wins, and within it the lowest j. LQ[s] pops j + 1 entries and s receives
+   ``confirm``. No other stream is changed.
 2. Candidates: if rule 1 found nothing and CTRL.prefetch is 1, the first
    valid candidate whose signature equals sig(T) wins, set A before set B and
    slot 0 first within a set. A stream starts at ptr + 1 (mod 2^m) with skip 0
@@ -383,16 +383,24 @@ served request that finds no free engine. With CTRL.prefetch at 0 fill start
 requests are discarded without a count. No start is checked against the
 pointers of running streams. STARTS counts every stream started.
 
-The start outputs are registered at the match edge, so a started engine
-leaves the free state at the edge after it. The match unit does not count an
-engine as free in the cycle after it started it. The LQ of the started engine
-is cleared at the match edge.
+The start outputs are registered at the match edge, so a started engine sees
+the start in the cycle after the match and leaves the free state at the edge
+after that. The match unit does not count an engine as free in the cycle in
+which its start is presented. The LQ of a started engine is empty, because
+the retirement that freed the engine cleared it.
 
-The lookahead queue of each stream has 16 entries of 46 bits, entry 0 the
-oldest. Every address granted for stream s is pushed. A push and a pop in one
-cycle both apply. A start or a retirement clears the queue and wins over a
-push in the same cycle. ``credit[s]`` is high while the occupancy of LQ[s] is
-below D = DISTANCE.
+The lookahead queue of each stream has 16 entries of 32 bits, entry 0 the
+oldest. The signature of every address granted for stream s is pushed. It is
+written at the edge after the grant, but the compare of rule 1 and the credit
+count it from the grant edge on, so the queue behaves as if it were written
+at the grant edge. A push and a pop in one cycle both apply. A retirement
+clears the queue and wins over a push in the same cycle. ``credit[s]`` is
+high while the occupancy of LQ[s] is below D = DISTANCE.
+
+Two different line addresses can share a signature, so a trigger can confirm
+a stream whose next address it is not. For unrelated addresses this happens
+with a probability of about 2^-32 per compare, which a confirmation
+tolerates.
 
 Stream engines
 ==============
@@ -420,13 +428,16 @@ beats, to LOG_BASE + 64L) is requested only when all of these hold:
 
 Lines are requested in order L, L + 1, ... modulo R. Each line lands from the
 refill buffer one entry per cycle into its slot, and a line slot is free again
-when its eight entries have been issued or discarded.
+when its eight entries have been read into the head entries or discarded.
 
 Head, skip and requests
 -----------------------
 
-The head register holds the next address to issue, read ahead from the chunk,
-so that the stream can be granted in consecutive cycles. Before its first
+The head entry holds the next address to issue, and two more entries hold
+the addresses after it, read ahead from the chunk. A chunk read is made only
+when these entries and the read in flight leave a place without counting a
+grant in the same cycle, and three entries still let the stream be granted
+in consecutive cycles. Before its first
 grant the stream discards one entry per cycle while its skip counter is
 non-zero. The counter starts at the start's initial skip and counts each
 ``unmatched`` pulse from the cycle after the start until the first grant,
@@ -448,8 +459,8 @@ Issue arbiter and filter
 
 The issue arbiter grants one stream per cycle, round robin from the stream
 after the last one granted, among the streams with ``req`` and ``credit``
-high. The granted address is pushed into the stream's LQ at the grant edge,
-whether or not the filter later drops it.
+high. The signature of the granted address is pushed into the stream's LQ
+(Section 8), whether or not the filter later drops the address.
 
 The filter runs in two cycles. In the grant cycle G the filter macro of the
 address's bank is read at the filter index, and the valid flop is read. In
@@ -467,6 +478,11 @@ the same line passes.
 Every FILTER_AGE accepted triggers (0: never) all 256 valid flops of one bank
 are cleared, bank 0 first and then alternating. The write-buffer entries are
 kept. A write into the cleared bank at the same edge sets its valid flop.
+
+A write to FILTER_AGE restarts the trigger count, and the bank order goes on
+from where it was. The count restarts in the cycle after the clock domain
+performs the write, which lies before the APB access completes, so a trigger
+accepted while the access is in progress can fall in either period.
 
 ``pf_valid``, ``pf_addr`` and ``pf_tag`` are registered. ``pf_ready`` stalls
 the pipeline through a skid buffer, so no combinational path runs from
@@ -504,12 +520,18 @@ The block has one AXI4 master port with 4-bit IDs, 52-bit byte addresses and
 lengths and ordering rules are given in the Zaurak-TPF Interface, Section 3.
 
 Reads are arbitrated round robin over the row cache and the ``STREAMS``
-stream requests. A read is issued only when its data has a reserved place.
-Row beats go through the two-entry row landing to the row cache. Stream beats
-go through the stream's two-beat refill buffer into its chunk at one entry
-per cycle, eight cycles a line. The R channel has a two-entry input buffer,
-and ``axi_rready`` is registered from its occupancy. It therefore falls only
-while a beat held there belongs to a stream whose refill buffer is full.
+stream requests. A chunk read is issued only when its line has a reserved
+slot in the chunk. The row cache issues a row read for every fill buffer
+that holds a miss, so up to eight row reads are in flight. Row beats go
+through the two-entry row landing to the row cache, and stream beats through
+the stream's two-beat refill buffer into its chunk at one entry per cycle,
+eight cycles a line.
+
+Every R beat is first held in the R input register, and ``axi_rready`` is a
+registered decision made from what that register will hold. It falls only
+while the held beat belongs to a stream whose refill buffer is full, or is a
+row beat and the row landing is full. A landing place that a fill write frees
+counts as free from the edge after that write.
 
 Writes come from the eviction table (AWID 0) and the log appender (AWID 1),
 chosen round robin at each burst. A W beat is presented no earlier than the
@@ -538,8 +560,18 @@ Resets
 
 ``rst_n`` resets the clock domain and ``presetn`` the pclk domain. Each is
 asynchronous at its pin and passes a two-flop reset synchronizer in its own
-domain. The block is in reset from the second ``clk`` edge after ``rst_n``
-falls to the second edge after it rises, and the pclk side likewise.
+domain. The clock domain adds a third flop after its synchronizer, so it is in
+reset from the third ``clk`` edge after ``rst_n`` falls to the third edge
+after it rises. The pclk side is in reset from the second ``pclk`` edge after
+``presetn`` falls to the second edge after it rises.
+
+The registers that drive ``trig_ready``, ``pf_valid``, ``axi_awvalid``,
+``axi_wvalid``, ``axi_arvalid``, ``axi_rready`` and ``axi_bready`` are cleared
+from the second stage, one cycle ahead of the rest of the clock domain, and no
+logic follows them. Each of these ports is therefore low in every cycle in
+which the clock domain is in reset, and no port takes a transfer while the
+logic behind it is in reset. ``axi_rready`` and ``axi_bready`` rise in the
+first cycle after the reset.
 
 Every flop has a synchronous reset, because the ASAP7 scan flops have none,
 except the fill pipe, the pclk-side address and data hold registers, the
@@ -599,9 +631,20 @@ a stream is active. Every unit and stream gate enable is a function of the
 registered state of the current cycle, so the edge after a trigger's
 acceptance already reaches every unit it needs.
 
-Every block, unit and stream gate enable is forced high while the
+Every block, unit, stream and queue gate enable is an OR of flop outputs,
+because after clock tree synthesis these gates see the clock well ahead of
+the registers. Each unit keeps a busy flag in a flop, set a cycle ahead from
+its own state and from the flops of other units that can give it work. A
+lookahead queue's gate sits on the block clock beside the match unit's gate
+and opens while its stream is active, and register-level gates below it
+select the entries that change. The issue arbiter and the AXI master also
+open while any stream is active, since a grant or a chunk read needs one.
+
+Every block, unit, stream and queue gate enable is forced high while the
 synchronized reset or the sweep is active, and every gate is open while
-``scan_en`` is high. The macro gates follow their access enables in reset and
+``scan_en`` is high. The block gate and the gates of the issue arbiter and
+the AXI master also open in the cycle before the reset, in which the port
+registers clear. The macro gates follow their access enables in reset and
 in the sweep, since the macros hold no reset state (the tag macros are
 accessed in the sweep).
 

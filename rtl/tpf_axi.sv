@@ -10,6 +10,7 @@ module tpf_axi
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             rst_early,
   input  logic                             sweep,
   input  logic                             scan_en,
 
@@ -60,6 +61,7 @@ module tpf_axi
   output logic                             rr_gnt,
   output logic                             rl_valid,
   output logic [ROW_W-1:0]                 rl_data,
+  input  logic                             rl_free,
 
   // Evictions
   input  logic                             ev_req,
@@ -81,6 +83,7 @@ module tpf_axi
   output logic                             lb_valid,
 
   // Chunk reads and landing
+  input  logic [STREAMS-1:0]               active,
   input  logic [STREAMS-1:0]               lr_req,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [STREAMS-1:0][ADDR_W-1:0]   lr_addr,
@@ -105,6 +108,7 @@ module tpf_axi
   localparam int READS_MAX   = FILLBUF_N + 4 * STREAMS;
   localparam int READS_W     = $clog2(READS_MAX + 1);
   localparam int WRITES_W    = 4;
+  localparam int LANDING_N   = 2;
 
   // ----------------------------------------------------------------
   // Unit clock
@@ -203,7 +207,7 @@ module tpf_axi
   assign rr_gnt       = ar_accept && ar_pick[0];
   assign lr_gnt       = ar_accept ? ar_pick[SOURCES-1:1] : '0;
 
-  assign axi_arvalid = ar_valid_q && ready;
+  assign axi_arvalid = ar_valid_q;
   assign axi_arid    = ar_id_q;
   assign axi_araddr  = {ar_addr_q, 5'd0};
   assign axi_arlen   = {7'd0, ar_long_q};
@@ -213,10 +217,19 @@ module tpf_axi
   assign ar_fire = axi_arvalid && axi_arready;
   assign ar_free = !ar_valid_q || ar_fire;
 
+  // The port valid clears from the early reset, so it is low in every
+  // cycle of the reset without a gate after the flop.
+  always_ff @(posedge unit_clk) begin
+    if (rst_early || rst) begin
+      ar_valid_q <= 1'b0;
+    end else if (ar_free) begin
+      ar_valid_q <= ar_skid_valid_q || ar_accept;
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       ar_last_q       <= '0;
-      ar_valid_q      <= 1'b0;
       ar_id_q         <= '0;
       ar_long_q       <= 1'b0;
       ar_skid_valid_q <= 1'b0;
@@ -227,7 +240,6 @@ module tpf_axi
         ar_last_q <= ar_pick_id;
       end
       if (ar_free) begin
-        ar_valid_q      <= ar_skid_valid_q || ar_accept;
         ar_skid_valid_q <= 1'b0;
         if (ar_skid_valid_q) begin
           ar_id_q   <= ar_skid_id_q;
@@ -260,7 +272,9 @@ module tpf_axi
   // ----------------------------------------------------------------
   // Every beat is registered first. rready for the next cycle is low
   // only if the beat held then belongs to a stream whose refill slot
-  // for it is still occupied.
+  // for it is still occupied, or is a row beat and the row landing is
+  // full. A landing place freed by the row cache counts from the edge
+  // after its release pulse.
   logic                    r_valid_q;
   logic [3:0]              r_id_q;
   logic                    r_last_q;
@@ -275,12 +289,17 @@ module tpf_axi
   logic                    r_held_blocked;
   logic [STREAMS-1:0][1:0] refill_valid;
   logic [STREAMS-1:0][1:0] refill_valid_next;
+  logic                    r_row;
+  logic [1:0]              landing_q;
+  logic [1:0]              landing_next;
+  logic                    landing_full_next;
 
-  assign axi_rready = r_ready_q && !rst;
+  assign axi_rready = r_ready_q;
   assign r_fire     = axi_rvalid && axi_rready;
+  assign r_row      = r_id_q == 4'd0;
 
   always_comb begin
-    r_blocked = 1'b0;
+    r_blocked = r_row && landing_q == 2'(LANDING_N);
     for (int s = 0; s < STREAMS; s++) begin
       r_stream[s] = r_id_q == 4'(s + 1);
       if (r_stream[s] && refill_valid[s][r_last_q]) begin
@@ -295,8 +314,8 @@ module tpf_axi
   // Both outcomes are formed in parallel, so the handshake only
   // selects between a new beat and the held one.
   always_comb begin
-    r_new_blocked  = 1'b0;
-    r_held_blocked = 1'b0;
+    r_new_blocked  = axi_rid == 4'd0 && landing_full_next;
+    r_held_blocked = r_row && landing_full_next;
     for (int s = 0; s < STREAMS; s++) begin
       if (axi_rid == 4'(s + 1) && refill_valid_next[s][axi_rlast]) begin
         r_new_blocked = 1'b1;
@@ -308,15 +327,23 @@ module tpf_axi
     r_held_blocked = r_held_blocked && r_valid_q && !r_move;
   end
 
+  // rready clears from the early reset alone, so that it is low in
+  // exactly the cycles of the reset.
+  always_ff @(posedge unit_clk) begin
+    if (rst_early) begin
+      r_ready_q <= 1'b0;
+    end else begin
+      r_ready_q <= r_fire ? !r_new_blocked : !r_held_blocked;
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       r_valid_q <= 1'b0;
       r_id_q    <= '0;
       r_last_q  <= 1'b0;
-      r_ready_q <= 1'b0;
       r_error_q <= 1'b0;
     end else begin
-      r_ready_q <= r_fire ? !r_new_blocked : !r_held_blocked;
       r_error_q <= r_fire && axi_rresp != 2'b00;
       if (r_fire) begin
         r_valid_q <= 1'b1;
@@ -338,8 +365,20 @@ module tpf_axi
   // ----------------------------------------------------------------
   // Row landing
   // ----------------------------------------------------------------
-  assign rl_valid = r_valid_q && r_id_q == 4'd0;
-  assign rl_data  = r_data_q;
+  // The count of landing places taken matches the row cache's two-entry
+  // landing, with each release seen a cycle late.
+  assign rl_valid          = r_valid_q && r_row && landing_q != 2'(LANDING_N);
+  assign rl_data           = r_data_q;
+  assign landing_next      = landing_q + 2'(rl_valid) - 2'(rl_free);
+  assign landing_full_next = landing_next == 2'(LANDING_N);
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      landing_q <= '0;
+    end else begin
+      landing_q <= landing_next;
+    end
+  end
 
   // ----------------------------------------------------------------
   // Refill buffers
@@ -353,6 +392,10 @@ module tpf_axi
     logic [1:0]                 slot_valid_q;
     logic [1:0][3:0][LINE_W-1:0] slot_data_q;
     logic [2:0]                 entry_q;
+    logic                       lw_valid_q;
+    logic [2:0]                 lw_entry_q;
+    logic [LINE_W-1:0]          lw_data_q;
+    logic                       lw_last_q;
 
     assign push  = r_valid_q && r_stream[s] && !slot_valid_q[r_last_q];
     assign drain = slot_valid_q[entry_q[2]];
@@ -389,11 +432,30 @@ module tpf_axi
       end
     end
 
+    // The entry leaves from a register, because the chunk lies across
+    // the block from the refill buffers.
+    always_ff @(posedge unit_clk) begin
+      if (rst) begin
+        lw_valid_q <= 1'b0;
+        lw_last_q  <= 1'b0;
+      end else begin
+        lw_valid_q <= drain;
+        lw_last_q  <= drain && entry_q == 3'd7;
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (drain) begin
+        lw_entry_q <= entry_q;
+        lw_data_q  <= slot_data_q[entry_q[2]][entry_q[1:0]];
+      end
+    end
+
     assign refill_valid[s] = slot_valid_q;
-    assign lw_valid[s]     = drain;
-    assign lw_entry[s]     = entry_q;
-    assign lw_data[s]      = slot_data_q[entry_q[2]][entry_q[1:0]];
-    assign lw_last[s]      = drain && entry_q == 3'd7;
+    assign lw_valid[s]     = lw_valid_q;
+    assign lw_entry[s]     = lw_entry_q;
+    assign lw_data[s]      = lw_data_q;
+    assign lw_last[s]      = lw_last_q;
   end
 
   // ----------------------------------------------------------------
@@ -452,13 +514,13 @@ module tpf_axi
   logic                   in_go;
   logic                   to_skid;
 
-  assign axi_awvalid = aw_valid_q && ready;
+  assign axi_awvalid = aw_valid_q;
   assign axi_awid    = {3'd0, aw_id_q};
   assign axi_awaddr  = {aw_addr_q, 5'd0};
   assign axi_awlen   = {7'd0, aw_id_q};
   assign axi_awsize  = 3'd5;
   assign axi_awburst = 2'b01;
-  assign axi_wvalid  = w_valid_q && ready;
+  assign axi_wvalid  = w_valid_q;
   assign axi_wdata   = w_data_q;
   assign axi_wstrb   = '1;
   assign axi_wlast   = w_last_q;
@@ -469,11 +531,29 @@ module tpf_axi
   assign in_go   = w_accept && !wk_valid_q && w_free && (!w_in_first || aw_free);
   assign to_skid = w_accept && !in_go;
 
+  // The port valids clear from the early reset
+  always_ff @(posedge unit_clk) begin
+    if (rst_early || rst) begin
+      aw_valid_q <= 1'b0;
+      w_valid_q  <= 1'b0;
+    end else begin
+      if ((skid_go && wk_first_q) || (in_go && w_in_first)) begin
+        aw_valid_q <= 1'b1;
+      end else if (aw_free) begin
+        aw_valid_q <= 1'b0;
+      end
+
+      if (skid_go || in_go) begin
+        w_valid_q <= 1'b1;
+      end else if (w_free) begin
+        w_valid_q <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      aw_valid_q   <= 1'b0;
       aw_id_q      <= 1'b0;
-      w_valid_q    <= 1'b0;
       w_last_q     <= 1'b0;
       wk_valid_q   <= 1'b0;
       wk_first_q   <= 1'b0;
@@ -486,17 +566,11 @@ module tpf_axi
       end
 
       if ((skid_go && wk_first_q) || (in_go && w_in_first)) begin
-        aw_valid_q <= 1'b1;
-        aw_id_q    <= skid_go ? wk_id_q : w_in_id;
-      end else if (aw_free) begin
-        aw_valid_q <= 1'b0;
+        aw_id_q <= skid_go ? wk_id_q : w_in_id;
       end
 
       if (skid_go || in_go) begin
-        w_valid_q <= 1'b1;
-        w_last_q  <= skid_go ? wk_last_q : w_in_last;
-      end else if (w_free) begin
-        w_valid_q <= 1'b0;
+        w_last_q <= skid_go ? wk_last_q : w_in_last;
       end
 
       if (to_skid) begin
@@ -530,12 +604,22 @@ module tpf_axi
   // Write responses
   // ----------------------------------------------------------------
   logic b_fire;
+  logic b_ready_q;
   logic eb_valid_q;
   logic lb_valid_q;
   logic b_error_q;
 
-  assign axi_bready = !rst;
+  assign axi_bready = b_ready_q;
   assign b_fire     = axi_bvalid && axi_bready;
+
+  // bready is low in exactly the cycles of the reset
+  always_ff @(posedge unit_clk) begin
+    if (rst_early) begin
+      b_ready_q <= 1'b0;
+    end else begin
+      b_ready_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -588,28 +672,44 @@ module tpf_axi
   // ----------------------------------------------------------------
   // Busy and unit gate enable
   // ----------------------------------------------------------------
-  assign busy = read_pending_q != '0
-             || write_pending_q != '0
-             || ar_valid_q
-             || ar_skid_valid_q
-             || aw_valid_q
-             || w_valid_q
-             || wk_valid_q
-             || r_valid_q
-             || |refill_valid
-             || eb_valid_q
-             || lb_valid_q
-             || r_error_q
-             || b_error_q
-             || read_done_q
-             || write_done_q;
+  // Busy is registered a cycle ahead from the state and the requests.
+  // A chunk read needs an active stream, so the active bits open the
+  // gate for it.
+  logic busy_now;
+
+  assign busy_now = read_pending_q != '0
+                 || write_pending_q != '0
+                 || ar_valid_q
+                 || ar_skid_valid_q
+                 || aw_valid_q
+                 || w_valid_q
+                 || wk_valid_q
+                 || r_valid_q
+                 || |refill_valid
+                 || |lw_valid
+                 || landing_q != '0
+                 || eb_valid_q
+                 || lb_valid_q
+                 || r_error_q
+                 || b_error_q
+                 || read_done_q
+                 || write_done_q;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= busy_now || rr_req || ev_req || log_req || |lr_req;
+    end
+  end
 
   assign unit_enable = busy
                     || rr_req
                     || ev_req
                     || log_req
-                    || |lr_req
+                    || |active
                     || rst
+                    || rst_early
                     || sweep;
 
 endmodule

@@ -10,10 +10,12 @@ module tpf_issue
 ) (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           rst_early,
   input  logic                           sweep,
   input  logic                           scan_en,
 
   // Streams
+  input  logic [STREAMS-1:0]             active,
   input  logic [STREAMS-1:0]             req,
   input  logic [STREAMS-1:0][LINE_W-1:0] addr,
   input  logic [STREAMS-1:0]             credit,
@@ -22,7 +24,7 @@ module tpf_issue
   // Lookahead queue push
   output logic                           push_valid,
   output logic [3:0]                     push_stream,
-  output logic [LINE_W-1:0]              push_addr,
+  output logic [SIG_W-1:0]               push_sig,
 
   // Prefetch port
   output logic                           pf_valid,
@@ -33,6 +35,7 @@ module tpf_issue
   // Filter aging
   input  logic                           trig_pulse,
   input  logic [15:0]                    filter_age,
+  input  logic                           filter_age_restart,
 
   // Events and state
   output logic                           ev_prefetch,
@@ -67,6 +70,8 @@ module tpf_issue
   logic                read_valid_q;
   logic [LINE_W-1:0]   read_addr_q;
   logic [3:0]          read_stream_q;
+  logic                read_bank_q;
+  logic [SIG_W-1:0]    read_sig_q;
   logic                check_valid_q;
   logic [LINE_W-1:0]   check_addr_q;
   logic [3:0]          check_stream_q;
@@ -87,6 +92,9 @@ module tpf_issue
   logic [STREAMS-1:0]  pick;
   logic [STREAM_W-1:0] pick_id;
   logic [LINE_W-1:0]   pick_addr;
+  logic [STREAMS-1:0]  parity;
+  logic                pick_bank;
+  logic                grant_valid;
   logic [STREAM_W-1:0] last_q;
   logic [2:0]          queue_count;
   logic [3:0]          occupancy;
@@ -119,13 +127,18 @@ module tpf_issue
     end
   end
 
+  // The filter bank of each head is formed beside the arbitration, so
+  // the pick only selects it.
   always_comb begin
-    pick_id = '0;
+    pick_id   = '0;
     pick_addr = '0;
+    pick_bank = 1'b0;
     for (int i = 0; i < STREAMS; i++) begin
+      parity[i] = filter_bank(addr[i]);
       if (pick[i]) begin
-        pick_id = pick_id | STREAM_W'(i);
+        pick_id   = pick_id | STREAM_W'(i);
         pick_addr = pick_addr | addr[i];
+        pick_bank = pick_bank | parity[i];
       end
     end
   end
@@ -141,9 +154,14 @@ module tpf_issue
   assign can_grant = occupancy < 4'(QUEUE_N);
 
   assign grant       = can_grant ? pick : '0;
-  assign push_valid  = can_grant && |eligible;
-  assign push_stream = 4'(pick_id);
-  assign push_addr   = pick_addr;
+  assign grant_valid = can_grant && |eligible;
+
+  // The lookahead queue takes the grant from the read stage, a cycle on.
+  // The signature has its own register, because it fans out to every
+  // queue entry of the match unit.
+  assign push_valid  = read_valid_q;
+  assign push_stream = read_stream_q;
+  assign push_sig    = read_sig_q;
 
   // ----------------------------------------------------------------
   // Write buffer
@@ -172,7 +190,7 @@ module tpf_issue
   logic [1:0][FTAG_W-1:0]        bank_rdata;
   logic [1:0][255:0]             filter_valid_q;
 
-  assign read_bank  = filter_bank(read_addr_q);
+  assign read_bank  = read_bank_q;
   assign read_index = filter_index(read_addr_q);
 
   always_comb begin
@@ -321,7 +339,7 @@ module tpf_issue
     end
   end
 
-  assign pf_valid = queue_valid_q[0] && !rst;
+  assign pf_valid = queue_valid_q[0];
   assign pf_addr  = queue_addr_q[0];
   assign pf_tag   = queue_tag_q[0];
 
@@ -336,7 +354,7 @@ module tpf_issue
   logic        age_end;
   logic        age_clear_q;
 
-  assign age_end = trig_pulse && filter_age != 16'd0 && age_count_q >= filter_age;
+  assign age_end = trig_pulse && filter_age != 16'd0 && age_count_q >= filter_age && !filter_age_restart;
 
   // ----------------------------------------------------------------
   // State
@@ -354,7 +372,6 @@ module tpf_issue
       check_stream_q   <= '0;
       check_bank_q     <= 1'b0;
       check_stored_q   <= 1'b0;
-      queue_valid_q    <= '0;
       queue_tag_q      <= '0;
       buffer_valid_q   <= '0;
       filter_valid_q   <= '0;
@@ -365,13 +382,13 @@ module tpf_issue
       ev_filtered_q    <= 1'b0;
       ev_filter_drop_q <= 1'b0;
     end else begin
-      if (push_valid) begin
+      if (grant_valid) begin
         last_q <= pick_id;
       end
 
       // Read stage
-      read_valid_q  <= push_valid;
-      read_stream_q <= push_stream;
+      read_valid_q  <= grant_valid;
+      read_stream_q <= 4'(pick_id);
 
       // Check stage
       check_valid_q  <= read_valid_q;
@@ -380,12 +397,14 @@ module tpf_issue
       check_stored_q <= read_valid_q && filter_valid_q[read_bank][read_index];
 
       // Output queue and write buffer
-      queue_valid_q  <= queue_valid_next;
       queue_tag_q    <= queue_tag_next;
       buffer_valid_q <= buffer_valid_next;
 
-      // Valid bits, a write after the bank clear
-      if (trig_pulse && filter_age != 16'd0) begin
+      // Valid bits, a write after the bank clear. A write of FILTER_AGE
+      // restarts the count, and a trigger in that cycle is not counted.
+      if (filter_age_restart) begin
+        age_count_q <= 16'd1;
+      end else if (trig_pulse && filter_age != 16'd0) begin
         age_count_q <= age_end ? 16'd1 : age_count_q + 16'd1;
       end
       age_clear_q <= age_end;
@@ -403,10 +422,22 @@ module tpf_issue
     end
   end
 
+  // The port valid clears from the early reset, so pf_valid is low in
+  // every cycle of the reset without a gate after the flop.
+  always_ff @(posedge unit_clk) begin
+    if (rst_early || rst) begin
+      queue_valid_q <= '0;
+    end else begin
+      queue_valid_q <= queue_valid_next;
+    end
+  end
+
   // Addresses and tags are qualified by the valid bits
   always_ff @(posedge unit_clk) begin
-    if (push_valid) begin
-      read_addr_q <= push_addr;
+    if (grant_valid) begin
+      read_addr_q <= pick_addr;
+      read_bank_q <= pick_bank;
+      read_sig_q  <= line_sig(pick_addr);
     end
     if (read_valid_q) begin
       check_addr_q <= read_addr_q;
@@ -424,19 +455,33 @@ module tpf_issue
   // ----------------------------------------------------------------
   // Busy and unit gate enable
   // ----------------------------------------------------------------
-  assign busy = read_valid_q
-             || check_valid_q
-             || queue_valid_q[0]
-             || buffer_valid_q[0]
-             || ev_prefetch_q
-             || ev_filtered_q
-             || ev_filter_drop_q
-             || age_clear_q;
+  // Busy is registered a cycle ahead. A grant needs an active stream,
+  // so the active bits open the gate for it.
+  logic busy_now;
+
+  assign busy_now = read_valid_q
+                 || check_valid_q
+                 || queue_valid_q[0]
+                 || buffer_valid_q[0]
+                 || ev_prefetch_q
+                 || ev_filtered_q
+                 || ev_filter_drop_q
+                 || age_clear_q;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= busy_now || grant_valid || trig_pulse;
+    end
+  end
 
   assign unit_enable = busy
-                    || |eligible
+                    || |active
                     || trig_pulse
+                    || filter_age_restart
                     || rst
+                    || rst_early
                     || sweep;
 
 endmodule

@@ -18,7 +18,7 @@ module tpf_logapp
   input  logic              learn,
 
   // Configuration
-  input  logic [4:0]        log_size,
+  input  logic [PTR_W-1:0]  log_mask,
   input  logic [51:6]       log_base,
 
   // Positions
@@ -57,7 +57,7 @@ module tpf_logapp
   logic [PTR_W-1:0] position_mask;
   logic [20:0]      line_mask;
 
-  assign position_mask = {PTR_W{1'b1}} >> (5'd24 - log_size);
+  assign position_mask = log_mask;
   assign line_mask     = position_mask[PTR_W-1:3];
 
   // ----------------------------------------------------------------
@@ -137,11 +137,17 @@ module tpf_logapp
   // Each beat is held until log_ack. Beat 1 follows in the cycle after
   // beat 0 is taken, which the AXI master relies on. The line address
   // is registered while the words are read, eight cycles before use.
+  // The add takes two steps, the low bits with their carry first,
+  // within the eight word reads.
   logic [45:0] line_address_q;
+  logic [21:0] line_low_q;
 
   always_ff @(posedge unit_clk) begin
     if (fetch) begin
-      line_address_q <= log_base + {25'd0, drain_line_q};
+      line_low_q <= {1'b0, log_base[26:6]} + {1'b0, drain_line_q};
+    end
+    if (fetch_valid_q) begin
+      line_address_q <= {log_base[51:27] + 25'(line_low_q[21]), line_low_q[20:0]};
     end
   end
 
@@ -226,10 +232,21 @@ module tpf_logapp
   // ----------------------------------------------------------------
   // Busy and unit gate enable
   // ----------------------------------------------------------------
-  assign busy = |full_q
-             || fetch_valid_q
-             || line_ready_q
-             || ev_log_drop_q;
+  // Busy is registered a cycle ahead. Only a trigger starts new work.
+  logic busy_now;
+
+  assign busy_now = |full_q
+                 || fetch_valid_q
+                 || line_ready_q
+                 || ev_log_drop_q;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= busy_now || t1_valid;
+    end
+  end
 
   assign unit_enable = busy
                     || t1_valid

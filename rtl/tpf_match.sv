@@ -10,14 +10,14 @@ module tpf_match
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         sweep,
   input  logic                         scan_en,
 
   input  logic                         m_valid,
-  input  logic [LINE_W-1:0]            m_addr,
   input  logic [SIG_W-1:0]             m_sig,
   input  logic                         prefetch_en,
   input  logic [4:0]                   distance,
-  input  logic [4:0]                   log_size,
+  input  logic [PTR_W-1:0]             log_mask,
 
   input  logic                         c4_valid,
   input  logic [3:0]                   c4_miss_fb,
@@ -37,9 +37,10 @@ module tpf_match
 
   input  logic                         push_valid,
   input  logic [3:0]                   push_stream,
-  input  logic [LINE_W-1:0]            push_addr,
+  input  logic [SIG_W-1:0]             push_sig,
 
   input  logic [STREAMS-1:0]           stream_free,
+  input  logic [STREAMS-1:0]           stream_active,
   input  logic [STREAMS-1:0]           stream_retire,
 
   output logic [STREAMS-1:0]           start,
@@ -64,18 +65,20 @@ module tpf_match
   // ----------------------------------------------------------------
   // Unit clock gate
   // ----------------------------------------------------------------
+  // The lookahead queues hang on their own gates beside this one, so
+  // every term here is a flop of this unit or of the trigger unit and
+  // the row cache.
   logic unit_clk;
   logic unit_enable;
   logic fill_start_valid;
 
   assign unit_enable = rst
+                     | sweep
                      | m_valid
                      | c4_valid
                      | fl_valid
                      | fs_valid
-                     | fill_start_valid
-                     | push_valid
-                     | (|stream_retire);
+                     | busy;
 
   tpf_clkgate u_unit_gate (
     .CLK  (clk),
@@ -88,7 +91,9 @@ module tpf_match
   // Candidate sets
   // ----------------------------------------------------------------
   // Sets are held as cand_new (loaded at E4), A and B. A fill load
-  // follows its set through the shift that a trigger makes at E5.
+  // follows its set through the shift that a trigger makes at E5. Each
+  // pointer is kept as ptr + 1, the start position, so no add follows
+  // the search.
   logic [SUCC_N-1:0]            cand_valid [SETS];
   logic [SUCC_N-1:0][SIG_W-1:0] cand_sig   [SETS];
   logic [SUCC_N-1:0][PTR_W-1:0] cand_ptr   [SETS];
@@ -99,12 +104,22 @@ module tpf_match
   logic [SUCC_N-1:0][PTR_W-1:0] loaded_ptr   [SETS];
   logic [3:0]                   loaded_fb    [SETS];
 
+  logic [SUCC_N-1:0][PTR_W-1:0] c4_next_ptr;
+  logic [SUCC_N-1:0][PTR_W-1:0] fl_next_ptr;
+
+  always_comb begin
+    for (int j = 0; j < SUCC_N; j++) begin
+      c4_next_ptr[j] = c4_cand_ptr[j] + PTR_W'(1);
+      fl_next_ptr[j] = fl_cand_ptr[j] + PTR_W'(1);
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < SETS; i++) begin
       if (fl_valid && fl_fb != NO_FB && cand_fb[i] == fl_fb) begin
         loaded_valid[i] = fl_cand_valid;
         loaded_sig[i]   = fl_cand_sig;
-        loaded_ptr[i]   = fl_cand_ptr;
+        loaded_ptr[i]   = fl_next_ptr;
         loaded_fb[i]    = NO_FB;
       end else begin
         loaded_valid[i] = cand_valid[i];
@@ -152,7 +167,7 @@ module tpf_match
   always_ff @(posedge unit_clk) begin
     if (c4_valid) begin
       cand_sig[SET_NEW] <= c4_cand_sig;
-      cand_ptr[SET_NEW] <= c4_cand_ptr;
+      cand_ptr[SET_NEW] <= c4_next_ptr;
     end else begin
       cand_sig[SET_NEW] <= loaded_sig[SET_NEW];
       cand_ptr[SET_NEW] <= loaded_ptr[SET_NEW];
@@ -202,39 +217,67 @@ module tpf_match
   assign confirm   = winner;
   assign unmatched = m_valid & ~(|stream_hit);
 
-  for (genvar s = 0; s < STREAMS; s++) begin : g_queue
-    logic [LQ_DEPTH-1:0][LINE_W-1:0] queue_entry;
-    logic [LQ_DEPTH-1:0]             queue_valid;
-    logic                            queue_clk;
-    logic                            queue_enable;
-    logic                            push_here;
-    logic [LQ_DEPTH-1:0]             tail;
-    logic [LQ_DEPTH-1:0][LINE_W-1:0] pushed_entry;
-    logic [LQ_DEPTH-1:0]             pushed_valid;
-    logic [WINDOW-1:0]               first_hit;
-    logic [LQ_DEPTH-1:0][LINE_W-1:0] shifted_entry;
-    logic [LQ_DEPTH-1:0]             shifted_valid;
-    logic [LQ_DEPTH-1:0][LINE_W-1:0] next_entry;
-    logic [LQ_DEPTH-1:0]             next_valid;
+  // A granted address reaches its queue a cycle after the grant, from
+  // the issue arbiter's read stage. Until it is written it stands at
+  // the tail as a pending push, which the window compare and the credit
+  // count as an entry, so a queue behaves as if written at the grant.
+  logic                push_match;
+  logic [LQ_DEPTH-1:0] distance_below;
 
-    // Window compare
+  assign push_match = push_valid & (push_sig == m_sig);
+
+  always_comb begin
+    for (int k = 0; k < LQ_DEPTH; k++) begin
+      distance_below[k] = (distance == 5'(k + 2));
+    end
+  end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_queue
+    logic [LQ_DEPTH-1:0][SIG_W-1:0] queue_entry;
+    logic [LQ_DEPTH-1:0]            queue_valid;
+    logic                           queue_clk;
+    logic                           queue_enable;
+    logic                           push_here;
+    logic [LQ_DEPTH-1:0]            tail;
+    logic [LQ_DEPTH-1:0][SIG_W-1:0] pushed_entry;
+    logic [LQ_DEPTH-1:0]            pushed_valid;
+    logic [WINDOW-1:0]              first_hit;
+    logic [LQ_DEPTH-1:0][SIG_W-1:0] shifted_entry;
+    logic [LQ_DEPTH-1:0]            shifted_valid;
+    logic [LQ_DEPTH-1:0][SIG_W-1:0] next_entry;
+    logic [LQ_DEPTH-1:0]            next_valid;
+    logic [LQ_DEPTH-1:0]            entry_load;
+
+    assign push_here = push_valid & (push_stream == 4'(s));
+
+    // First free entry
+    always_comb begin
+      for (int k = 0; k < LQ_DEPTH; k++) begin
+        if (k == 0) begin
+          tail[k] = ~queue_valid[k];
+        end else begin
+          tail[k] = ~queue_valid[k] & queue_valid[k-1];
+        end
+      end
+    end
+
+    // Window compare, the pending push included
     for (genvar j = 0; j < WINDOW; j++) begin : g_slot
-      assign slot_hit[s][j] = queue_valid[j]
-                            & (queue_entry[j] == m_addr)
+      assign slot_hit[s][j] = ((queue_valid[j] & (queue_entry[j] == m_sig))
+                               | (push_here & tail[j] & push_match))
                             & ~stream_retire[s];
     end
 
     assign stream_hit[s] = m_valid & (|slot_hit[s]);
 
-    assign push_here = push_valid & (push_stream == 4'(s));
-
+    // Open while the stream is active: every push, pop and clear falls
+    // in such a cycle, and the registers below keep their own enables.
     assign queue_enable = rst
-                        | push_here
-                        | stream_hit[s]
-                        | stream_retire[s];
+                        | sweep
+                        | stream_active[s];
 
     tpf_clkgate u_lq_gate (
-      .CLK  (unit_clk),
+      .CLK  (clk),
       .EN   (queue_enable),
       .SE   (scan_en),
       .GCLK (queue_clk)
@@ -243,14 +286,9 @@ module tpf_match
     // Push lands at the first free entry, before the pop shift
     always_comb begin
       for (int k = 0; k < LQ_DEPTH; k++) begin
-        if (k == 0) begin
-          tail[k] = ~queue_valid[k];
-        end else begin
-          tail[k] = ~queue_valid[k] & queue_valid[k-1];
-        end
         pushed_valid[k] = queue_valid[k] | (push_here & tail[k]);
         if (push_here && tail[k]) begin
-          pushed_entry[k] = push_addr;
+          pushed_entry[k] = push_sig;
         end else begin
           pushed_entry[k] = queue_entry[k];
         end
@@ -275,21 +313,27 @@ module tpf_match
         shifted_valid[k] = 1'b0;
         for (int j = 0; j < WINDOW; j++) begin
           if (k + j + 1 < LQ_DEPTH) begin
-            shifted_entry[k] = shifted_entry[k] | (pushed_entry[k + j + 1] & {LINE_W{first_hit[j]}});
+            shifted_entry[k] = shifted_entry[k] | (pushed_entry[k + j + 1] & {SIG_W{first_hit[j]}});
             shifted_valid[k] = shifted_valid[k] | (pushed_valid[k + j + 1] & first_hit[j]);
           end
         end
       end
     end
 
-    // Pop by the winner, retire clears
+    // Pop by the winner, retire clears. An entry loads only on a pop or
+    // on its own push, so the winner, which arrives last, drives one
+    // enable and one select per entry rather than every entry bit.
     always_comb begin
       for (int k = 0; k < LQ_DEPTH; k++) begin
-        if (winner[s]) begin
+        entry_load[k] = winner[s] | (push_here & tail[k]);
+        if (push_here && tail[k] && !winner[s]) begin
+          next_entry[k] = push_sig;
+        end else begin
           next_entry[k] = shifted_entry[k];
+        end
+        if (winner[s]) begin
           next_valid[k] = shifted_valid[k];
         end else begin
-          next_entry[k] = pushed_entry[k];
           next_valid[k] = pushed_valid[k] & ~stream_retire[s];
         end
       end
@@ -306,10 +350,16 @@ module tpf_match
     end
 
     always_ff @(posedge queue_clk) begin
-      queue_entry <= next_entry;
+      for (int k = 0; k < LQ_DEPTH; k++) begin
+        if (entry_load[k]) begin
+          queue_entry[k] <= next_entry[k];
+        end
+      end
     end
 
-    assign credit[s] = ~(|(queue_valid & distance_select));
+    // Occupancy below distance, a pending push counted
+    assign credit[s] = ~(|(queue_valid & distance_select))
+                     & ~(push_here & (|(queue_valid & distance_below)));
   end
 
   // ----------------------------------------------------------------
@@ -353,17 +403,20 @@ module tpf_match
   // ----------------------------------------------------------------
   // Stream start
   // ----------------------------------------------------------------
-  logic [PTR_W-1:0]   ptr_mask;
+  // The start is registered, so an engine sees it a cycle after the
+  // match and leaves the free state at the edge after that. An engine
+  // started at the last edge is therefore not counted as free.
   logic [PTR_W-1:0]   fill_start_ptr;
   logic [SKIP_W-1:0]  fill_start_skip;
   logic               trigger_start;
   logic               fill_serve;
   logic               start_request;
+  logic [STREAMS-1:0] engine_open;
   logic               engine_free;
   logic [STREAMS-1:0] lowest_free;
   logic               fill_overflow;
-
-  assign ptr_mask = ~({PTR_W{1'b1}} << log_size);
+  logic [PTR_W-1:0]   next_ptr;
+  logic [SKIP_W-1:0]  next_skip;
 
   assign trigger_start = m_valid
                        & prefetch_en
@@ -372,26 +425,25 @@ module tpf_match
 
   assign fill_serve    = fill_start_valid & prefetch_en & ~trigger_start;
   assign start_request = trigger_start | fill_serve;
-  assign engine_free   = |stream_free;
+  assign engine_open   = stream_free & ~start;
+  assign engine_free   = |engine_open;
 
   always_comb begin
     logic earlier_free;
     earlier_free = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
-      lowest_free[s] = stream_free[s] & ~earlier_free;
-      earlier_free   = earlier_free | stream_free[s];
+      lowest_free[s] = engine_open[s] & ~earlier_free;
+      earlier_free   = earlier_free | engine_open[s];
     end
   end
 
-  assign start = lowest_free & {STREAMS{start_request}};
-
   always_comb begin
     if (trigger_start) begin
-      start_ptr  = (found_ptr + PTR_W'(1)) & ptr_mask;
-      start_skip = '0;
+      next_ptr  = found_ptr & log_mask;
+      next_skip = '0;
     end else begin
-      start_ptr  = fill_start_ptr & ptr_mask;
-      start_skip = fill_start_skip;
+      next_ptr  = fill_start_ptr & log_mask;
+      next_skip = fill_start_skip;
     end
   end
 
@@ -421,14 +473,36 @@ module tpf_match
   end
 
   // ----------------------------------------------------------------
-  // Events
+  // Start and event registers
   // ----------------------------------------------------------------
   // Both drops count as start drops. They have separate pulses because
   // a trigger start without a free engine and a fill start that finds
   // the register full can fall in one cycle.
-  assign ev_start          = start_request & engine_free;
-  assign ev_start_drop     = start_request & ~engine_free;
-  assign ev_start_overflow = fill_overflow;
-  assign busy              = fill_start_valid;
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      start             <= '0;
+      ev_start          <= 1'b0;
+      ev_start_drop     <= 1'b0;
+      ev_start_overflow <= 1'b0;
+    end else begin
+      start             <= lowest_free & {STREAMS{start_request}};
+      ev_start          <= start_request & engine_free;
+      ev_start_drop     <= start_request & ~engine_free;
+      ev_start_overflow <= fill_overflow;
+    end
+  end
+
+  // Pointer and skip, qualified by start
+  always_ff @(posedge unit_clk) begin
+    if (start_request) begin
+      start_ptr  <= next_ptr;
+      start_skip <= next_skip;
+    end
+  end
+
+  assign busy = fill_start_valid
+              | ev_start
+              | ev_start_drop
+              | ev_start_overflow;
 
 endmodule

@@ -46,10 +46,11 @@ module tpf_regs #(
   output logic [51:5]        index_base,
   output logic [4:0]         index_size,
   output logic [51:6]        log_base,
-  output logic [4:0]         log_size,
+  output logic [23:0]        log_mask,
   output logic [4:0]         distance,
   output logic [15:0]        retire_cycles,
-  output logic [15:0]        filter_age
+  output logic [15:0]        filter_age,
+  output logic               filter_age_restart
 );
 
   // ----------------------------------------------------------------
@@ -103,6 +104,11 @@ module tpf_regs #(
     end
   endfunction
 
+  // Position mask of a ring of 2^m entries
+  function automatic logic [23:0] mask_of(input logic [4:0] size);
+    mask_of = (24'd1 << size) - 24'd1;
+  endfunction
+
   function automatic logic [STEP_W-1:0] count_ones(input logic [STREAMS-1:0] bits);
     count_ones = '0;
     for (int i = 0; i < STREAMS; i++) begin
@@ -111,6 +117,7 @@ module tpf_regs #(
   endfunction
 
   logic                req_sync;
+  logic [4:0]          log_size;
   logic                armed;
   logic                access;
   logic                write_hit;
@@ -130,7 +137,6 @@ module tpf_regs #(
   logic [1:0]          axi_error_held;
   logic [1:0]          start_drop_held;
   logic [STEP_W-1:0]   step [COUNTERS];
-  logic                stepping;
   logic [31:0]         counter [COUNTERS];
   logic [31:0]         read_data;
   logic                read_error;
@@ -210,26 +216,40 @@ module tpf_regs #(
     step[START_DROPS]  = STEP_W'(start_drop_held[0]) + STEP_W'(start_drop_held[1]);
   end
 
-  assign stepping = trigger_held
-                  | prefetch_held
-                  | filtered_held
-                  | start_held
-                  | (|retire_held)
-                  | hit_held
-                  | miss_held
-                  | update_drop_held
-                  | fill_drop_held
-                  | log_drop_held
-                  | filter_drop_held
-                  | (|axi_error_held)
-                  | (|start_drop_held);
-
   // ----------------------------------------------------------------
   // Unit clock gate
   // ----------------------------------------------------------------
-  assign busy = req_sync || ack || !armed || stepping || (status_ready != ready);
+  // Busy is registered a cycle ahead from the handshake state, the
+  // event pulses and the reset. The request synchronizer wakes the
+  // block itself.
+  logic busy_held;
+  logic event_any;
 
-  assign unit_enable = busy || rst || sweep;
+  assign event_any = ev_trigger
+                   | ev_prefetch
+                   | ev_filtered
+                   | ev_start
+                   | (|ev_retire)
+                   | ev_hit
+                   | ev_miss
+                   | ev_update_drop
+                   | ev_fill_drop
+                   | ev_log_drop
+                   | ev_filter_drop
+                   | (|ev_axi_error)
+                   | (|ev_start_drop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_held <= 1'b1;
+    end else begin
+      busy_held <= ack | ~armed | event_any | req_sync | sweep;
+    end
+  end
+
+  assign busy = busy_held | req_sync;
+
+  assign unit_enable = busy_held || req_sync || rst || sweep;
 
   tpf_clkgate u_unit_gate (
     .CLK  (clk),
@@ -335,6 +355,7 @@ module tpf_regs #(
       distance      <= 5'd16;
       retire_cycles <= 16'd256;
       filter_age    <= 16'd512;
+      log_mask      <= mask_of(5'd16);
     end else if (write_hit) begin
       case (word_addr)
         ADDR_CTRL: begin
@@ -346,12 +367,24 @@ module tpf_regs #(
         ADDR_INDEX_SIZE:    index_size        <= clamp5(req_wdata[4:0], 5'd8, 5'd24);
         ADDR_LOG_BASE_LO:   log_base[31:6]    <= req_wdata[31:6];
         ADDR_LOG_BASE_HI:   log_base[51:32]   <= req_wdata[19:0];
-        ADDR_LOG_SIZE:      log_size          <= clamp5(req_wdata[4:0], 5'd6, 5'd24);
+        ADDR_LOG_SIZE: begin
+          log_size <= clamp5(req_wdata[4:0], 5'd6, 5'd24);
+          log_mask <= mask_of(clamp5(req_wdata[4:0], 5'd6, 5'd24));
+        end
         ADDR_DISTANCE:      distance          <= clamp5(req_wdata[4:0], 5'd4, 5'd16);
         ADDR_RETIRE:        retire_cycles     <= (req_wdata[15:0] < 16'd16) ? 16'd16 : req_wdata[15:0];
         ADDR_FILTER_AGE:    filter_age        <= req_wdata[15:0];
         default: ;
       endcase
+    end
+  end
+
+  // A FILTER_AGE write restarts the aging count in the issue arbiter
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      filter_age_restart <= 1'b0;
+    end else begin
+      filter_age_restart <= write_hit && word_addr == ADDR_FILTER_AGE;
     end
   end
 

@@ -17,7 +17,7 @@ module tpf_rowcache
   input  logic                         learn,
   input  logic [4:0]                   index_size,
   input  logic [51:5]                  index_base,
-  input  logic [4:0]                   log_size,
+  input  logic [PTR_W-1:0]             log_mask,
   input  logic [PTR_W-1:0]             log_pos_now,
 
   output logic                         sweep,
@@ -44,6 +44,7 @@ module tpf_rowcache
 
   input  logic                         rl_valid,
   input  logic [ROW_W-1:0]             rl_data,
+  output logic                         rl_free,
 
   output logic                         ev_req,
   output logic [ADDR_W-1:0]            ev_addr,
@@ -111,7 +112,7 @@ module tpf_rowcache
 
   tpf_clkgate u_unit_gate (
     .CLK  (clk),
-    .EN   (busy | t1_valid | rst),
+    .EN   (busy | t1_valid | rst | sweep_active),
     .SE   (scan_en),
     .GCLK (unit_clk)
   );
@@ -179,13 +180,14 @@ module tpf_rowcache
   logic [1:0]                       evict_head;
   logic [1:0]                       evict_tail;
 
-  // Row landing slots
+  // Row read order and landing slots
+  logic [2:0]                       order_fb [FILLBUF_N];
+  logic [2:0]                       order_head;
+  logic [2:0]                       order_tail;
   logic [SLOTS-1:0]                 slot_valid;
-  logic [SLOTS-1:0]                 slot_landed;
   logic [2:0]                       slot_fb   [SLOTS];
   logic [ROW_W-1:0]                 slot_data [SLOTS];
   logic                             slot_head;
-  logic                             slot_tail;
   logic                             slot_land;
 
   // Fill write: selected from registered state, done unless a cycle-1
@@ -760,8 +762,24 @@ module tpf_rowcache
     end
   end
 
+  // Base plus row index in two halves. The upper half of the base and
+  // its increment are registered, so only the low 24 bits add in the
+  // cycle and their carry selects the upper half.
+  localparam int BASE_LOW_W = IDX_W;
+
+  logic [ADDR_W-1:5+BASE_LOW_W] base_high;
+  logic [ADDR_W-1:5+BASE_LOW_W] base_high_up;
+
+  always_ff @(posedge unit_clk) begin
+    base_high    <= index_base[ADDR_W-1:5+BASE_LOW_W];
+    base_high_up <= index_base[ADDR_W-1:5+BASE_LOW_W] + 1'b1;
+  end
+
   // Held from cycle 4 until the AXI unit takes it
-  logic [ADDR_W-1:5] ev_line;
+  logic [ADDR_W-1:5]  ev_line;
+  logic [BASE_LOW_W:0] ev_low;
+
+  assign ev_low = {1'b0, index_base[4+BASE_LOW_W:5]} + {1'b0, stage3_victim_tag, set_3};
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -776,7 +794,7 @@ module tpf_rowcache
   always_ff @(posedge unit_clk) begin
     if (stage3_evict) begin
       ev_data <= row_in;
-      ev_line <= index_base + {23'd0, stage3_victim_tag, set_3};
+      ev_line <= {ev_low[BASE_LOW_W] ? base_high_up : base_high, ev_low[BASE_LOW_W-1:0]};
     end
   end
 
@@ -786,13 +804,16 @@ module tpf_rowcache
   // Row read request and landing slots
   // ================================================================
 
-  // Each read reserves its landing slot at request, because row beats
-  // are never held back on the AXI read channel. The address is added
-  // in the cycle after the pick.
+  // A read is issued for every fill buffer that has none yet. Row beats
+  // return in request order, so the order queue names the fill buffer
+  // of each landing beat, and the AXI unit holds rready low while the
+  // two landing slots are taken. The address is added in the cycle
+  // after the pick.
   logic [FILLBUF_N-1:0] request_ready;
   logic [2:0]           request_last;
   logic                 request_load;
   logic [ADDR_W-1:5]    rr_line;
+  logic [BASE_LOW_W:0]  rr_low;
 
   always_comb begin
     logic [2:0] candidate;
@@ -808,7 +829,7 @@ module tpf_rowcache
     end
   end
 
-  assign request_go = ~rr_req & ~request_load & ~slot_valid[slot_tail] & (|request_ready);
+  assign request_go = ~rr_req & ~request_load & (|request_ready);
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -828,43 +849,49 @@ module tpf_rowcache
     end
   end
 
+  assign rr_low = {1'b0, index_base[4+BASE_LOW_W:5]} + {1'b0, fill_index[request_last]};
+
   always_ff @(posedge unit_clk) begin
     if (request_load) begin
-      rr_line <= index_base + {23'd0, fill_index[request_last]};
+      rr_line <= {rr_low[BASE_LOW_W] ? base_high_up : base_high, rr_low[BASE_LOW_W-1:0]};
     end
   end
 
   assign rr_addr = {rr_line, 5'd0};
 
+  // At most one read per fill buffer is outstanding, so the order queue
+  // never holds more than its eight entries.
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      slot_valid  <= '0;
-      slot_landed <= '0;
-      slot_head   <= 1'b0;
-      slot_tail   <= 1'b0;
-      slot_land   <= 1'b0;
+      order_head <= '0;
+      order_tail <= '0;
+      slot_valid <= '0;
+      slot_head  <= 1'b0;
+      slot_land  <= 1'b0;
+      rl_free    <= 1'b0;
     end else begin
       if (request_go) begin
-        slot_valid[slot_tail] <= 1'b1;
-        slot_tail             <= ~slot_tail;
+        order_tail <= order_tail + 3'd1;
       end
       if (rl_valid) begin
-        slot_landed[slot_land] <= 1'b1;
-        slot_land              <= ~slot_land;
+        order_head            <= order_head + 3'd1;
+        slot_valid[slot_land] <= 1'b1;
+        slot_land             <= ~slot_land;
       end
       if (fill_go) begin
-        slot_valid[slot_head]  <= 1'b0;
-        slot_landed[slot_head] <= 1'b0;
-        slot_head              <= ~slot_head;
+        slot_valid[slot_head] <= 1'b0;
+        slot_head             <= ~slot_head;
       end
+      rl_free <= fill_go;
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (request_go) begin
-      slot_fb[slot_tail] <= request_pick;
+      order_fb[order_tail] <= request_pick;
     end
     if (rl_valid) begin
+      slot_fb[slot_land]   <= order_fb[order_head];
       slot_data[slot_land] <= rl_data;
     end
   end
@@ -899,7 +926,7 @@ module tpf_rowcache
     if (rst) begin
       fill_checked <= 1'b0;
     end else begin
-      fill_checked <= slot_landed[slot_head] & ~fill_go;
+      fill_checked <= slot_valid[slot_head] & ~fill_go;
     end
   end
 
@@ -918,52 +945,71 @@ module tpf_rowcache
   // only cancels the write: the port stays with the fill for that cycle
   // and a cycle-3 update goes to the queue.
   assign fill_select = slot_valid[slot_head]
-                     & slot_landed[slot_head]
                      & fill_checked
                      & ~stage2_valid
                      & ~(stage3_valid & stage3_buffered & (stage3_fb == fill_fb))
                      & ~(update_buffer & (previous_fb == fill_fb))
                      & ~(stage4_merge & (stage4_merge_fb == fill_fb));
 
-  assign fill_go = fill_select & ~(lookup_1 & (fill_index[fill_fb] == index_1));
+  assign fill_go = fill_select & ~(lookup_1 & duplicate_1[fill_fb]);
 
   assign fill_row = fill_has_update
                   ? update_of(fetched_row, fill_owner_same, fill_slot_same, fill_sig[fill_fb],
                               fill_update_sig[fill_fb], fill_update_ptr[fill_fb])
                   : fetched_row;
 
-  // Fill load, when no trigger has followed the miss yet
-  assign fl_valid = fill_go & ~fill_has_update & fill_owner_same;
-  assign fl_fb    = {1'b0, fill_fb};
+  // Fill load, when no trigger has followed the miss yet. It leaves a
+  // cycle after the write, with the successors read from the slot just
+  // freed: the AXI unit sees that slot free only from the edge after
+  // rl_free, so no beat lands in it before then.
+  logic              fl_slot;
+  logic [2:0]        fl_buffer;
+  logic [SUCC_W-1:0] fl_succ [SUCC_N];
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      fl_valid <= 1'b0;
+    end else begin
+      fl_valid <= fill_go & ~fill_has_update & fill_owner_same;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (fill_go) begin
+      fl_slot   <= slot_head;
+      fl_buffer <= fill_fb;
+    end
+  end
+
+  assign fl_fb = {1'b0, fl_buffer};
 
   always_comb begin
     for (int j = 0; j < SUCC_N; j++) begin
-      fl_cand_valid[j] = |fetched_succ[j];
-      fl_cand_sig[j]   = fetched_succ[j][SIG_W-1:0];
-      fl_cand_ptr[j]   = fetched_succ[j][SUCC_W-1:SIG_W];
+      fl_succ[j]       = row_succ(slot_data[fl_slot], j);
+      fl_cand_valid[j] = |fl_succ[j];
+      fl_cand_sig[j]   = fl_succ[j][SIG_W-1:0];
+      fl_cand_ptr[j]   = fl_succ[j][SUCC_W-1:SIG_W];
     end
   end
 
   // Fill start, when the next trigger has already passed the match stage
   logic [SUCC_N-1:0] start_hit;
   logic [PTR_W-1:0]  start_from;
-  logic [PTR_W-1:0]  log_mask;
   logic [PTR_W-1:0]  behind;
 
   always_comb begin
     start_from = '0;
     for (int j = 0; j < SUCC_N; j++) begin
-      start_hit[j] = fl_cand_valid[j] & fill_slot_same[j];
+      start_hit[j] = (|fetched_succ[j]) & fill_slot_same[j];
     end
     for (int j = SUCC_N - 1; j >= 0; j--) begin
       if (start_hit[j]) begin
-        start_from = fl_cand_ptr[j];
+        start_from = fetched_succ[j][SUCC_W-1:SIG_W];
       end
     end
   end
 
-  assign log_mask = (24'd1 << log_size) - 24'd1;
-  assign behind   = (log_pos_now - fill_update_ptr[fill_fb] - 24'd1) & log_mask;
+  assign behind = (log_pos_now - fill_update_ptr[fill_fb] - 24'd1) & log_mask;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -1049,20 +1095,34 @@ module tpf_rowcache
     end
   end
 
-  // Event pulses need no term: a stage valid follows each of them
-  assign busy = sweep_active
-              | stage2_valid
-              | stage3_valid
-              | stage4_valid
-              | stage4_merge
-              | fs_valid
-              | request_load
-              | rr_req
-              | ev_req
-              | (|fill_valid)
-              | (|evict_valid)
-              | (|slot_valid)
-              | (|queue_valid);
+  // Busy is registered a cycle ahead. Event pulses need no term, since
+  // a stage valid follows each of them, and every input that changes
+  // the state comes with one of the terms below or with t1_valid.
+  logic busy_now;
+
+  assign busy_now = sweep_active
+                  | stage2_valid
+                  | stage3_valid
+                  | stage4_valid
+                  | stage4_merge
+                  | fs_valid
+                  | fl_valid
+                  | rl_free
+                  | request_load
+                  | rr_req
+                  | ev_req
+                  | (|fill_valid)
+                  | (|evict_valid)
+                  | (|slot_valid)
+                  | (|queue_valid);
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= busy_now | t1_valid;
+    end
+  end
 
   // ================================================================
   // Macros

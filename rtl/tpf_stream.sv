@@ -12,6 +12,7 @@ module tpf_stream
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                sweep,
   input  logic                scan_en,
 
   input  logic                start,
@@ -20,7 +21,7 @@ module tpf_stream
   input  logic                confirm,
   input  logic                unmatched,
   input  logic [15:0]         retire_cycles,
-  input  logic [4:0]          log_size,
+  input  logic [PTR_W-4:0]    line_mask,
   input  logic [ADDR_W-1:6]   log_base,
   input  logic [20:0]         committed_line,
 
@@ -44,11 +45,13 @@ module tpf_stream
   output logic                busy
 );
 
-  localparam logic [1:0] STATE_FREE     = 2'd0;
-  localparam logic [1:0] STATE_ACTIVE   = 2'd1;
-  localparam logic [1:0] STATE_DRAINING = 2'd2;
+  // State bit 1 is busy (not free) and bit 0 active
+  localparam logic [1:0] STATE_FREE     = 2'b00;
+  localparam logic [1:0] STATE_ACTIVE   = 2'b11;
+  localparam logic [1:0] STATE_DRAINING = 2'b10;
 
   localparam int LINE_BITS = PTR_W - 3;
+  localparam int HOLD_N    = 3;
 
   logic [1:0] state;
 
@@ -59,7 +62,7 @@ module tpf_stream
 
   tpf_clkgate u_unit_gate (
     .CLK  (clk),
-    .EN   (rst | start | (state != STATE_FREE)),
+    .EN   (rst | sweep | start | state[1]),
     .SE   (scan_en),
     .GCLK (stream_clk)
   );
@@ -67,22 +70,24 @@ module tpf_stream
   // ----------------------------------------------------------------
   // Ring sizes
   // ----------------------------------------------------------------
-  logic [LINE_BITS-1:0] line_mask;
   logic [LINE_BITS-1:0] half_mask;
 
-  assign line_mask = ~({LINE_BITS{1'b1}} << (log_size - 5'd3));
   assign half_mask = line_mask >> 1;
 
   // ----------------------------------------------------------------
   // Declarations
   // ----------------------------------------------------------------
   logic [15:0]          idle_count;
+  logic                 idle_zero;
   logic                 issued;
   logic [SKIP_W-1:0]    skip_count;
+  logic                 skip_zero;
 
   logic [LINE_BITS-1:0] line_next;
   logic [LINE_W-1:0]    line_addr;
+  logic [LINE_BITS:0]   line_low;
   logic                 line_load;
+  logic                 line_high_load;
   logic                 line_below;
   logic [LINE_BITS-1:0] line_lag;
   logic [2:0]           request_gap;
@@ -90,6 +95,7 @@ module tpf_stream
   logic [2:0]           slots_used;
   logic [2:0]           outstanding;
   logic [2:0]           outstanding_next;
+  logic [2:0]           outstanding_left;
   logic                 line_take;
   logic                 line_landed;
 
@@ -101,12 +107,13 @@ module tpf_stream
   logic                 read_enable;
   logic [LINE_W-1:0]    chunk_rdata;
 
-  logic [LINE_W-1:0]    head;
+  logic [HOLD_N-1:0]              hold_valid;
+  logic [HOLD_N-1:0][LINE_W-1:0]  hold_entry;
+  logic [HOLD_N-1:0]              shifted_valid;
+  logic [HOLD_N-1:0][LINE_W-1:0]  shifted_entry;
   logic                 head_valid;
-  logic [LINE_W-1:0]    spare;
-  logic                 spare_valid;
   logic                 read_pending;
-  logic                 head_room;
+  logic                 hold_room;
   logic                 issue;
   logic                 pop;
 
@@ -115,16 +122,21 @@ module tpf_stream
   logic                 skip_pointer;
   logic                 skip_applied;
   logic                 skip_add;
+  logic                 start_add;
 
   // ----------------------------------------------------------------
   // State and retire
   // ----------------------------------------------------------------
-  assign free   = (state == STATE_FREE);
-  assign active = (state == STATE_ACTIVE);
-  assign busy   = ~free;
-  assign retire = active & (idle_count == 16'd0);
+  assign free   = ~state[1];
+  assign active = state[0];
+  assign busy   = state[1];
+  assign retire = active & idle_zero;
 
   assign outstanding_next = outstanding + 3'(line_take) - 3'(line_landed);
+
+  // No line is taken while retiring or draining, so the state change
+  // needs only the landings.
+  assign outstanding_left = outstanding - 3'(line_landed);
 
   always_ff @(posedge stream_clk) begin
     if (rst) begin
@@ -138,11 +150,11 @@ module tpf_stream
         end
         STATE_ACTIVE: begin
           if (retire) begin
-            state <= (outstanding_next == 3'd0) ? STATE_FREE : STATE_DRAINING;
+            state <= (outstanding_left == 3'd0) ? STATE_FREE : STATE_DRAINING;
           end
         end
         default: begin
-          if (outstanding_next == 3'd0) begin
+          if (outstanding_left == 3'd0) begin
             state <= STATE_FREE;
           end
         end
@@ -150,14 +162,19 @@ module tpf_stream
     end
   end
 
-  // Idle timer, reloaded by every confirm
+  // Idle timer, reloaded by every confirm. Its zero flag is registered
+  // beside it, so retire and req start from flops. RETIRE is at least
+  // 16, so a reload is never zero.
   always_ff @(posedge stream_clk) begin
     if (rst) begin
       idle_count <= '0;
+      idle_zero  <= 1'b1;
     end else if (start || (active && confirm)) begin
       idle_count <= retire_cycles;
+      idle_zero  <= 1'b0;
     end else if (active && !retire) begin
       idle_count <= idle_count - 16'd1;
+      idle_zero  <= idle_count == 16'd1;
     end
   end
 
@@ -191,11 +208,13 @@ module tpf_stream
     if (rst) begin
       request_gap  <= '0;
       request_slot <= '0;
-      outstanding  <= '0;
-      line_load    <= 1'b0;
+      outstanding    <= '0;
+      line_load      <= 1'b0;
+      line_high_load <= 1'b0;
     end else begin
+      // The line address takes two cycles after a start
       if (start) begin
-        request_gap <= 3'd1;
+        request_gap <= 3'd2;
       end else if (line_take) begin
         request_gap <= 3'd7;
       end else if (request_gap != 3'd0) begin
@@ -208,8 +227,9 @@ module tpf_stream
         request_slot <= request_slot + 3'd1;
       end
 
-      outstanding <= outstanding_next;
-      line_load   <= start | line_take;
+      outstanding    <= outstanding_next;
+      line_load      <= start | line_take;
+      line_high_load <= line_load;
     end
   end
 
@@ -222,9 +242,15 @@ module tpf_stream
     end
   end
 
+  // Base plus line in two steps, the low bits and their carry first.
+  // The next request is at least two cycles away after a load.
   always_ff @(posedge stream_clk) begin
     if (line_load) begin
-      line_addr <= log_base + LINE_W'(line_next);
+      line_low <= {1'b0, log_base[LINE_BITS+5:6]} + {1'b0, line_next};
+    end
+    if (line_high_load) begin
+      line_addr <= {log_base[ADDR_W-1:LINE_BITS+6] + (LINE_W-LINE_BITS)'(line_low[LINE_BITS]),
+                    line_low[LINE_BITS-1:0]};
     end
   end
 
@@ -272,29 +298,25 @@ module tpf_stream
   );
 
   // ----------------------------------------------------------------
-  // Head and spare
+  // Head and hold entries
   // ----------------------------------------------------------------
-  // Read one ahead while the head, the spare and the read in flight
-  // leave a place for the data, counting an issue in this cycle.
-  assign issue = grant;
-  assign pop   = issue | skip_pop;
-
-  always_comb begin
-    case ({head_valid, spare_valid})
-      2'b00:   head_room = 1'b1;
-      2'b10:   head_room = ~read_pending | issue;
-      default: head_room = ~read_pending & issue;
-    endcase
-  end
+  // Entry 0 is the head. A chunk read is made only when the entries
+  // and the read in flight leave a place without counting an issue in
+  // this cycle, so the grant never reaches the chunk's enable. Three
+  // entries still let the stream be granted in consecutive cycles.
+  assign issue      = grant;
+  assign pop        = issue | skip_pop;
+  assign head_valid = hold_valid[0];
+  assign hold_room  = ~hold_valid[2] & ~(hold_valid[1] & read_pending);
 
   assign read_enable = active
                      & ~retire
                      & entry_ready
                      & ~skip_pending
-                     & head_room;
+                     & hold_room;
 
-  assign req  = active & ~retire & head_valid & (skip_count == '0);
-  assign addr = head;
+  assign req  = active & ~retire & head_valid & skip_zero;
+  assign addr = hold_entry[0];
 
   always_ff @(posedge stream_clk) begin
     if (rst) begin
@@ -304,34 +326,37 @@ module tpf_stream
     end
   end
 
+  // Pop first, then the read data at the first free entry
+  always_comb begin
+    if (pop) begin
+      shifted_valid = {1'b0, hold_valid[HOLD_N-1:1]};
+      shifted_entry = {hold_entry[HOLD_N-1], hold_entry[HOLD_N-1:1]};
+    end else begin
+      shifted_valid = hold_valid;
+      shifted_entry = hold_entry;
+    end
+  end
+
   always_ff @(posedge stream_clk) begin
     if (rst) begin
-      head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
+      hold_valid <= '0;
     end else if (start || !active) begin
-      head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (pop) begin
-      head_valid  <= spare_valid | read_pending;
-      spare_valid <= spare_valid & read_pending;
-    end else if (!head_valid) begin
-      head_valid  <= read_pending;
-    end else if (!spare_valid) begin
-      spare_valid <= read_pending;
+      hold_valid <= '0;
+    end else begin
+      for (int k = 0; k < HOLD_N; k++) begin
+        hold_valid[k] <= shifted_valid[k]
+                       | (read_pending & ~shifted_valid[k] & (k == 0 || shifted_valid[k - 1]));
+      end
     end
   end
 
   always_ff @(posedge stream_clk) begin
-    if (pop && spare_valid) begin
-      head <= spare;
-    end else if (read_pending && (pop || !head_valid)) begin
-      head <= chunk_rdata;
-    end
-  end
-
-  always_ff @(posedge stream_clk) begin
-    if (read_pending && head_valid && (pop ? spare_valid : !spare_valid)) begin
-      spare <= chunk_rdata;
+    for (int k = 0; k < HOLD_N; k++) begin
+      if (read_pending && !shifted_valid[k] && (k == 0 || shifted_valid[k - 1])) begin
+        hold_entry[k] <= chunk_rdata;
+      end else if (pop) begin
+        hold_entry[k] <= shifted_entry[k];
+      end
     end
   end
 
@@ -341,27 +366,35 @@ module tpf_stream
   // An unmatched trigger before the first issue discards the oldest
   // entry not yet issued: the head if loaded, else the chunk entry at
   // the read pointer once it has landed.
-  assign skip_pending = active & (skip_count != '0);
+  assign skip_pending = active & ~skip_zero;
   assign skip_pop     = skip_pending & head_valid;
   assign skip_pointer = skip_pending & ~head_valid & ~read_pending & entry_ready;
   assign skip_applied = skip_pop | skip_pointer;
   assign skip_add     = active & unmatched & ~issued & ~issue;
 
+  // The start arrives a cycle after the match that made it, so an
+  // unmatched pulse in that cycle counts too, saturated like the rest.
+  assign start_add    = unmatched & (start_skip != '1);
+
   always_ff @(posedge stream_clk) begin
     if (rst) begin
       issued     <= 1'b0;
       skip_count <= '0;
+      skip_zero  <= 1'b1;
     end else if (start) begin
       issued     <= 1'b0;
-      skip_count <= start_skip;
+      skip_count <= start_skip + SKIP_W'(start_add);
+      skip_zero  <= start_skip == '0 && !start_add;
     end else begin
       if (issue) begin
         issued <= 1'b1;
       end
       if (skip_add && !skip_applied && skip_count != '1) begin
         skip_count <= skip_count + SKIP_W'(1);
+        skip_zero  <= 1'b0;
       end else if (!skip_add && skip_applied) begin
         skip_count <= skip_count - SKIP_W'(1);
+        skip_zero  <= skip_count == SKIP_W'(1);
       end
     end
   end

@@ -9,6 +9,7 @@ module tpf_trigger
   input  logic              clk_raw,
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_early,
   input  logic              scan_en,
 
   input  logic              trig_valid,
@@ -26,7 +27,6 @@ module tpf_trigger
   output logic [SIG_W-1:0]  t1_sig,
 
   output logic              m_valid,
-  output logic [LINE_W-1:0] m_addr,
   output logic [SIG_W-1:0]  m_sig,
 
   output logic              busy
@@ -37,21 +37,38 @@ module tpf_trigger
   // ----------------------------------------------------------------
   logic accept;
   logic ready_held;
+  logic stage2_valid;
+  logic stage3_valid;
+  logic stage4_valid;
 
-  assign accept = trig_valid & trig_ready;
+  assign accept     = trig_valid & trig_ready;
+  assign trig_ready = ready_held;
 
-  // Masked by rst so that no trigger is taken in the first cycle of a
-  // reset, before the registered ready has fallen.
-  assign trig_ready = ready_held & ~rst;
-
-  // Raw clock: the block clock may still be closed at the accepting edge
+  // Raw clock: the block clock may still be closed at the accepting edge.
+  // The ready flop clears from the early reset, so trig_ready is low in
+  // every cycle of the reset without a gate after the flop.
   always_ff @(posedge clk_raw) begin
-    if (rst) begin
+    if (rst_early) begin
       ready_held <= 1'b0;
-      t1_valid   <= 1'b0;
     end else begin
       ready_held <= ready & ~accept;
-      t1_valid   <= accept;
+    end
+  end
+
+  always_ff @(posedge clk_raw) begin
+    if (rst) begin
+      t1_valid <= 1'b0;
+    end else begin
+      t1_valid <= accept;
+    end
+  end
+
+  // Busy a cycle ahead, for the block and unit gates
+  always_ff @(posedge clk_raw) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= accept | t1_valid | stage2_valid | stage3_valid | stage4_valid;
     end
   end
 
@@ -89,9 +106,6 @@ module tpf_trigger
   // ----------------------------------------------------------------
   // Stages 2 to 4
   // ----------------------------------------------------------------
-  logic              stage2_valid;
-  logic              stage3_valid;
-  logic              stage4_valid;
   logic [LINE_W-1:0] hold_addr;
 
   always_ff @(posedge unit_clk) begin
@@ -116,15 +130,8 @@ module tpf_trigger
       hold_addr <= t1_addr;
     end
     if (stage4_valid) begin
-      m_addr <= hold_addr;
-      m_sig  <= line_sig(hold_addr);
+      m_sig <= line_sig(hold_addr);
     end
   end
-
-  assign busy = t1_valid
-              | stage2_valid
-              | stage3_valid
-              | stage4_valid
-              | m_valid;
 
 endmodule

@@ -89,20 +89,32 @@ module zaurak_tpf #(
   // ----------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------
+  // The clk side has a third stage. Its port valid and ready flops
+  // clear from rst_early, a cycle ahead of rst, so no port is gated by
+  // rst after its flop and every port handshake is low while rst is high.
   logic rst;
+  logic rst_early;
   logic prst;
 
-  tpf_rstsync u_rst_sync (
-    .clk    (clk),
-    .arst_n (rst_n),
-    .rst    (rst)
+  tpf_rstsync #(
+    .STAGES (3)
+  ) u_rst_sync (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .rst       (rst),
+    .rst_early (rst_early)
   );
 
-  tpf_rstsync u_prst_sync (
-    .clk    (pclk),
-    .arst_n (presetn),
-    .rst    (prst)
+  /* verilator lint_off PINCONNECTEMPTY */
+  tpf_rstsync #(
+    .STAGES (2)
+  ) u_prst_sync (
+    .clk       (pclk),
+    .arst_n    (presetn),
+    .rst       (prst),
+    .rst_early ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ----------------------------------------------------------------
   // Block clock gate
@@ -130,7 +142,8 @@ module zaurak_tpf #(
                     | axi_busy
                     | regs_busy;
 
-  assign block_enable = block_busy | rst | sweep;
+  // Every term is a flop: each unit's busy is registered a cycle ahead
+  assign block_enable = block_busy | rst | rst_early | sweep;
 
   tpf_clkgate u_block_gate (
     .CLK  (clk),
@@ -147,10 +160,11 @@ module zaurak_tpf #(
   logic [51:5] index_base;
   logic [4:0]  index_size;
   logic [51:6] log_base;
-  logic [4:0]  log_size;
+  logic [23:0] log_mask;
   logic [4:0]  distance;
   logic [15:0] retire_cycles;
   logic [15:0] filter_age;
+  logic        filter_age_restart;
 
   // ----------------------------------------------------------------
   // Trigger unit
@@ -160,13 +174,13 @@ module zaurak_tpf #(
   logic        t1_hit;
   logic [31:0] t1_sig;
   logic        m_valid;
-  logic [45:0] m_addr;
   logic [31:0] m_sig;
 
   tpf_trigger u_trigger (
     .clk_raw    (clk),
     .clk        (block_clk),
     .rst        (rst),
+    .rst_early  (rst_early),
     .scan_en    (scan_en),
     .trig_valid (trig_valid),
     .trig_ready (trig_ready),
@@ -179,7 +193,6 @@ module zaurak_tpf #(
     .t1_hit     (t1_hit),
     .t1_sig     (t1_sig),
     .m_valid    (m_valid),
-    .m_addr     (m_addr),
     .m_sig      (m_sig),
     .busy       (trigger_busy)
   );
@@ -206,7 +219,7 @@ module zaurak_tpf #(
     .t1_addr        (t1_addr),
     .t1_hit         (t1_hit),
     .learn          (learn),
-    .log_size       (log_size),
+    .log_mask       (log_mask),
     .log_base       (log_base),
     .log_pos        (log_pos),
     .committed_line (committed_line),
@@ -241,6 +254,7 @@ module zaurak_tpf #(
   logic                  row_read_gnt;
   logic                  row_land_valid;
   logic [255:0]          row_land_data;
+  logic                  row_land_free;
   logic                  evict_req;
   logic [51:0]           evict_addr;
   logic [255:0]          evict_data;
@@ -261,7 +275,7 @@ module zaurak_tpf #(
     .learn          (learn),
     .index_size     (index_size),
     .index_base     (index_base),
-    .log_size       (log_size),
+    .log_mask       (log_mask),
     .log_pos_now    (log_pos),
     .sweep          (sweep),
     .c4_valid       (c4_valid),
@@ -282,6 +296,7 @@ module zaurak_tpf #(
     .rr_gnt         (row_read_gnt),
     .rl_valid       (row_land_valid),
     .rl_data        (row_land_data),
+    .rl_free        (row_land_free),
     .ev_req         (evict_req),
     .ev_addr        (evict_addr),
     .ev_data        (evict_data),
@@ -305,7 +320,7 @@ module zaurak_tpf #(
   logic [STREAMS-1:0] credit;
   logic               push_valid;
   logic [3:0]         push_stream;
-  logic [45:0]        push_addr;
+  logic [31:0]        push_sig;
   logic [STREAMS-1:0] stream_free;
   logic [STREAMS-1:0] stream_active;
   logic [STREAMS-1:0] stream_retire;
@@ -318,13 +333,13 @@ module zaurak_tpf #(
   ) u_match (
     .clk               (block_clk),
     .rst               (rst),
+    .sweep             (sweep),
     .scan_en           (scan_en),
     .m_valid           (m_valid),
-    .m_addr            (m_addr),
     .m_sig             (m_sig),
     .prefetch_en       (prefetch_en),
     .distance          (distance),
-    .log_size          (log_size),
+    .log_mask          (log_mask),
     .c4_valid          (c4_valid),
     .c4_miss_fb        (c4_miss_fb),
     .c4_cand_valid     (c4_cand_valid),
@@ -340,8 +355,9 @@ module zaurak_tpf #(
     .fs_skip           (fs_skip),
     .push_valid        (push_valid),
     .push_stream       (push_stream),
-    .push_addr         (push_addr),
+    .push_sig          (push_sig),
     .stream_free       (stream_free),
+    .stream_active     (stream_active),
     .stream_retire     (stream_retire),
     .start             (start),
     .start_ptr         (start_ptr),
@@ -375,6 +391,7 @@ module zaurak_tpf #(
     ) u_stream (
       .clk            (block_clk),
       .rst            (rst),
+      .sweep          (sweep),
       .scan_en        (scan_en),
       .start          (start[s]),
       .start_ptr      (start_ptr),
@@ -382,7 +399,7 @@ module zaurak_tpf #(
       .confirm        (confirm[s]),
       .unmatched      (unmatched),
       .retire_cycles  (retire_cycles),
-      .log_size       (log_size),
+      .line_mask      (log_mask[23:3]),
       .log_base       (log_base),
       .committed_line (committed_line),
       .free           (stream_free[s]),
@@ -412,23 +429,26 @@ module zaurak_tpf #(
   tpf_issue #(
     .STREAMS (STREAMS)
   ) u_issue (
-    .clk            (block_clk),
-    .rst            (rst),
-    .sweep          (sweep),
-    .scan_en        (scan_en),
-    .req            (stream_req),
+    .clk                (block_clk),
+    .rst                (rst),
+    .rst_early          (rst_early),
+    .sweep              (sweep),
+    .scan_en            (scan_en),
+    .active             (stream_active),
+    .req                (stream_req),
     .addr           (stream_addr),
     .credit         (credit),
     .grant          (stream_grant),
     .push_valid     (push_valid),
     .push_stream    (push_stream),
-    .push_addr      (push_addr),
+    .push_sig       (push_sig),
     .pf_valid       (pf_valid),
     .pf_addr        (pf_addr),
     .pf_tag         (pf_tag),
     .pf_ready       (pf_ready),
     .trig_pulse     (t1_valid),
     .filter_age     (filter_age),
+    .filter_age_restart (filter_age_restart),
     .ev_prefetch    (ev_prefetch),
     .ev_filtered    (ev_filtered),
     .ev_filter_drop (ev_filter_drop),
@@ -445,6 +465,7 @@ module zaurak_tpf #(
   ) u_axi (
     .clk          (block_clk),
     .rst          (rst),
+    .rst_early    (rst_early),
     .sweep        (sweep),
     .scan_en      (scan_en),
     .axi_awvalid  (axi_awvalid),
@@ -481,6 +502,7 @@ module zaurak_tpf #(
     .rr_gnt       (row_read_gnt),
     .rl_valid     (row_land_valid),
     .rl_data      (row_land_data),
+    .rl_free      (row_land_free),
     .ev_req       (evict_req),
     .ev_addr      (evict_addr),
     .ev_data      (evict_data),
@@ -492,6 +514,7 @@ module zaurak_tpf #(
     .log_last     (log_last),
     .log_ack      (log_ack),
     .lb_valid     (log_done),
+    .active       (stream_active),
     .lr_req       (line_read_req),
     .lr_addr      (line_read_addr),
     .lr_gnt       (line_read_gnt),
@@ -585,10 +608,11 @@ module zaurak_tpf #(
     .index_base     (index_base),
     .index_size     (index_size),
     .log_base       (log_base),
-    .log_size       (log_size),
-    .distance       (distance),
-    .retire_cycles  (retire_cycles),
-    .filter_age     (filter_age)
+    .log_mask           (log_mask),
+    .distance           (distance),
+    .retire_cycles      (retire_cycles),
+    .filter_age         (filter_age),
+    .filter_age_restart (filter_age_restart)
   );
 
   // ----------------------------------------------------------------
