@@ -133,7 +133,8 @@ handshake.
 Once ``pf_valid`` is high it stays high, with ``pf_addr`` and ``pf_tag``
 unchanged, until the edge at which ``pf_ready`` is high. PREFETCHES counts
 every handshake. Prefetches leave in grant order. While ``pf_ready`` is high
-and streams have addresses, one prefetch leaves every cycle. ``pf_tag`` names
+and every stream with an address also has credit, one address is granted
+every cycle (Specification, Section 10). ``pf_tag`` names
 the engine, and an engine index is reused by a later stream, so the tag is
 not a stream identity over time.
 

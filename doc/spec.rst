@@ -323,11 +323,13 @@ trigger after it.
 
 1. If the fetched trigger field equals the buffer's owner signature, the
    fetched successors are candidates. If the buffer holds B's update and B's
-   match stage was at cycle F or earlier, they are compared with sig(B), slot 0
-   first. On a match in slot j the row cache requests a stream start at
-   ptr_j + 1 (mod 2^m) with initial skip (p_next - ptr(B) - 1), saturated
-   at 31, where p_next is the position that the next logged trigger would
-   get.
+   match stage found neither a stream hit nor a matching candidate (rules 1
+   and 2 of the match unit, whether or not a stream started), they are
+   compared with sig(B), slot 0 first. On a match in slot j the row cache
+   requests a stream start at ptr_j + 1 (mod 2^m) with initial skip
+   p_next - ptr(B) - 1, held to 0 to 31, where p_next is the position that
+   the next logged trigger would get. The skip is 0 when B's own entry was
+   dropped, since ptr(B) is then p_next.
 2. Otherwise, if the newest candidate set tagged with this buffer's id is
    still held by the match unit (the new set, set A or set B), the fetched
    candidates are loaded into it at edge F and are seen from cycle F + 1.
@@ -337,6 +339,23 @@ trigger after it.
 4. If X is still the newest trigger, the written row is also loaded into the
    row register, so that B's update at its cycle 3 proceeds as for a hit.
 5. The buffer is freed at F.
+
+A fill start after a stream hit of B would replay the history that the
+stream already follows on a second engine, which is why rule 1 needs B's
+match outcome. B's update enters the buffer at B's E3, and the match unit
+hands B's outcome to the row cache in B's cycle 6. A landing is therefore
+not written in a cycle in which any of these holds:
+
+* a trigger is in cycle 2, the data read cycle,
+* a trigger in cycle 3 takes the buffer as its own or updates it,
+* the trigger whose update the buffer holds is in cycle 4, 5 or 6,
+* a lookup in cycle 1 has the buffer's row index.
+
+A landing that holds B's update is thus written in B's cycle 7 or later.
+A landing in B's cycle 1 is written before B's update and takes rule 4. A
+lookup that finds the buffer pending keeps it occupied until its own
+cycle 3, so its candidate set is tagged before the landing frees the
+buffer.
 
 Row-data slot rules
 -------------------
@@ -458,9 +477,20 @@ Issue arbiter and filter
 ========================
 
 The issue arbiter grants one stream per cycle, round robin from the stream
-after the last one granted, among the streams with ``req`` and ``credit``
-high. The signature of the granted address is pushed into the stream's LQ
-(Section 8), whether or not the filter later drops the address.
+after the last one granted, among the eligible streams. A stream is eligible
+when its ``req`` and ``credit`` are high and it is spaced. A stream granted
+in cycle c is spaced again from cycle c + N, where N is the number of
+streams whose ``req`` was high in cycle c - 1, so it waits at least N cycles
+between two grants. With N of 1 or less, or while the stream is not active,
+it is always spaced. The signature of the granted address is pushed into the
+stream's LQ (Section 8), whether or not the filter later drops the address.
+
+The spacing keeps the gaps even when the streams are held by their credit.
+A confirm that pops two entries gives its stream two credits while the other
+streams may have none, and without the spacing the stream would take two
+grants back to back and then wait about 2N cycles. Credit is not counted in
+N, so a credit-bound stream still holds its place among the streams with
+addresses, and a stream alone with an address is not slowed.
 
 The filter runs in two cycles. In the grant cycle G the filter macro of the
 address's bank is read at the filter index, and the valid flop is read. In
@@ -488,29 +518,41 @@ accepted while the access is in progress can fall in either period.
 the pipeline through a skid buffer, so no combinational path runs from
 ``pf_ready`` into the grant logic. While ``pf_ready`` is low no address is
 lost and grants stop from the cycle after the output stage fills. One
-prefetch leaves every cycle while ``pf_ready`` is high and streams have
-addresses, whatever the filter does.
+address is granted every cycle while ``pf_ready`` is high and every stream
+with an address also has credit, whatever the filter does. A stream that has
+an address but no credit still counts in N, so the port can stay idle in a
+cycle in which only spaced streams have credit.
 
 Log appender and committed head
 ===============================
 
 Each logged trigger gets position p (ptr(T)) at cycle 1, and its entry is
 written at E1 into staging buffer p[6], word p[5:0]. When the buffer for p
-is still being written out or waits for write responses, the entry is
-dropped, LOG_DROPS counts one, p does not advance, and ptr(T) is p.
+is full and its last word has not yet been read out, the entry is dropped,
+LOG_DROPS counts one, p does not advance, and ptr(T) is p.
 
 A buffer is written out once all 64 words are in: eight lines, each an AW
 with AWID 1 and AWLEN 1 to LOG_BASE + 64L and two W beats. The words are read
 one per cycle and packed four to a beat. The buffer can take entries again
-once the write responses of all eight of its lines have returned, so at most
-16 lines are uncommitted. A partly filled buffer is never written out, so
-the last entries before an idle period stay in staging.
+in the cycle after the last word of its eighth line has been read out. The
+write responses are not awaited, because the committed-head rule below keeps
+every stream off a line until its response has returned. A partly filled
+buffer is never written out, so the last entries before an idle period stay
+in staging.
 
 The committed head H is the number of log lines whose write response has
 returned, modulo R. U is the number of lines from H up to and including the
-line that holds the next position, counted without wrapping (at most 17). A
-stream may request line L only when (L - H) mod R is at least U, so no chunk
-read passes the committed head.
+line that holds the next position, counted without wrapping. The two staging
+buffers, the line being handed to the AXI master and the master's 15
+outstanding write bursts bound U at 32. A stream requests line L only when
+(L - H) mod R is greater than U, so no chunk read passes the committed head,
+and the line after the one that holds the next position waits too.
+
+That line is held back because the stream decides from values registered a
+cycle earlier and its AR can then wait for arbitration and ``axi_arready``.
+The next position needs nine more logged triggers, at least 17 cycles, to
+reach the line after that, so an AR that is accepted within 15 cycles of the
+request never reads an open line. When U exceeds R every line waits.
 
 AXI master
 ==========
@@ -674,20 +716,29 @@ last W beat, keeps its ready signals high and answers in request order.
 
 Before reset ends the bench preloads the memory for each stream k used:
 
-* log entries {hit 0, A(2048k + i)} at positions 32,768 + 2,048k + i for
+* log entries {hit 0, H_k(i)} at positions 32,768 + 2,048k + i for
   i = 0 to 2,047,
-* the index row of X_k = A(2048k), with trigger sig(X_k) and successor 0
-  {ptr 32,768 + 2,048k + 1, sig(A(2048k + 1))}.
+* the index row of X_k = H_k(0), with trigger sig(X_k) and successor 0
+  {ptr 32,768 + 2,048k + 1, sig(H_k(1))}.
 
-Here A(n) = 0x5A0000 + ((40503 n) mod 65536). With the reset values of the
-registers (INDEX_SIZE 16, LOG_SIZE 16) every such address has its own row
-index, so every trigger of the workloads misses the row cache.
+Here A(n) = 0x5A0000 + ((40503 n) mod 65536), and with the reset values of
+the registers (INDEX_SIZE 16, LOG_SIZE 16) the row index of A(n) is
+(40503 n) mod 65536. The partial load and the idle run use the history
+H_k(i) = A(2048k + i), in which every address has its own row index, so
+every trigger of the partial load misses the row cache. The full load uses
+H_k(i) = A(2080k + (i mod 32)), a history of 32 lines that repeats. Its 256
+lines lie in 256 different sets, so the row of each full-load trigger stays
+in the row cache once it has been fetched.
 
 For each stream k in turn the bench then offers X_k and, two cycles later,
-Y_k = A(2048k + 1), both with ``trig_hit`` 0, and waits for the first
+Y_k = H_k(1), both with ``trig_hit`` 0, and waits for the first
 prefetch of the new stream. X_k misses, Y_k's update merges into the fill
 buffer and the landing row starts the stream at position
 32,768 + 2,048k + 2 with skip 0.
+
+In the full and partial loads the bench writes RETIRE = 4,096 after the
+sweep, before the first start. Each start takes about 220 cycles, so with the
+reset value of 256 the first streams would retire before the load begins.
 
 The bench's L2 owes one fill beat for each accepted trigger and each prefetch
 handshake, and drives one owed beat per cycle at most, with random data and
@@ -696,13 +747,26 @@ handshake, and drives one owed beat per cycle at most, with random data and
 Full load (test=workload)
 -------------------------
 
+Before the first start the bench also writes FILTER_AGE = 32. Each filter
+bank is then cleared every 64 triggers, so a line that returns 128 triggers
+later with the repeating history passes the filter again.
+
 After eight streams have started, a trigger is offered every other cycle. The
 triggers rotate over the eight streams, and each is the second-oldest
 prefetch of its stream that no trigger has confirmed yet, with ``trig_hit``
 1. It therefore matches slot 1 and advances its stream by two, and the issue
 port is saturated. If a stream has fewer than two unconfirmed prefetches the
-slot is left empty. The window is 4,000 cycles from 1,000 cycles after the
-first full-load trigger. The run prints these figures:
+slot is left empty.
+
+The triggers of the first cycles miss the row cache and fetch their rows, of
+which only about one in six finds a free fill buffer. The window is
+therefore 4,000 cycles from 3,000 cycles after the first full-load trigger,
+when every trigger row is on chip. In the window each trigger reads its row
+in the row cache and the update of its predecessor's row is written back, so
+the row data macros see a read and a write every two cycles while the
+streams replay. The run fails on a row miss from 80 cycles before the window
+to its end (ROW_MISSES read over APB at both points) and on a row read or an
+eviction in the window. It prints these figures:
 
 .. table:: Table 10. Workload figures
 
@@ -714,6 +778,11 @@ first full-load trigger. The run prints these figures:
    ``FIGURE stream_gap_excess N``              Longest interval between two prefetches of one stream in the   0 or less
                                                window, less the number of active streams
    ==========================================  =============================================================  ===========
+
+An interval that is still open when the window closes counts up to the
+close, so that a stream that stops issuing is seen. The active streams are
+those that issue in the window, and the run fails unless every started
+stream is among them.
 
 Partial load (test=partial)
 ---------------------------
@@ -729,8 +798,11 @@ Idle (test=idle)
 
 After the sweep the clock runs with no trigger, no APB access and no fill
 beat for 5,000 cycles, and the window is cycles 1,000 to 5,000 of that
-period. The run then offers a trigger pair two cycles apart and checks it as
-any other traffic.
+period. It preloads the partial load's history for k = 0 and 1. The run then
+offers X_0 and Y_0 two cycles apart and checks the
+stream that they start as any other traffic. Once that stream has retired
+and another 1,000 cycles have passed without traffic, X_1 and Y_1 follow, and
+their stream must take engine 0.
 
 Power figures
 -------------
@@ -887,9 +959,13 @@ trip, one prefetch in about 3.5 cycles at 100 cycles, so one prefetch per
 cycle needs at least four active streams.
 
 Each stream receives a trigger every 16 cycles that pops two entries, so its
-confirmations also allow one issue every eight cycles, and with DISTANCE 16
-the lookahead queue never holds the stream back. Round robin over eight
-streams with addresses ready gives each a grant exactly every eight cycles.
+confirmations also allow one issue every eight cycles. After the starts
+every lookahead queue holds D = 16 entries, and from then on each stream is
+held by its credit and receives its two credits at once. The spacing of the
+issue arbiter (Section 10) with N = 8 then places the two grants eight cycles
+apart, so each stream is granted every eight cycles and the port still
+carries one prefetch per cycle. The testbench run test=workload gives a
+longest gap of 8 cycles and 1,000 prefetches per 1,000 cycles.
 
 The AR channel carries 8 / 64 = 0.125 chunk reads per cycle and the R channel
 0.25 chunk beats per cycle. At full load every trigger misses, but with eight

@@ -134,6 +134,8 @@ package tpf_model_pkg;
     line_t     address_at [longint];
     bit        hit_at     [longint];
     longint    positions_of [line_t][$];
+    longint    dropped_count [$];
+    logic [31:0] dropped_sig [$];
 
     function new(int m = 16);
       log_size = m;
@@ -146,6 +148,8 @@ package tpf_model_pkg;
       address_at.delete();
       hit_at.delete();
       positions_of.delete();
+      dropped_count.delete();
+      dropped_sig.delete();
     endfunction
 
     function longint ring();
@@ -161,6 +165,33 @@ package tpf_model_pkg;
       positions_of[a].push_back(n);
       count++;
       return n;
+    endfunction
+
+    // Forget every entry and drop from absolute count n on
+    function void truncate(longint n);
+      while (count > n) begin
+        count--;
+        if (positions_of.exists(address_at[count])) void'(positions_of[address_at[count]].pop_back());
+        address_at.delete(count);
+        hit_at.delete(count);
+      end
+      while (dropped_count.size() > 0 && dropped_count[$] >= n) begin
+        void'(dropped_count.pop_back());
+        void'(dropped_sig.pop_back());
+      end
+    endfunction
+
+    // A dropped entry leaves its trigger the position that it did not take
+    function void drop(line_t a);
+      dropped_count.push_back(count);
+      dropped_sig.push_back(signature(a));
+    endfunction
+
+    function bit dropped_with(longint p, logic [31:0] s);
+      foreach (dropped_count[i]) begin
+        if (dropped_count[i] % ring() == p && dropped_sig[i] == s) return 1;
+      end
+      return 0;
     endfunction
 
     // Entry placed in memory before reset, outside the logged count
@@ -234,13 +265,14 @@ package tpf_model_pkg;
         end
       end
       p = longint'(row_succ_ptr(row, i)) % log_model.ring();
+      if (log_model.dropped_with(p, row_succ_sig(row, i))) continue;
       n = log_model.latest_at_position(p);
       if (n < 0) return $sformatf("row %0h successor %0d points at unwritten entry %0d", r, i, p);
       if (signature(log_model.at(n)) != row_succ_sig(row, i)) begin
         return $sformatf("row %0h successor %0d signature %08h but entry %0d holds %012h (signature %08h)",
                          r, i, row_succ_sig(row, i), p, log_model.at(n), signature(log_model.at(n)));
       end
-      if (strict && n > 0 && log_model.has(n - 1) && signature(log_model.at(n - 1)) != trigger) begin
+      if (strict && n > 0 && log_model.has(n - 1) && signature(log_model.at(n - 1)) != trigger && !log_model.dropped_with(p, trigger)) begin
         return $sformatf("row %0h successor %0d at entry %0d does not follow trigger %08h (entry %0d holds %012h)",
                          r, i, p, trigger, n - 1, log_model.at(n - 1));
       end
@@ -464,10 +496,11 @@ package tpf_model_pkg;
       return slot_owner.exists(slot) && slot_owner[slot] != a && slot_owner_time[slot] > after;
     endfunction
 
-    // Overflowed write buffers can keep a displaced line, so only aging rules one out
-    function bit possibly_filtered(line_t a, longint now);
+    // Overflowed write buffers can keep a displaced line, so only aging
+    // before its earliest grant rules one out
+    function bit possibly_filtered(line_t a, longint earliest_grant);
       if (!last_emit.exists(a)) return 0;
-      if (aged_between(filter_bank(a), last_emit[a] + margin, now)) return 0;
+      if (aged_between(filter_bank(a), last_emit[a] + margin, earliest_grant)) return 0;
       return 1;
     endfunction
 

@@ -100,7 +100,47 @@ module tpf_issue
   logic [3:0]          occupancy;
   logic                can_grant;
 
-  assign eligible = req & credit;
+  // Spacing. A granted stream waits until as many cycles have passed
+  // as streams have an address ready. A confirm can give one
+  // credit-bound stream two credits while all others have none, and
+  // without the spacing it would take both grants back to back and then
+  // wait about 2N cycles for its next credit.
+  logic [3:0]               ready_count_q;
+  logic [STREAMS-1:0][3:0]  spacing_q;
+  logic [STREAMS-1:0]       spaced_q;
+  logic [3:0]               ready_count;
+
+  always_comb begin
+    ready_count = '0;
+    for (int i = 0; i < STREAMS; i++) begin
+      ready_count = ready_count + 4'(req[i]);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      ready_count_q <= '0;
+    end else begin
+      ready_count_q <= ready_count;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      if (rst || !active[i]) begin
+        spacing_q[i] <= '0;
+        spaced_q[i]  <= 1'b1;
+      end else if (grant[i]) begin
+        spacing_q[i] <= (ready_count_q > 4'd1) ? ready_count_q - 4'd1 : 4'd0;
+        spaced_q[i]  <= ready_count_q <= 4'd1;
+      end else if (!spaced_q[i]) begin
+        spacing_q[i] <= spacing_q[i] - 4'd1;
+        spaced_q[i]  <= spacing_q[i] == 4'd1;
+      end
+    end
+  end
+
+  assign eligible = req & credit & spaced_q;
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin

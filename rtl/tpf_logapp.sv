@@ -24,6 +24,7 @@ module tpf_logapp
   // Positions
   output logic [PTR_W-1:0]  log_pos,
   output logic [20:0]       committed_line,
+  output logic [5:0]        open_lines,
 
   // Line writes to the AXI master
   output logic              log_req,
@@ -166,6 +167,26 @@ module tpf_logapp
   // State
   // ----------------------------------------------------------------
   logic [20:0] committed_q;
+  logic [5:0]  open_q;
+  logic        line_open;
+  logic        line_close;
+
+  // Lines from the committed head up to the line of the next position.
+  // A line opens when the position enters it and closes with its write
+  // response. Staging, the line register and the AXI master's 15 bursts
+  // bound the count at 32.
+  assign line_open  = log_write && position_q[2:0] == 3'd7;
+  assign line_close = lb_valid;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      open_q <= 6'd1;
+    end else if (line_open && !line_close) begin
+      open_q <= open_q + 6'd1;
+    end else if (!line_open && line_close) begin
+      open_q <= open_q - 6'd1;
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -200,15 +221,18 @@ module tpf_logapp
         line_ready_q <= 1'b1;
       end
 
+      // The buffer takes entries again once its last word is read,
+      // without waiting for the write responses
+      if (fetch && read_word_q == 3'd7 && drain_line_q[2:0] == 3'd7) begin
+        full_q[drain_buffer] <= 1'b0;
+      end
+
       // Beat hand-off
       if (log_ack) begin
         beat_q <= !beat_q;
         if (beat_q) begin
           line_ready_q <= 1'b0;
           drain_line_q <= (drain_line_q + 1'b1) & line_mask;
-          if (drain_line_q[2:0] == 3'd7) begin
-            full_q[drain_buffer] <= 1'b0;
-          end
         end
       end
 
@@ -227,6 +251,7 @@ module tpf_logapp
   end
 
   assign committed_line = committed_q;
+  assign open_lines     = open_q;
   assign ev_log_drop    = ev_log_drop_q;
 
   // ----------------------------------------------------------------

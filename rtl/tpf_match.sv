@@ -48,6 +48,7 @@ module tpf_match
   output logic [SKIP_W-1:0]            start_skip,
   output logic [STREAMS-1:0]           confirm,
   output logic                         unmatched,
+  output logic                         m_found,
   output logic [STREAMS-1:0]           credit,
   output logic                         ev_start,
   output logic                         ev_start_drop,
@@ -398,6 +399,16 @@ module tpf_match
       found_ptr       = found_ptr | (search_ptr[i] & {PTR_W{search_first[i]}});
     end
     search_found = earlier_hit;
+  end
+
+  // Outcome of the match stage for the row cache, a cycle later: a
+  // stream hit or a matching candidate, whether or not a stream starts
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      m_found <= 1'b0;
+    end else begin
+      m_found <= m_valid & ((|stream_hit) | search_found);
+    end
   end
 
   // ----------------------------------------------------------------

@@ -19,6 +19,7 @@ module tpf_rowcache
   input  logic [51:5]                  index_base,
   input  logic [PTR_W-1:0]             log_mask,
   input  logic [PTR_W-1:0]             log_pos_now,
+  input  logic                         m_found,
 
   output logic                         sweep,
 
@@ -155,6 +156,7 @@ module tpf_rowcache
   logic [EVICT_N-1:0]               fill_wait       [FILLBUF_N];
   logic [SIG_W-1:0]                 fill_update_sig [FILLBUF_N];
   logic [PTR_W-1:0]                 fill_update_ptr [FILLBUF_N];
+  logic [FILLBUF_N-1:0]             fill_update_found;
   logic [IDX_W-1:0]                 fill_index      [FILLBUF_N];
   logic [7:0]                       fill_row_set    [FILLBUF_N];
 
@@ -199,9 +201,13 @@ module tpf_rowcache
   logic [1:0]                       fill_target_way;
   logic [ROW_W-1:0]                 fill_row;
 
-  // Merged update one cycle before its match stage
+  // Merged update from one cycle before its match stage to one after
   logic [2:0]                       stage4_merge_fb;
   logic                             stage4_merge;
+  logic [2:0]                       stage5_merge_fb;
+  logic                             stage5_merge;
+  logic [2:0]                       stage6_merge_fb;
+  logic                             stage6_merge;
 
   for (genvar j = 0; j < SUCC_N; j++) begin : g_row_reg_succ
     assign row_reg_succ[j] = row_succ(row_reg, j);
@@ -716,6 +722,7 @@ module tpf_rowcache
         fill_way[i]          <= victim_way;
         fill_requested[i]    <= 1'b0;
         fill_update_valid[i] <= 1'b0;
+        fill_update_found[i] <= 1'b0;
         fill_wait[i]         <= evict_match_2;
       end else begin
         if (request_go && request_pick == 3'(i)) begin
@@ -725,6 +732,9 @@ module tpf_rowcache
           fill_update_valid[i] <= 1'b1;
           fill_update_sig[i]   <= stage3_sig;
           fill_update_ptr[i]   <= stage3_ptr;
+        end
+        if (stage6_merge && stage6_merge_fb == 3'(i)) begin
+          fill_update_found[i] <= m_found;
         end
         for (int e = 0; e < EVICT_N; e++) begin
           if (eb_valid && evict_head == 2'(e)) begin
@@ -939,8 +949,8 @@ module tpf_rowcache
 
   // The landing waits while a trigger still refers to the buffer: a
   // trigger in cycle 3 that takes it as its own or updates it, a trigger
-  // in cycle 4 whose update was merged into it, and a lookup in cycle 1
-  // that found it. It never writes while a lookup is in
+  // in cycles 4 to 6 whose update was merged into it, and a lookup in
+  // cycle 1 that found it. It never writes while a lookup is in
   // cycle 2, the data read cycle. The cycle-1 term arrives late, so it
   // only cancels the write: the port stays with the fill for that cycle
   // and a cycle-3 update goes to the queue.
@@ -949,7 +959,9 @@ module tpf_rowcache
                      & ~stage2_valid
                      & ~(stage3_valid & stage3_buffered & (stage3_fb == fill_fb))
                      & ~(update_buffer & (previous_fb == fill_fb))
-                     & ~(stage4_merge & (stage4_merge_fb == fill_fb));
+                     & ~(stage4_merge & (stage4_merge_fb == fill_fb))
+                     & ~(stage5_merge & (stage5_merge_fb == fill_fb))
+                     & ~(stage6_merge & (stage6_merge_fb == fill_fb));
 
   assign fill_go = fill_select & ~(lookup_1 & duplicate_1[fill_fb]);
 
@@ -992,7 +1004,9 @@ module tpf_rowcache
     end
   end
 
-  // Fill start, when the next trigger has already passed the match stage
+  // Fill start, when the next trigger has passed the match stage and
+  // found neither a stream nor a candidate there. A start after a stream
+  // hit would replay the same history on a second engine.
   logic [SUCC_N-1:0] start_hit;
   logic [PTR_W-1:0]  start_from;
   logic [PTR_W-1:0]  behind;
@@ -1009,39 +1023,57 @@ module tpf_rowcache
     end
   end
 
-  assign behind = (log_pos_now - fill_update_ptr[fill_fb] - 24'd1) & log_mask;
+  // The skip is one less than the distance, and zero when the next
+  // trigger's own entry was dropped and its pointer is the next position.
+  assign behind = (log_pos_now - fill_update_ptr[fill_fb]) & log_mask;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       fs_valid <= 1'b0;
     end else begin
-      fs_valid <= fill_go & fill_has_update & fill_owner_same & (|start_hit);
+      fs_valid <= fill_go
+                & fill_has_update
+                & ~fill_update_found[fill_fb]
+                & fill_owner_same
+                & (|start_hit);
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (fill_go) begin
       fs_ptr  <= (start_from + 24'd1) & log_mask;
-      fs_skip <= (|behind[PTR_W-1:SKIP_W]) ? 5'd31 : behind[SKIP_W-1:0];
+      if (behind == '0) begin
+        fs_skip <= '0;
+      end else if (|behind[PTR_W-1:SKIP_W]) begin
+        fs_skip <= '1;
+      end else begin
+        fs_skip <= behind[SKIP_W-1:0] - SKIP_W'(1);
+      end
     end
   end
 
   // ----------------------------------------------------------------
   // Merged update on its way to the match stage
   // ----------------------------------------------------------------
-  // A fill of the buffer waits through cycle 4 of the merging trigger.
-  // It can then be written in cycle 5 at the earliest, so its fill start
-  // reaches the match unit in cycle 6, after that trigger's match.
+  // A fill of the buffer waits through cycle 6 of the merging trigger,
+  // when the match unit's outcome of that trigger's match stage arrives.
+  // It can then be written in cycle 7 at the earliest.
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       stage4_merge <= 1'b0;
+      stage5_merge <= 1'b0;
+      stage6_merge <= 1'b0;
     end else begin
       stage4_merge <= update_merge;
+      stage5_merge <= stage4_merge;
+      stage6_merge <= stage5_merge;
     end
   end
 
   always_ff @(posedge unit_clk) begin
     stage4_merge_fb <= previous_fb;
+    stage5_merge_fb <= stage4_merge_fb;
+    stage6_merge_fb <= stage5_merge_fb;
   end
 
   // ================================================================
@@ -1105,6 +1137,8 @@ module tpf_rowcache
                   | stage3_valid
                   | stage4_valid
                   | stage4_merge
+                  | stage5_merge
+                  | stage6_merge
                   | fs_valid
                   | fl_valid
                   | rl_free

@@ -24,6 +24,7 @@ module tpf_stream
   input  logic [PTR_W-4:0]    line_mask,
   input  logic [ADDR_W-1:6]   log_base,
   input  logic [20:0]         committed_line,
+  input  logic [5:0]          open_lines,
 
   output logic                free,
   output logic                active,
@@ -68,13 +69,6 @@ module tpf_stream
   );
 
   // ----------------------------------------------------------------
-  // Ring sizes
-  // ----------------------------------------------------------------
-  logic [LINE_BITS-1:0] half_mask;
-
-  assign half_mask = line_mask >> 1;
-
-  // ----------------------------------------------------------------
   // Declarations
   // ----------------------------------------------------------------
   logic [15:0]          idle_count;
@@ -88,8 +82,8 @@ module tpf_stream
   logic [LINE_BITS:0]   line_low;
   logic                 line_load;
   logic                 line_high_load;
-  logic                 line_below;
-  logic [LINE_BITS-1:0] line_lag;
+  logic                 line_readable;
+  logic [LINE_BITS-1:0] line_ahead;
   logic [2:0]           request_gap;
   logic [2:0]           request_slot;
   logic [2:0]           slots_used;
@@ -184,21 +178,23 @@ module tpf_stream
   assign slots_used  = request_slot - read_ptr[5:3];
   assign line_take   = lr_req & lr_gnt;
   assign line_landed = lw_valid & lw_last;
-  assign line_lag    = (committed_line - line_next) & line_mask;
+  assign line_ahead  = (line_next - committed_line) & line_mask;
 
-  // A line is below the committed head when it trails it by less than
-  // half the ring, so a start inside the staging lines waits.
+  // The open lines run from the committed head to the line of the next
+  // log position. The line after them is refused too, because this flag
+  // is a cycle old and the AR can wait in the AXI master while the log
+  // position enters that line.
   always_ff @(posedge stream_clk) begin
     if (rst) begin
-      line_below <= 1'b0;
+      line_readable <= 1'b0;
     end else begin
-      line_below <= (line_lag != '0) && ((line_lag & ~half_mask) == '0);
+      line_readable <= (line_ahead[LINE_BITS-1:6] != '0) || (line_ahead[5:0] > open_lines);
     end
   end
 
   assign lr_req = active
                 & ~retire
-                & line_below
+                & line_readable
                 & (request_gap == 3'd0)
                 & (slots_used < 3'd4);
 

@@ -202,6 +202,7 @@ module zaurak_tpf #(
   // ----------------------------------------------------------------
   logic [23:0]  log_pos;
   logic [20:0]  committed_line;
+  logic [5:0]   open_lines;
   logic         log_req;
   logic [51:0]  log_addr;
   logic [255:0] log_data;
@@ -223,6 +224,7 @@ module zaurak_tpf #(
     .log_base       (log_base),
     .log_pos        (log_pos),
     .committed_line (committed_line),
+    .open_lines     (open_lines),
     .log_req        (log_req),
     .log_addr       (log_addr),
     .log_data       (log_data),
@@ -264,6 +266,7 @@ module zaurak_tpf #(
   logic                  ev_miss;
   logic                  ev_update_drop;
   logic                  ev_fill_drop;
+  logic                  m_found;
 
   tpf_rowcache u_rowcache (
     .clk            (block_clk),
@@ -277,6 +280,7 @@ module zaurak_tpf #(
     .index_base     (index_base),
     .log_mask       (log_mask),
     .log_pos_now    (log_pos),
+    .m_found        (m_found),
     .sweep          (sweep),
     .c4_valid       (c4_valid),
     .c4_miss_fb     (c4_miss_fb),
@@ -364,6 +368,7 @@ module zaurak_tpf #(
     .start_skip        (start_skip),
     .confirm           (confirm),
     .unmatched         (unmatched),
+    .m_found           (m_found),
     .credit            (credit),
     .ev_start          (ev_start),
     .ev_start_drop     (ev_start_drop),
@@ -402,6 +407,7 @@ module zaurak_tpf #(
       .line_mask      (log_mask[23:3]),
       .log_base       (log_base),
       .committed_line (committed_line),
+      .open_lines     (open_lines),
       .free           (stream_free[s]),
       .active         (stream_active[s]),
       .retire         (stream_retire[s]),

@@ -231,7 +231,6 @@ module tb_zaurak_tpf;
   longint log_lines_written;
   bit     abort_triggers = 0;
   bit     credit_check = 1;
-  bit     expect_no_log_drops = 1;
   bit     strict_rows = 1;
   bit     quiet_window = 0;
 
@@ -301,6 +300,131 @@ module tb_zaurak_tpf;
   endtask
 
   // ================================================================
+  // Log staging model
+  // ================================================================
+
+  // A full staging buffer takes entries again in the cycle after the last
+  // word of its eighth line is read out, which the ports do not show. The
+  // read-out takes 64 cycles at least, and the last word is read before the
+  // line's second W beat is taken, so the first entry offered in that span
+  // is taken as logged and settled when the buffer's next first line shows
+  // which trigger it holds.
+  typedef struct {
+    int     history_index;
+    int     buffer;
+    longint count;
+    bit     busy [2];
+    longint full_cycle [2];
+    longint last_line [2];
+    longint drops;
+  } stage_snapshot_t;
+
+  line_t           history_address [$];
+  bit              history_hit [$];
+  longint          history_cycle [$];
+  longint          line_done_cycle [longint];
+  bit              stage_busy [2];
+  longint          stage_full_cycle [2];
+  longint          stage_last_line [2];
+  longint          log_drop_count;
+  stage_snapshot_t open_entries [$];
+  row_t            deferred_rows [$];
+  logic [23:0]     deferred_index [$];
+
+  function automatic void clear_log(int m);
+    log_model.clear(m);
+    history_address.delete();
+    history_hit.delete();
+    history_cycle.delete();
+    line_done_cycle.delete();
+    stage_busy = '{0, 0};
+    stage_full_cycle = '{0, 0};
+    stage_last_line = '{0, 0};
+    log_drop_count = 0;
+    open_entries.delete();
+    deferred_rows.delete();
+    deferred_index.delete();
+  endfunction
+
+  function automatic void stage_log(int i);
+    longint position;
+    position = log_model.count % log_model.ring();
+    if (position % 64 == 63) begin
+      stage_busy[position[6]] = 1;
+      stage_full_cycle[position[6]] = history_cycle[i];
+      stage_last_line[position[6]] = log_model.count >> 3;
+    end
+    void'(log_model.append(history_address[i], history_hit[i]));
+  endfunction
+
+  function automatic void stage_drop(int i);
+    log_model.drop(history_address[i]);
+    log_drop_count++;
+  endfunction
+
+  // Learned trigger i, as of its own cycle
+  function automatic void stage_entry(int i);
+    int b;
+    b = int'((log_model.count % log_model.ring()) >> 6) & 1;
+    if (stage_busy[b]) begin
+      if (history_cycle[i] < stage_full_cycle[b] + 60) begin
+        stage_drop(i);
+        return;
+      end
+      if (!line_done_cycle.exists(stage_last_line[b]) || history_cycle[i] <= line_done_cycle[stage_last_line[b]] + 1) begin
+        stage_snapshot_t snapshot;
+        snapshot.history_index = i;
+        snapshot.buffer = b;
+        snapshot.count = log_model.count;
+        snapshot.busy = stage_busy;
+        snapshot.full_cycle = stage_full_cycle;
+        snapshot.last_line = stage_last_line;
+        snapshot.drops = log_drop_count;
+        open_entries.push_back(snapshot);
+      end
+      stage_busy[b] = 0;
+    end
+    stage_log(i);
+  endfunction
+
+  // The buffer's first line shows the first trigger taken after the release
+  function automatic void stage_settle(longint absolute_line, log_line_t seen);
+    stage_snapshot_t snapshot;
+    longint last_line;
+    int first;
+    if (open_entries.size() == 0) return;
+    snapshot = open_entries[0];
+    if ((snapshot.count >> 3) != absolute_line) return;
+    last_line = snapshot.last_line[snapshot.buffer];
+    first = -1;
+    for (int i = snapshot.history_index; i < history_address.size(); i++) begin
+      if (line_done_cycle.exists(last_line) && history_cycle[i] > line_done_cycle[last_line] + 1) break;
+      if (seen[63:0] === log_entry(history_address[i], history_hit[i])) begin
+        first = i;
+        break;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("log line %0d starts with %016h, none of the triggers offered while its buffer was released", absolute_line, seen[63:0]));
+      void'(open_entries.pop_front());
+      return;
+    end
+    if (first == snapshot.history_index) begin
+      void'(open_entries.pop_front());
+      return;
+    end
+    log_model.truncate(snapshot.count);
+    stage_busy = snapshot.busy;
+    stage_full_cycle = snapshot.full_cycle;
+    stage_last_line = snapshot.last_line;
+    stage_busy[snapshot.buffer] = 0;
+    log_drop_count = snapshot.drops;
+    open_entries.delete();
+    for (int i = snapshot.history_index; i < first; i++) stage_drop(i);
+    for (int i = first; i < history_address.size(); i++) stage_entry(i);
+  endfunction
+
+  // ================================================================
   // Trigger monitor and lookahead model
   // ================================================================
 
@@ -315,6 +439,7 @@ module tb_zaurak_tpf;
   line_t  chain_first_address [STREAMS];
   longint chain_first_position [STREAMS];
   longint stream_confirms [STREAMS];
+  longint stream_popped [STREAMS];
 
   function automatic void clear_streams();
     for (int s = 0; s < STREAMS; s++) begin
@@ -328,6 +453,7 @@ module tb_zaurak_tpf;
       chain_first_cycle[s] = -1;
       chain_first_position[s] = -1;
       stream_confirms[s] = 0;
+      stream_popped[s] = 0;
     end
   endfunction
 
@@ -342,13 +468,15 @@ module tb_zaurak_tpf;
     return cycle - last_activity[s] > longint'(regs.retire_cycles()) + 8;
   endfunction
 
-  // Lowest stream, then lowest slot, among the four oldest entries
+  // Lowest stream, then lowest slot, among the four oldest entries, by
+  // signature, so a line that shares one confirms too
   function automatic int predict_match(line_t a);
     for (int s = 0; s < STREAMS; s++) begin
       if (!chain_active[s] || stream_may_be_retired(s)) continue;
       for (int j = 0; j < 4 && j < lookahead[s].size(); j++) begin
-        if (lookahead[s][j] == a) begin
+        if (signature(lookahead[s][j]) == signature(a)) begin
           for (int k = 0; k <= j; k++) void'(lookahead[s].pop_front());
+          stream_popped[s] += j + 1;
           last_activity[s] = cycle;
           stream_confirms[s]++;
           confirms++;
@@ -364,9 +492,17 @@ module tb_zaurak_tpf;
   int     age_bank = 0;
   longint count_lag [2];
 
+  bit trig_taken_before = 0;
+
   task automatic watch_triggers();
     count_lag[1] = count_lag[0];
     count_lag[0] = log_model.count;
+
+    // Out of the sweep trig_ready is low only in the cycle after a handshake
+    if (rst_n && seen_ready && cycle != first_ready_cycle && trig_ready !== !trig_taken_before) begin
+      fail($sformatf("trig_ready %b %s a handshake", trig_ready, trig_taken_before ? "in the cycle after" : "without"));
+    end
+    trig_taken_before = rst_n && trig_valid && trig_ready === 1'b1;
     if (rst_n && trig_valid && trig_ready === 1'b1) begin
       trig_fire_cycle = cycle;
       trig_count++;
@@ -377,7 +513,10 @@ module tb_zaurak_tpf;
         age_count = 0;
       end
       if (regs.learn()) begin
-        void'(log_model.append(trig_addr, trig_hit));
+        history_address.push_back(trig_addr);
+        history_hit.push_back(trig_hit);
+        history_cycle.push_back(cycle);
+        stage_entry(history_address.size() - 1);
         learned_count++;
       end
       void'(predict_match(trig_addr));
@@ -390,6 +529,10 @@ module tb_zaurak_tpf;
   // Prefetch monitor
   // ================================================================
 
+  bit     lone_open = 0;
+  int     lone_tag = -1;
+  longint lone_last = -1;
+  longint lone_gap = 0;
   bit     window_open = 0;
   longint window_prefetches;
   longint window_triggers;
@@ -412,6 +555,10 @@ module tb_zaurak_tpf;
       prefetch_times[pf_addr] = prefetch_times.exists(pf_addr) ? prefetch_times[pf_addr] + 1 : 1;
       prefetch_tag[pf_addr] = int'(pf_tag);
       if (quiet_window) fail("prefetch in the quiet window");
+      if (lone_open && int'(pf_tag) == lone_tag) begin
+        if (lone_last >= 0 && cycle - lone_last > lone_gap) lone_gap = cycle - lone_last;
+        lone_last = cycle;
+      end
       if (window_open) begin
         window_prefetches++;
         if (window_last[pf_tag] >= 0 && cycle - window_last[pf_tag] > window_gap) window_gap = cycle - window_last[pf_tag];
@@ -441,6 +588,7 @@ module tb_zaurak_tpf;
     line_t  skipped [$];
     bit     found;
     longint r;
+    longint earliest_grant;
     if (s >= STREAMS) begin
       fail($sformatf("prefetch tag %0d beyond the stream count", s));
       return;
@@ -449,7 +597,11 @@ module tb_zaurak_tpf;
       fail($sformatf("stream %0d prefetched %012h again although the filter holds it", s, a));
     end
 
-    // Next log entry of the chain, past filtered ones
+    // Next log entry of the chain, past filtered ones. A skipped entry was
+    // granted after the stream's previous prefetch, which can wait in the
+    // output stages while pf_ready is low, so only aging well before that
+    // prefetch rules the filter out.
+    earliest_grant = (last_prefetch[s] >= 0) ? last_prefetch[s] - 32 : cycle;
     found = 0;
     if (chain_active[s]) begin
       foreach (candidates[s][i]) begin
@@ -462,7 +614,7 @@ module tb_zaurak_tpf;
             found = 1;
             break;
           end
-          if (!filter_model.possibly_filtered(log_model.at(r), cycle)) break;
+          if (!filter_model.possibly_filtered(log_model.at(r), earliest_grant)) break;
           passed.push_back(log_model.at(r));
           r++;
         end
@@ -563,6 +715,8 @@ module tb_zaurak_tpf;
       end
       generation = line_generation.exists(line_number) ? line_generation[line_number] : 0;
       line_generation[line_number] = int'(generation + 1);
+      line_done_cycle[generation * (log_model.ring() >> 3) + line_number] = cycle;
+      stage_settle(generation * (log_model.ring() >> 3) + line_number, {beats[1], beats[0]});
       if (log_model.count < generation * log_model.ring() + (line_number / 8 + 1) * 64) begin
         fail($sformatf("log line %0d written before its buffer of 64 entries was full (%0d logged)", line_number, log_model.count));
       end
@@ -578,6 +732,7 @@ module tb_zaurak_tpf;
       end
       log_pending.push_back(line_number);
       log_lines_written++;
+      if (open_entries.size() == 0) check_deferred_rows();
     end else begin
       logic [23:0] r;
       string problem;
@@ -591,6 +746,11 @@ module tb_zaurak_tpf;
       if (row_fetched.exists(aw.addr) && row_fetched[aw.addr] == beats[0]) begin
         problem = "";
         if (beats[0] != '0 && row_index_of_sig(row_trigger(beats[0]), regs.index_size()) != r) problem = "row written back unchanged under another index";
+      end else if (open_entries.size() > 0) begin
+        // Positions after an open staging entry may still move by one
+        problem = "";
+        deferred_rows.push_back(beats[0]);
+        deferred_index.push_back(r);
       end else begin
         problem = row_check(beats[0], r, regs.index_size(), log_model, strict_rows);
       end
@@ -601,6 +761,16 @@ module tb_zaurak_tpf;
       last_eviction_addr = aw.addr;
     end
   endtask
+
+  function automatic void check_deferred_rows();
+    foreach (deferred_rows[i]) begin
+      string problem;
+      problem = row_check(deferred_rows[i], deferred_index[i], regs.index_size(), log_model, strict_rows);
+      if (problem != "") fail({"evicted ", problem});
+    end
+    deferred_rows.delete();
+    deferred_index.delete();
+  endfunction
 
   row_t        last_eviction_row;
   logic [51:0] last_eviction_addr;
@@ -1027,16 +1197,26 @@ module tb_zaurak_tpf;
     if (hits + misses !== counter_value(learned_count)) begin
       fail($sformatf("ROW_HITS %0d plus ROW_MISSES %0d differ from %0d learned triggers", hits, misses, learned_count));
     end
-    if (expect_no_log_drops) reg_expect(REG_LOG_DROPS, 0, " (LOG_DROPS)");
+    reg_read(REG_LOG_DROPS, value);
+    begin
+      longint unsettled;
+      unsettled = (open_entries.size() > 0) ? history_address.size() - open_entries[0].history_index : 0;
+      if (value < counter_value(log_drop_count) || value > counter_value(log_drop_count + unsettled)) begin
+        fail($sformatf("LOG_DROPS %0d, expected %0d (%0d entries not yet settled)", value, log_drop_count, unsettled));
+      end
+    end
+    if (deferred_rows.size() > 0) begin
+      $display("%s: %0d evicted rows not checked, their log positions are not settled", test_name, deferred_rows.size());
+    end
     reg_expect(REG_AXI_ERRORS, counter_value(u_memory.r_errors_sent + u_memory.b_errors_sent), " (AXI_ERRORS)");
     reg_read(REG_STARTS, value);
     if (value < chains_seen()) fail($sformatf("STARTS %0d below the %0d streams seen to start", value, chains_seen()));
     if (exact_filtered) reg_expect(REG_FILTERED, counter_value(inferred_filtered), " (FILTERED)");
-    if (expect_no_log_drops && regs.learn()) begin
+    if (regs.learn()) begin
       longint expected_lines;
-      expected_lines = (learned_count / 64) * 8;
-      if (log_lines_written != expected_lines) begin
-        fail($sformatf("%0d log lines written for %0d logged triggers, expected %0d", log_lines_written, learned_count, expected_lines));
+      expected_lines = (log_model.count / 64) * 8;
+      if (log_lines_written != expected_lines && open_entries.size() == 0) begin
+        fail($sformatf("%0d log lines written for %0d logged triggers, expected %0d", log_lines_written, log_model.count, expected_lines));
       end
     end
   endtask
@@ -1045,8 +1225,9 @@ module tb_zaurak_tpf;
     if (u_checker.errors > 0 && errors == 0) first_error = u_checker.first_error;
     errors += u_checker.errors;
     $display("FIGURE cycles %0d", cycle);
-    $display("%s: %0d triggers, %0d prefetches, %0d confirmations, %0d chains, %0d evictions, %0d row reads, %0d chunk reads, %0d fill beats checked",
-             test_name, trig_count, pf_count, confirms, chains_seen(), eviction_count, row_read_count, chunk_read_count, fill_beats_checked);
+    $display("%s: %0d triggers, %0d prefetches, %0d confirmations, %0d chains, %0d evictions, %0d row reads, %0d chunk reads, %0d fill beats checked, %0d log drops, %0d early W beats",
+             test_name, trig_count, pf_count, confirms, chains_seen(), eviction_count, row_read_count, chunk_read_count, fill_beats_checked,
+             log_drop_count, u_checker.early_beats);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1061,7 +1242,7 @@ module tb_zaurak_tpf;
   // ================================================================
 
   function automatic void reset_models();
-    log_model.clear(16);
+    clear_log(16);
     regs.reset();
     filter_model.clear();
     clear_streams();

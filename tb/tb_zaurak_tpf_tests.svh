@@ -36,6 +36,16 @@
     end
   endtask
 
+  // Another line with the same signature
+  function automatic line_t signature_alias(line_t a);
+    logic [13:0] flip;
+    line_t alias_line;
+    flip = 14'h2A5;
+    alias_line = {a[45:32] ^ flip, a[31:0] ^ {18'b0, flip}};
+    used_address[alias_line] = 1;
+    return alias_line;
+  endfunction
+
   function automatic logic [51:0] row_address(line_t a);
     return regs.index_base() + 52'(row_index(a, regs.index_size())) * 52'd32;
   endfunction
@@ -52,6 +62,16 @@
     value = longint'(data);
   endtask
 
+  // Entry i of stream k's history. The warm full load repeats 32 lines,
+  // which fall in sets of their own, so that its triggers find their rows
+  // in the row cache once they have been fetched.
+  bit warm_history = 0;
+
+  function automatic line_t stream_history(int k, int i);
+    if (warm_history) return workload_address(2080 * k + i % 32);
+    return workload_address(2048 * k + i);
+  endfunction
+
   // Log and row of stream k placed in memory while the block is in reset
   task automatic preload_stream(int k);
     row_t row;
@@ -59,21 +79,21 @@
     for (int i = 0; i < 2048; i++) begin
       longint position;
       position = 32768 + 2048 * k + i;
-      log_model.preload(position, workload_address(2048 * k + i), 0);
-      u_memory.poke_entry(regs.log_base() + 52'(position * 8), log_entry(workload_address(2048 * k + i), 0));
+      log_model.preload(position, stream_history(k, i), 0);
+      u_memory.poke_entry(regs.log_base() + 52'(position * 8), log_entry(stream_history(k, i), 0));
     end
-    first = workload_address(2048 * k);
+    first = stream_history(k, 0);
     row = '0;
     row[31:0] = signature(first);
-    row[32 +: 56] = {24'(32768 + 2048 * k + 1), signature(workload_address(2048 * k + 1))};
+    row[32 +: 56] = {24'(32768 + 2048 * k + 1), signature(stream_history(k, 1))};
     u_memory.poke(row_address(first), row);
   endtask
 
   // X and Y of stream k, then the first prefetch from the fetched row
   task automatic start_preloaded(int k, output int tag);
-    send_trigger(workload_address(2048 * k));
-    send_trigger(workload_address(2048 * k + 1));
-    wait_chain(workload_address(2048 * k + 2), 800, tag);
+    send_trigger(stream_history(k, 0));
+    send_trigger(stream_history(k, 1));
+    wait_chain(stream_history(k, 2), 800, tag);
     if (tag < 0) begin
       logic [31:0] starts;
       logic [31:0] status;
@@ -104,8 +124,15 @@
     int active;
     longint hits_before;
     longint hits_after;
+    longint misses_open;
+    longint misses_close;
+    longint row_reads_open;
+    longint row_reads_close;
+    longint evictions_open;
+    longint evictions_close;
     longint first_trigger;
     reg_write(REG_RETIRE, 4096);
+    if (warm_history) reg_write(REG_FILTER_AGE, 32);
     for (int k = 0; k < n; k++) begin
       int tag;
       start_preloaded(k, tag);
@@ -118,12 +145,19 @@
     read_counter(REG_ROW_HITS, hits_before);
     first_trigger = cycle + 1;
     fork
-      drive_slots(tags, period, slot, first_trigger + lead + window + 20);
+      drive_slots(tags, period, slot, first_trigger + lead + window + 100);
       begin
+        while (cycle < first_trigger + lead - 80) @(negedge clk);
+        read_counter(REG_ROW_MISSES, misses_open);
         while (cycle < first_trigger + lead) @(negedge clk);
+        row_reads_open = row_read_count;
+        evictions_open = eviction_count;
         open_window();
         idle(window);
         close_window(active);
+        row_reads_close = row_read_count;
+        evictions_close = eviction_count;
+        read_counter(REG_ROW_MISSES, misses_close);
       end
     join
     idle(20);
@@ -135,7 +169,15 @@
       $display("FIGURE triggers_per_kcycle %0d", window_triggers * 1000 / window);
       $display("FIGURE stream_gap_excess %0d", window_gap - active);
     end
-    if (hits_after != hits_before) fail($sformatf("%0d triggers hit the row cache during the load, expected none", hits_after - hits_before));
+    if (warm_history) begin
+      if (misses_close != misses_open) fail($sformatf("%0d row misses around the warm window, expected none", misses_close - misses_open));
+      if (row_reads_close != row_reads_open || evictions_close != evictions_open) begin
+        fail($sformatf("%0d row reads and %0d evictions in the warm window, expected none",
+                       row_reads_close - row_reads_open, evictions_close - evictions_open));
+      end
+    end else if (hits_after != hits_before) begin
+      fail($sformatf("%0d triggers hit the row cache during the load, expected none", hits_after - hits_before));
+    end
     if (active != n) fail($sformatf("%0d of %0d streams issued in the window", active, n));
     if (slot == 0) begin
       longint difference;
@@ -147,11 +189,8 @@
     foreach (tags[i]) begin
       int s;
       s = tags[i];
-      if (slot == 0 && issued[s] != regs.distance() + stream_confirms[s]) begin
-        fail($sformatf("stream %0d issued %0d, expected DISTANCE plus its %0d confirmations", s, issued[s], stream_confirms[s]));
-      end
-      if (slot == 1 && issued[s] > regs.distance() + 2 * stream_confirms[s]) begin
-        fail($sformatf("stream %0d issued %0d for %0d confirmations on slot 1", s, issued[s], stream_confirms[s]));
+      if (issued[s] != regs.distance() + stream_popped[s]) begin
+        fail($sformatf("stream %0d issued %0d, expected DISTANCE plus the %0d entries its confirmations popped", s, issued[s], stream_popped[s]));
       end
     end
   endtask
@@ -160,19 +199,29 @@
   // Workloads
   // ================================================================
 
+  // The three workloads answer writes after the same 100 cycles as reads
+  task automatic workload_memory();
+    u_memory.read_latency = 100;
+    u_memory.write_latency = 100;
+  endtask
+
   task automatic test_workload();
+    workload_memory();
+    warm_history = 1;
     power_on(STREAMS);
-    spec_load(STREAMS, 2, 1, 1000, 4000, 1);
+    spec_load(STREAMS, 2, 1, 3000, 4000, 1);
     check_counters();
   endtask
 
   task automatic test_partial();
+    workload_memory();
     power_on(2);
     spec_load(2, 8, 1, 1000, 4000, 0);
     check_counters();
   endtask
 
   task automatic test_slot0();
+    workload_memory();
     power_on(STREAMS);
     spec_load(STREAMS, 2, 0, 500, 1500, 0);
     check_counters();
@@ -182,6 +231,7 @@
     int active;
     int tag;
     longint count_before;
+    workload_memory();
     power_on(2);
 
     // Clock running, nothing offered
@@ -243,7 +293,7 @@
     u_memory.hold_b = 1;
     u_memory.trap_w = 1;
     waited = 0;
-    while (!(u_memory.trap_fired && u_memory.outstanding_reads() > 0 && u_memory.responses.size() > 0) && waited < 6000) begin
+    while (!(u_memory.trap_fired && u_memory.writes_open.size() > 0 && u_memory.outstanding_reads() > 0 && u_memory.responses.size() > 0) && waited < 6000) begin
       idle(1);
       waited++;
     end
@@ -448,7 +498,7 @@
     reg_write(REG_DISTANCE, 16);
     reg_write(REG_RETIRE, 256);
     reg_write(REG_FILTER_AGE, 512);
-    log_model.clear(9);
+    clear_log(9);
     idle(20);
     repeat (700) send_trigger(misc_address());
     idle(200);
@@ -527,6 +577,22 @@
     pf_stalls = 0;
     idle(400);
     if (u_memory.r_errors_sent + u_memory.b_errors_sent != 3) fail("error responses were not all sent");
+
+    // A held W channel keeps both staging buffers full, so entries drop
+    u_memory.stall_percent = 0;
+    count_before = log_drop_count;
+    fork
+      repeat (300) send_trigger(misc_address());
+      begin
+        idle(100);
+        u_memory.hold_w = 1;
+        idle(250);
+        u_memory.hold_w = 0;
+      end
+    join
+    pad_log();
+    if (log_drop_count == count_before) fail("no log entry dropped while the W channel was held");
+    $display("axi_stress: %0d log entries dropped while the W channel was held", log_drop_count - count_before);
     check_counters();
   endtask
 
@@ -724,6 +790,8 @@
     tpf_sequence quick;
     tpf_sequence spaced;
     tpf_sequence fetched;
+    tpf_sequence late;
+    tpf_sequence held;
     line_t a;
     line_t x;
     line_t y;
@@ -739,7 +807,7 @@
     int tag;
     int set;
     row_t expected;
-    power_on();
+    power_on(1);
     reg_write(REG_CTRL, 32'h1);
 
     // Pair after a miss, update in flight and update after the fill
@@ -793,13 +861,26 @@
 
     // Row written back to memory, then a stream from the fetched row
     fetched = make_sequence(16);
-    record('{fetched});
+    late = make_sequence(16);
+    held = make_sequence(16);
+    record('{fetched, late, held});
     set = int'(row_set(row_index(fetched.p, regs.index_size())));
     for (int i = 0; i < 8; i++) begin
       send_trigger(fresh_address(set, 100 + i));
       idle(20);
     end
+    set = int'(row_set(row_index(late.p, regs.index_size())));
+    for (int i = 0; i < 8; i++) begin
+      send_trigger(fresh_address(set, 100 + i));
+      idle(20);
+    end
+    set = int'(row_set(row_index(held.p, regs.index_size())));
+    for (int i = 0; i < 8; i++) begin
+      send_trigger(fresh_address(set, 120 + i));
+      idle(20);
+    end
     idle(300);
+    if (!evicted_rows.exists(row_address(late.p))) fail("second row not written back after eight misses in its set");
     expected = '0;
     expected[31:0] = signature(fetched.p);
     expected[32 +: 56] = {24'(fetched.t_position), signature(fetched.t)};
@@ -832,6 +913,81 @@
     wait_chain(fetched.body[0], 800, tag);
     if (tag < 0) fail("row fetched from memory started no stream");
     else if (chain_first_position[tag] != fetched.t_position + 1) fail("stream from a fetched row skipped entries with no trigger after it");
+
+    // The fill lands before the next trigger and loads the candidate set
+    send_trigger(late.p);
+    idle(300);
+    send_trigger(late.t);
+    wait_chain(late.body[0], 500, tag);
+    if (tag < 0) fail("row fetched before the next trigger started no stream");
+    else if (chain_first_position[tag] != late.t_position + 1) fail("stream from a row fetched before the next trigger skipped entries");
+
+    // Both staging buffers held full, so the pair's own entries drop and the
+    // fill start finds the next trigger's pointer at the next position
+    begin
+      line_t filler;
+      filler = misc_address();
+      u_memory.hold_w = 1;
+      repeat (140) send_trigger(filler);
+      send_trigger(held.p);
+      send_trigger(held.t);
+      wait_chain(held.body[0], 600, tag);
+      if (tag < 0) fail("pair whose log entries dropped started no stream from its fetched row");
+      else if (chain_first_position[tag] != held.t_position + 1) fail("stream started by a dropped pair skipped entries");
+      u_memory.hold_w = 0;
+      pad_log();
+    end
+    wait_quiet(300, 2000);
+
+    // Row churn: a small pool over six sets at full rate, with row beats
+    // bunched by jitter, so that fills displace updates into the queue and
+    // a row is updated again while its update waits there
+    begin
+      line_t pool [$];
+      line_t before_last;
+      line_t last;
+      reg_write(REG_CTRL, 32'h1);
+      u_memory.read_jitter = 40;
+      u_memory.reorder = 1;
+      for (int set = 48; set < 54; set++) begin
+        for (int way = 0; way < 6; way++) pool.push_back(fresh_address(set, 200 + way));
+      end
+      before_last = pool[0];
+      last = pool[1];
+      repeat (1500) begin
+        line_t next;
+        next = ($urandom_range(99) < 35) ? before_last : pool[$urandom_range(pool.size() - 1)];
+        send_trigger(next);
+        before_last = last;
+        last = next;
+      end
+      pad_log();
+      idle(300);
+      u_memory.read_jitter = 0;
+      u_memory.reorder = 0;
+      reg_write(REG_CTRL, 32'h3);
+    end
+
+    // One stream alone, confirmed on slot 1 every other cycle, is bound by
+    // its chunk refills rather than by its confirmations
+    idle(300);
+    start_preloaded(0, tag);
+    if (tag >= 0) begin
+      fork
+        drive_slots('{tag}, 2, 1, cycle + 1500);
+        begin
+          idle(500);
+          lone_tag = tag;
+          lone_gap = 0;
+          lone_last = -1;
+          lone_open = 1;
+          idle(1000);
+          lone_open = 0;
+          if (cycle - lone_last > lone_gap) lone_gap = cycle - lone_last;
+        end
+      join
+      $display("FIGURE lone_stream_gap %0d", lone_gap);
+    end
     wait_quiet(300, 2000);
     check_counters();
   endtask
@@ -875,12 +1031,20 @@
       while (cycle < started + 150) idle(1);
       reg_read(REG_STATUS, status);
       if (!status[16 + tag]) fail($sformatf("stream %0d not active 150 cycles after its start", tag));
+
+      // Same signature as the second entry, other upper bits: confirms
+      // slot 1 and pops two
+      if (lookahead[tag].size() > 1) send_trigger(signature_alias(lookahead[tag][1]), 1);
+      else fail($sformatf("stream %0d holds %0d prefetches 150 cycles after its start", tag, lookahead[tag].size()));
       while (cycle < started + 520) idle(1);
       reg_read(REG_STATUS, status);
       if (status[16 + tag]) fail($sformatf("stream %0d still active 520 cycles after its start, RETIRE is 300", tag));
       read_counter(REG_RETIRES, retires_after);
       if (retires_after - retires_before != 1) fail($sformatf("RETIRES rose by %0d for one retired stream", retires_after - retires_before));
-      if (issued[tag] != regs.distance()) fail($sformatf("unconfirmed stream issued %0d, DISTANCE is %0d", issued[tag], regs.distance()));
+      if (stream_popped[tag] != 2) fail($sformatf("alias trigger popped %0d entries of stream %0d, expected 2", stream_popped[tag], tag));
+      if (issued[tag] != regs.distance() + stream_popped[tag]) begin
+        fail($sformatf("stream issued %0d, DISTANCE %0d plus %0d popped by its confirm", issued[tag], regs.distance(), stream_popped[tag]));
+      end
     end
     reg_write(REG_RETIRE, 256);
     idle(200);

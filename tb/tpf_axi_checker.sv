@@ -76,6 +76,13 @@ module tpf_axi_checker #(
   logic         b_held;
   logic [3:0]   b_id_q;
 
+  longint aw_shown;
+  longint aw_taken;
+  longint w_bursts;
+  longint early_beats = 0;
+  longint taken_beats;
+  int     rready_low;
+
   int aw_lengths [$];
   bit w_lasts [$];
   int w_beat;
@@ -94,6 +101,11 @@ module tpf_axi_checker #(
       aw_lengths.delete();
       w_lasts.delete();
       w_beat = 0;
+      aw_shown = 0;
+      taken_beats = 0;
+      rready_low = 0;
+      aw_taken = 0;
+      w_bursts = 0;
       for (int i = 0; i < 16; i++) begin
         read_beats[i].delete();
         write_bursts[i] = 0;
@@ -138,14 +150,15 @@ module tpf_axi_checker #(
         if (awid == 4'd0 && awaddr[4:0] != 0) fail($sformatf("eviction address %0h not row aligned", awaddr));
         if (awid == 4'd1 && awaddr[5:0] != 0) fail($sformatf("log address %0h not line aligned", awaddr));
       end
-      // Write data follows its address by a cycle at least
+      // A W beat may go before its AW handshake, never before its AW is shown
+      if (awvalid && !aw_held) aw_shown++;
+      if (awvalid && awready) aw_taken++;
       if (wvalid) begin
         if (wstrb != '1) fail($sformatf("WSTRB %08h", wstrb));
-        if (aw_lengths.size() == 0) fail("W beat presented before the AW handshake of its burst");
+        if (aw_shown <= w_bursts) fail($sformatf("W beat of burst %0d presented before its AW", w_bursts + 1));
+        if (wready && aw_taken <= w_bursts) early_beats++;
       end
-      if (awvalid && aw_lengths.size() > 0 && !(wvalid && wready && wlast && aw_lengths.size() == 1)) begin
-        fail("AW presented before the last W beat of the previous burst");
-      end
+      if (wvalid && wready && wlast) w_bursts++;
 
       // Beats pair with addresses in order, also when a beat came early
       if (awvalid && awready) aw_lengths.push_back(int'(awlen) + 1);
@@ -188,6 +201,18 @@ module tpf_axi_checker #(
         if (write_bursts[bid] == 0) fail($sformatf("B for ID %0d with no write outstanding", bid));
         else write_bursts[bid]--;
       end
+
+      // BREADY stays high. RREADY is held low only for a beat already taken,
+      // whose refill buffer or row landing drains within a few lines.
+      if (bready !== 1'b1) fail("BREADY low out of reset");
+      if (rready !== 1'b1) begin
+        rready_low++;
+        if (taken_beats == 0) fail("RREADY low before any R beat was taken");
+        if (rready_low == 33) fail("RREADY low for more than 32 cycles");
+      end else begin
+        rready_low = 0;
+      end
+      if (rvalid && rready) taken_beats++;
     end
   end
 

@@ -53,6 +53,7 @@ module tpf_axi_memory (
   bit trap_w         = 0;
   int trap_skip      = 0;
   bit hold_b         = 0;
+  bit hold_w         = 0;
 
   bit trap_fired     = 0;
   bit debug          = 0;
@@ -247,7 +248,7 @@ module tpf_axi_memory (
       // Write data
       if (wvalid && wready) begin
         write_data.push_back(wdata);
-        if (trap_w && writes_open.size() > 0 && writes_open[0].beats == 2 && write_data.size() == 1) begin
+        if (trap_w && !wlast) begin
           if (trap_skip > 0) begin
             trap_skip--;
           end else begin
@@ -268,7 +269,7 @@ module tpf_axi_memory (
         responses.push_back(w);
         void'(writes_open.pop_front());
       end
-      wready <= !w_trapped && !stall();
+      wready <= !w_trapped && !hold_w && !stall();
 
       // Write response, applied here when writes land late
       if (bvalid && bready) begin
