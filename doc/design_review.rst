@@ -148,3 +148,113 @@ it.
    |          | old data.                          |          | response.                            | reads.                         |
    +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
 
+
+Review of the changed plan
+==========================
+
+The specification changed after the two reviews: lookahead entries became
+32-bit signatures, the tag word lost its dirty bit, filter valid bits moved to
+flops with aging, up to eight row reads are in flight, a stream start is
+registered a cycle after the match, W beats follow AXI4 ordering, and an early
+reset clears the port handshake flops. The changed specification was reviewed
+by a reviewer who had no part in it and read only the requirements and the
+specification. Table 2 gives the findings, listed as C1 to C10.
+
+.. list-table:: Table 2. Findings on the changed plan
+   :header-rows: 1
+   :widths: 8 34 9 31 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The next trigger B confirms a running stream, but the fill of the
+       missing row lands later with B's update pending and B's signature among
+       the fetched successors, so a second stream starts on the same history.
+       With every trigger missing at full load, duplicates take every engine.
+     - High
+     - The match stage reports whether B found a stream or a candidate, the
+       fill buffer keeps that with B's update, and a fill start is made only
+       when B found neither.
+     - test=axi_stress and test=streams, in which the suppression is seen to
+       act.
+   * - C2
+     - A staging buffer that waits for the write responses of its eight lines
+       is still busy when the log comes round to it at one trigger every two
+       cycles and 100-cycle responses, so about 12% of the entries drop.
+     - High
+     - A buffer is released after its last read-out. The committed-head rule,
+       not the buffer, keeps streams off uncommitted lines.
+     - test=workload (no LOG_DROPS expected), test=row_hazards.
+   * - C3
+     - If the trig_ready flop were behind the block gate, after an idle period
+       it would get no edge at the handshake and a second trigger would be
+       accepted one cycle later.
+     - High
+     - None needed. The ready flop and the trigger's valid flag are on the
+       ungated clock, so trig_ready is low in the cycle after every handshake.
+     - test=idle with trig_valid held high after a long idle.
+   * - C4
+     - The row-data field of four facing pairs with 15 um channels needs a
+       core at least 253.8 um wide, which 62% utilization at 1.6:1 gives only
+       at eight streams and the planned area.
+     - High
+     - The stream count stays at eight and the measured area gives a core
+       wider than the field needs. Narrower channels are the fallback if the
+       outline shrinks.
+     - The floorplan check at placement (core width against field and strips).
+   * - C5
+     - A fill that lands while the next trigger is in cycles 1 to 3 could lose
+       that trigger's update, or free a buffer that a pending lookup is
+       tagged with.
+     - Medium
+     - A landing in the next trigger's cycle 1 turns the previous trigger into
+       a hit, a landing is never written while a lookup is in cycle 2, and it
+       is cancelled while a lookup of its row is in cycle 1 (Specification,
+       Fill landing).
+     - test=row_hazards.
+   * - C6
+     - A retired stream's read still waiting for arready, or its beats still
+       in the refill buffer, could land in the next stream on that engine.
+     - Medium
+     - None needed. A read counts as outstanding from the cycle the AXI
+       master takes it, and the count falls only when the eighth entry has
+       left the refill buffer.
+     - test=axi_stress with latency above the retirement time.
+   * - C7
+     - A full load in which every trigger misses leaves the row-data macros
+       and the row update path idle, so the full-load power and the IR drop
+       are understated and the idle and partial ratios are judged against too
+       small a figure.
+     - Medium
+     - The full-load window warms the row cache, so that each trigger reads
+       its row and writes back its predecessor's while the streams replay.
+     - test=workload.
+   * - C8
+     - At one grant a cycle with random banks, the four-entry filter write
+       buffer drops about one insert in five, and a filtered grant leaves
+       its output cycle empty.
+     - Medium
+     - No change: the drops are counted in FILTER_DROPS and only weaken the
+       filter. The specification states that a filtered grant costs its
+       output cycle.
+     - test=filter.
+   * - C9
+     - With one to three active streams, a stream cannot issue once per N
+       cycles, because a 32-entry chunk gives a lone stream at most 32
+       entries per round trip of about 111 cycles.
+     - Medium
+     - No change in the design, whose chunk size is the requirement's. The
+       miss is listed in the open items with its figure.
+     - test=streams (lone stream gap).
+   * - C10
+     - When the next trigger's log entry was dropped the fill-start skip
+       would be -1, and triggers logged before the landing could be counted
+       twice.
+     - Low
+     - The skip is 0 when that entry was dropped and at most 31. Triggers
+       counted in the initial skip are those before the landing, and the
+       stream counts its own pulses from two cycles after the start.
+     - test=row_hazards.

@@ -550,9 +550,10 @@ and the line after the one that holds the next position waits too.
 
 That line is held back because the stream decides from values registered a
 cycle earlier and its AR can then wait for arbitration and ``axi_arready``.
-The next position needs nine more logged triggers, at least 17 cycles, to
-reach the line after that, so an AR that is accepted within 15 cycles of the
-request never reads an open line. When U exceeds R every line waits.
+The next position needs nine more logged triggers to reach the line after
+that, and triggers are two cycles apart, so an AR that is accepted within 15
+cycles of the request never reads an open line. When U is R - 1 or more,
+every line waits.
 
 AXI master
 ==========
@@ -782,7 +783,9 @@ eviction in the window. It prints these figures:
 An interval that is still open when the window closes counts up to the
 close, so that a stream that stops issuing is seen. The active streams are
 those that issue in the window, and the run fails unless every started
-stream is among them.
+stream is among them. It also fails when a figure misses its target, and
+the full and partial loads fail when a stream issues twice within fewer
+cycles than the number of started streams.
 
 Partial load (test=partial)
 ---------------------------
@@ -796,10 +799,10 @@ trigger.
 Idle (test=idle)
 ----------------
 
-After the sweep the clock runs with no trigger, no APB access and no fill
-beat for 5,000 cycles, and the window is cycles 1,000 to 5,000 of that
-period. It preloads the partial load's history for k = 0 and 1. The run then
-offers X_0 and Y_0 two cycles apart and checks the
+The memory holds the partial load's history for k = 0 and 1. After the
+sweep the clock runs with no trigger, no APB access and no fill beat for
+5,000 cycles, and the window is cycles 1,000 to 5,000 of that period. The
+run then offers X_0 and Y_0 two cycles apart and checks the
 stream that they start as any other traffic. Once that stream has retired
 and another 1,000 cycles have passed without traffic, X_1 and Y_1 follow, and
 their stream must take engine 0.
