@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------
+# pdn.tcl
+# Power grid from the rails to the bump straps
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_width  [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# ==================================================================
+# Supply nets
+# ==================================================================
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ==================================================================
+# Bump columns and rows
+# ==================================================================
+# VDD bumps sit on a square grid centred on the die, and the VSS
+# columns 25 um east of the VDD columns. Every bump whose centre lies
+# on the die gets straps.
+proc bump_lines {centre extent pitch offset} {
+  set lines {}
+  set first [expr {$centre + $offset - ceil(($centre + $offset) / $pitch) * $pitch}]
+  for {set position $first} {$position < $extent} {set position [expr {$position + $pitch}]} {
+    if {$position > 0} {
+      lappend lines $position
+    }
+  }
+  return $lines
+}
+set vdd_columns [bump_lines [expr {$die_width / 2}] $die_width $bump_pitch 0]
+set vss_columns [bump_lines [expr {$die_width / 2}] $die_width $bump_pitch $bump_vss_offset]
+set bump_rows   [bump_lines [expr {$die_height / 2}] $die_height $bump_pitch 0]
+puts "Bumps: VDD columns $vdd_columns, VSS columns $vss_columns, rows $bump_rows"
+
+# ==================================================================
+# Core grid
+# ==================================================================
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+# Rails and lower straps
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.608 -pitch 10.8 -offset 2.0
+
+# One strap of a bump group, placed by its centre in die coordinates.
+# The offset counts from the core edge to the strap's centre line.
+proc add_strap {layer net centre low high} {
+  global upper_strap_width
+  if {$centre - $upper_strap_width < $low || $centre + $upper_strap_width > $high} {
+    return
+  }
+  add_pdn_stripe -grid core -layer $layer -nets $net -width $upper_strap_width \
+    -offset [format %.3f [expr {$centre - $low}]] -spacing $upper_strap_width \
+    -pitch [expr {4 * $upper_strap_width}] \
+    -number_of_straps 1
+}
+
+# M8 under each bump row, VDD and VSS straps alternating across the pad
+foreach row $bump_rows {
+  for {set index 0} {$index < $m8_straps_per_row} {incr index} {
+    set centre [expr {$row + ($index - ($m8_straps_per_row - 1) / 2.0) * $upper_strap_pitch}]
+    add_strap M8 [lindex {VDD VSS} [expr {$index % 2}]] $centre $core_y0 $core_y1
+  }
+}
+
+# M9 under each bump column, all straps of the column's own net
+foreach {net columns} [list VDD $vdd_columns VSS $vss_columns] {
+  foreach column $columns {
+    for {set index 0} {$index < $m9_straps_per_bump} {incr index} {
+      set centre [expr {$column + ($index - ($m9_straps_per_bump - 1) / 2.0) * $upper_strap_pitch}]
+      add_strap M9 $net $centre $core_x0 $core_x1
+    }
+  }
+}
+
+# Vias. The cut pitches on V6 and V8 keep the arrays to the deck's
+# spacing, which the default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ==================================================================
+# Macro grids
+# ==================================================================
+# The macros bring M4 supply stripes. They get M5 straps of their own,
+# which join the core grid on M6.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+  -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
