@@ -1,0 +1,43 @@
+====
+Runs
+====
+
+The layout runs of ``zaurak_tpf`` are listed below, one line a run, with
+the last stage that each reached. Times are in ps at the slow corner
+(SS, 0.63 V, 100 C) on estimated or globally routed wires. Overflow is
+the count of overflowing gcell edges in the router's congestion report,
+which lists 20,000 at most. Area is the standard-cell area at the last
+stage, macros apart (14,676 um2). The netlist column gives the hour at
+which synthesis wrote the netlist, on the day of the runs.
+
+===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
+Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area um2  Netlist       Record
+===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
+01   global route     -78.9      -4,742     1.3        >= 20,000  not run  15,198    before 01:23  01_fence_split
+02   global route     -746.3     -120,729   -107.2     >= 20,000  not run  15,655    01:25         02_connectivity_fences
+03   global route     -1,213.1   -113,013   -13.1      13,283     not run  15,414    01:35         03_fill_column
+04   global route     -874.6     -164,598   not read   11,928     not run  15,272    01:35         03_fill_column
+05   global route     -612.4     -70,366    -80.7      12,707     not run  15,073    01:35         05_match_padding
+06   global route     -199.8     -1,394     -18.5      9,387      not run  16,032    01:35         06_row_data_fence
+07   global route     -275.6     -11,707    -12.6      578        not run  16,031    01:35         06_row_data_fence
+08   global route     -118.3     -815       -15.2      1,439      not run  14,931    01:57         06_row_data_fence
+09   global route     -282.6     -22,426    -96.1      15,258     not run  15,127    01:57         09_rejected_trials
+10   global route     -280.9     -2,309     -24.5      1,320      not run  15,002    01:57         09_rejected_trials
+11   global route     -228.1     -3,539     -31.8      2,011      not run  15,068    01:57         09_rejected_trials
+12   global route     -183.4     -2,420     -14.2      515        not run  15,086    01:57         09_rejected_trials
+13   global route     -124.8     -604       -35.1      2,709      not run  15,235    01:57         09_rejected_trials
+14   detailed route   -143.5     -988       -34.2      1,534      6,627    15,128    01:57         14_pin_access
+15   final, GDS       -175.0     -640       -20.1      4,114      7        15,228    01:57         16_eco_final
+===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
+
+Run 01 gives its timing after the clock tree, since its global route
+stage wrote no figures. Runs 02 to 14 give timing on global routes,
+with both corners in one session. Run 15 gives the final database,
+each corner timed alone on extracted parasitics: its setup figures are
+the slow corner's and its hold figures the fast corner's. The timing
+after the clock tree was met or nearly met in every run from 02 on
+(run 08: setup 10.4 ps, hold 9.7 ps).
+
+Runs 03 to 15 used a scratch copy of the scan stitch, since the
+project's copy stopped on the new netlists ("chain has no flop that
+may end it"). Their chains are not the project's.
