@@ -783,9 +783,13 @@ eviction in the window. It prints these figures:
 An interval that is still open when the window closes counts up to the
 close, so that a stream that stops issuing is seen. The active streams are
 those that issue in the window, and the run fails unless every started
-stream is among them. It also fails when a figure misses its target, and
-the full and partial loads fail when a stream issues twice within fewer
-cycles than the number of started streams.
+stream is among them. It also fails when a figure misses its target.
+
+In the full and partial loads every started stream is expected to keep an
+address ready, so N of the issue spacing equals the number of started
+streams. These runs fail when a stream issues twice in the window within
+fewer cycles than that. A stream whose head runs empty therefore fails the
+run, although the spacing rule alone would allow the shorter interval.
 
 Partial load (test=partial)
 ---------------------------

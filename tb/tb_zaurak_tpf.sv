@@ -398,11 +398,11 @@ module tb_zaurak_tpf;
     last_line = snapshot.last_line[snapshot.buffer];
     first = -1;
     for (int i = snapshot.history_index; i < history_address.size(); i++) begin
-      if (line_done_cycle.exists(last_line) && history_cycle[i] > line_done_cycle[last_line] + 1) break;
       if (seen[63:0] === log_entry(history_address[i], history_hit[i])) begin
         first = i;
         break;
       end
+      if (line_done_cycle.exists(last_line) && history_cycle[i] > line_done_cycle[last_line] + 1) break;
     end
     if (first < 0) begin
       fail($sformatf("log line %0d starts with %016h, none of the triggers offered while its buffer was released", absolute_line, seen[63:0]));
@@ -533,11 +533,13 @@ module tb_zaurak_tpf;
   int     lone_tag = -1;
   longint lone_last = -1;
   longint lone_gap = 0;
+  longint lone_count = 0;
   bit     window_open = 0;
   longint window_prefetches;
   longint window_triggers;
   longint window_last [STREAMS];
   longint window_gap;
+  longint window_min_gap;
   longint window_start_cycle;
   longint window_end_cycle;
   longint prefetch_cycle [line_t];
@@ -558,10 +560,12 @@ module tb_zaurak_tpf;
       if (lone_open && int'(pf_tag) == lone_tag) begin
         if (lone_last >= 0 && cycle - lone_last > lone_gap) lone_gap = cycle - lone_last;
         lone_last = cycle;
+        lone_count++;
       end
       if (window_open) begin
         window_prefetches++;
         if (window_last[pf_tag] >= 0 && cycle - window_last[pf_tag] > window_gap) window_gap = cycle - window_last[pf_tag];
+        if (window_last[pf_tag] >= 0 && cycle - window_last[pf_tag] < window_min_gap) window_min_gap = cycle - window_last[pf_tag];
         window_last[pf_tag] = cycle;
       end
     end
@@ -680,7 +684,10 @@ module tb_zaurak_tpf;
   longint       chunk_read_count;
   bit           axi_seen_in_window;
 
+  int     chunk_reads_open [16];
+
   function automatic void clear_memory_scoreboard();
+    for (int i = 0; i < 16; i++) chunk_reads_open[i] = 0;
     aw_open.delete();
     w_beats.delete();
     evictions_pending.delete();
@@ -820,6 +827,15 @@ module tb_zaurak_tpf;
       if (axi_rvalid && axi_rready && axi_rid == 4'd0 && row_read_order.size() > 0) begin
         row_fetched[row_read_order[0]] = axi_rdata;
         void'(row_read_order.pop_front());
+      end
+      if (axi_rvalid && axi_rready && axi_rlast && axi_rid != 4'd0 && chunk_reads_open[axi_rid] > 0) chunk_reads_open[axi_rid]--;
+
+      // A stream keeps at most four line reads open. Their eight-cycle
+      // spacing holds where the stream requests, not at the port, because a
+      // read can wait in the AXI master.
+      if (axi_arvalid && axi_arready && axi_arid != 4'd0) begin
+        if (chunk_reads_open[axi_arid] >= 4) fail($sformatf("stream %0d issued a fifth line read", axi_arid - 1));
+        chunk_reads_open[axi_arid]++;
       end
 
       if (axi_arvalid && axi_arready) begin
@@ -1164,6 +1180,7 @@ module tb_zaurak_tpf;
     window_prefetches = 0;
     window_triggers = 0;
     window_gap = 0;
+    window_min_gap = 1000000;
     window_start_cycle = cycle;
     for (int s = 0; s < STREAMS; s++) window_last[s] = -1;
     $display("FIGURE window_start_ns %0.1f", $realtime);

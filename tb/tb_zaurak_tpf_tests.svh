@@ -179,6 +179,14 @@
       fail($sformatf("%0d triggers hit the row cache during the load, expected none", hits_after - hits_before));
     end
     if (active != n) fail($sformatf("%0d of %0d streams issued in the window", active, n));
+
+    // Spacing, a saturated port and the per-stream rate
+    if (window_min_gap < n) fail($sformatf("a stream issued twice within %0d cycles with %0d streams ready", window_min_gap, n));
+    if (full_figures) begin
+      if (window_prefetches < window) fail($sformatf("%0d prefetches in the %0d-cycle full-load window", window_prefetches, window));
+      if (window_triggers * 2 < window) fail($sformatf("%0d triggers accepted in the %0d-cycle full-load window", window_triggers, window));
+      if (window_gap > active) fail($sformatf("a stream waited %0d cycles with %0d streams active", window_gap, active));
+    end
     if (slot == 0) begin
       longint difference;
       difference = window_prefetches - window_triggers;
@@ -650,6 +658,9 @@
     tpf_sequence stride_again;
     tpf_sequence aged;
     tpf_sequence aged_again;
+    tpf_sequence halves;
+    tpf_sequence halves_again;
+    line_t half_lines [$];
     line_t unique_lines [$];
     line_t bank_lines [$];
     line_t age_lines [$];
@@ -704,7 +715,16 @@
     aged_again.p = p_address();
     aged_again.t = t_address();
     aged_again.body = age_lines;
-    record('{duplicates, stride, stride_again, aged, aged_again});
+    for (int i = 0; i < 12; i++) half_lines.push_back(body_address(i % 2));
+    halves = new();
+    halves.p = p_address();
+    halves.t = t_address();
+    halves.body = half_lines;
+    halves_again = new();
+    halves_again.p = p_address();
+    halves_again.t = t_address();
+    halves_again.body = half_lines;
+    record('{duplicates, stride, stride_again, aged, aged_again, halves, halves_again});
     reg_write(REG_CTRL, 32'h3);
 
     // Duplicates in one stream
@@ -760,6 +780,27 @@
     end
     if (filtered_after - filtered_before != 12 - drops) fail($sformatf("FILTERED rose by %0d on the second pass, expected %0d", filtered_after - filtered_before, 12 - drops));
 
+    // One aging step clears bank 0 alone
+    start_stream(halves);
+    wait_chain(halves.body[0], 500, tag);
+    if (tag < 0) fail("half-bank sequence started no stream");
+    idle(300);
+    reg_write(REG_FILTER_AGE, 4);
+    repeat (4) begin
+      send_trigger(misc_address());
+      idle(3);
+    end
+    idle(20);
+    reg_write(REG_FILTER_AGE, 0);
+    start_stream(halves_again);
+    idle(400);
+    foreach (half_lines[i]) begin
+      int times;
+      times = prefetch_times.exists(half_lines[i]) ? prefetch_times[half_lines[i]] : 0;
+      if (filter_bank(half_lines[i]) == 1'b0 && times != 2) fail($sformatf("bank 0 line %0d prefetched %0d times after the first bank clear, expected 2", i, times));
+      if (filter_bank(half_lines[i]) == 1'b1 && times != 1) fail($sformatf("bank 1 line %0d prefetched %0d times after the first bank clear, expected 1", i, times));
+    end
+
     // Both banks cleared by aging
     reg_write(REG_FILTER_AGE, 8);
     start_stream(aged);
@@ -786,12 +827,52 @@
   // Row hazards
   // ================================================================
 
+  // A recorded pair replayed behind some misses, which take the first fill
+  // buffers. They are eight cycles apart, so that each finds its eviction
+  // done and allocates.
+  task automatic replay_pair(tpf_sequence s, int ahead);
+    repeat (ahead) begin
+      send_trigger(misc_address());
+      idle(7);
+    end
+    send_trigger(s.p);
+    send_trigger(s.t);
+  endtask
+
+  // The row of s.p, fetched and merged with the replayed pair, is written
+  // back again by eight more misses in its set
+  task automatic check_merged(tpf_sequence s, int tag_base);
+    row_t expected;
+    longint position;
+    int set;
+
+    // Taken from the log at the end, once every dropped entry is settled
+    position = log_model.positions_of[s.t][$] % log_model.ring();
+    evicted_rows.delete(row_address(s.p));
+    set = int'(row_set(row_index(s.p, regs.index_size())));
+    for (int i = 0; i < 8; i++) begin
+      send_trigger(fresh_address(set, tag_base + i));
+      idle(20);
+    end
+    idle(300);
+    expected = '0;
+    expected[31:0] = signature(s.p);
+    expected[32 +: 56] = {24'(position), signature(s.t)};
+    if (!evicted_rows.exists(row_address(s.p))) fail("merged row not written back after eight more misses in its set");
+    else if (evicted_rows[row_address(s.p)] !== expected) begin
+      fail($sformatf("merged row written back as %064h, expected %064h", evicted_rows[row_address(s.p)], expected));
+    end
+  endtask
+
   task automatic test_row_hazards();
     tpf_sequence quick;
     tpf_sequence spaced;
     tpf_sequence fetched;
     tpf_sequence late;
     tpf_sequence held;
+    tpf_sequence skip_odd;
+    tpf_sequence skip_full;
+    line_t evict_later [$];
     line_t a;
     line_t x;
     line_t y;
@@ -863,7 +944,9 @@
     fetched = make_sequence(16);
     late = make_sequence(16);
     held = make_sequence(16);
-    record('{fetched, late, held});
+    skip_odd = make_sequence(60);
+    skip_full = make_sequence(60);
+    record('{fetched, late, held, skip_odd, skip_full});
     set = int'(row_set(row_index(fetched.p, regs.index_size())));
     for (int i = 0; i < 8; i++) begin
       send_trigger(fresh_address(set, 100 + i));
@@ -874,10 +957,13 @@
       send_trigger(fresh_address(set, 100 + i));
       idle(20);
     end
-    set = int'(row_set(row_index(held.p, regs.index_size())));
-    for (int i = 0; i < 8; i++) begin
-      send_trigger(fresh_address(set, 120 + i));
-      idle(20);
+    evict_later = '{held.p, skip_odd.p, skip_full.p};
+    foreach (evict_later[i]) begin
+      set = int'(row_set(row_index(evict_later[i], regs.index_size())));
+      for (int j = 0; j < 8; j++) begin
+        send_trigger(fresh_address(set, 120 + 10 * i + j));
+        idle(20);
+      end
     end
     idle(300);
     if (!evicted_rows.exists(row_address(late.p))) fail("second row not written back after eight misses in its set");
@@ -909,7 +995,7 @@
     send_trigger(n);
     wait_chain(m, 500, tag);
     if (tag < 0) fail("pair recorded beside a pending row started no stream");
-    start_stream(fetched);
+    replay_pair(fetched, 2);
     wait_chain(fetched.body[0], 800, tag);
     if (tag < 0) fail("row fetched from memory started no stream");
     else if (chain_first_position[tag] != fetched.t_position + 1) fail("stream from a fetched row skipped entries with no trigger after it");
@@ -937,7 +1023,32 @@
       u_memory.hold_w = 0;
       pad_log();
     end
-    wait_quiet(300, 2000);
+
+    // Fill start skips: the triggers logged after the pair, then saturation
+    // at 31 with unmatched triggers between the start and the first line
+    replay_pair(skip_odd, 3);
+    repeat (5) send_trigger(misc_address());
+    wait_chain(skip_odd.body[5], 600, tag);
+    if (tag < 0) fail("fill start five triggers behind did not skip five entries");
+    else if (chain_first_position[tag] != skip_odd.t_position + 6) fail("fill start five triggers behind started at the wrong entry");
+    idle(200);
+    begin
+      longint pair_cycle;
+      replay_pair(skip_full, 2);
+      pair_cycle = cycle;
+      repeat (40) send_trigger(misc_address());
+      while (cycle < pair_cycle + 150) idle(1);
+      repeat (4) send_trigger(misc_address());
+    end
+    wait_chain(skip_full.body[31], 600, tag);
+    if (tag < 0) fail("fill start 40 triggers behind did not skip 31 entries");
+    else if (chain_first_position[tag] != skip_full.t_position + 32) fail("fill start 40 triggers behind started at the wrong entry");
+    pad_log();
+
+    // The fetched rows, merged with the replayed pairs, go back to memory
+    check_merged(fetched, 160);
+    check_merged(skip_odd, 170);
+    check_merged(skip_full, 180);
 
     // Row churn: a small pool over six sets at full rate, with row beats
     // bunched by jitter, so that fills displace updates into the queue and
@@ -980,6 +1091,7 @@
           lone_tag = tag;
           lone_gap = 0;
           lone_last = -1;
+          lone_count = 0;
           lone_open = 1;
           idle(1000);
           lone_open = 0;
@@ -987,6 +1099,11 @@
         end
       join
       $display("FIGURE lone_stream_gap %0d", lone_gap);
+      $display("row_hazards: the lone stream issued %0d prefetches in 1,000 cycles", lone_count);
+
+      // Four line reads in flight bring 32 entries per round trip of about
+      // 111 cycles, 288 in 1,000 cycles
+      if (lone_count < 250) fail($sformatf("lone stream issued %0d prefetches in 1,000 cycles, four lines in flight give about 288", lone_count));
     end
     wait_quiet(300, 2000);
     check_counters();
@@ -1000,6 +1117,8 @@
     tpf_sequence lonely;
     tpf_sequence behind;
     tpf_sequence unused;
+    tpf_sequence first_round [$];
+    tpf_sequence second_round [$];
     line_t x;
     line_t y;
     line_t z;
@@ -1016,7 +1135,11 @@
     lonely = make_sequence(40);
     behind = make_sequence(120);
     unused = make_sequence(20);
+    for (int i = 0; i < STREAMS; i++) first_round.push_back(make_sequence(40));
+    for (int i = 0; i < STREAMS; i++) second_round.push_back(make_sequence(40));
     record('{lonely, behind, unused});
+    record(first_round);
+    record(second_round);
     reg_write(REG_CTRL, 32'h3);
 
     // A stream that nothing confirms retires
@@ -1076,6 +1199,26 @@
     end
     wait_quiet(300, 3000);
     idle(300);
+
+    // Eight streams retire with full queues, and eight new ones on the same
+    // engines each issue DISTANCE prefetches from empty queues
+    begin
+      int first_tags [$];
+      int second_tags [$];
+      longint issued_before [STREAMS];
+      start_all(first_round, first_tags);
+      idle(600);
+      for (int s = 0; s < STREAMS; s++) issued_before[s] = issued[s];
+      start_all(second_round, second_tags);
+      idle(400);
+      foreach (second_tags[i]) begin
+        if (issued[second_tags[i]] - issued_before[second_tags[i]] != regs.distance()) begin
+          fail($sformatf("stream %0d issued %0d on a reused engine, DISTANCE is %0d", second_tags[i],
+                         issued[second_tags[i]] - issued_before[second_tags[i]], regs.distance()));
+        end
+      end
+      idle(300);
+    end
 
     // Learn and prefetch controls
     reg_write(REG_CTRL, 32'h2);
