@@ -9,6 +9,7 @@ EQ_NETLIST   ?= $(FINAL_NETLIST)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
 include tools/tools.mk
+include scripts/checks.mk
 
 PYTHON      ?= python3
 KLAYOUT_PY  ?= $(PYTHON_EXE)
@@ -47,7 +48,7 @@ define run_stage
 endef
 
 .PHONY: floorplan place cts global-route route eco final views picture power-sources \
-        check-floorplan check-floorplan-fault ci-flow signoff
+        check-floorplan check-floorplan-fault ci-flow ci signoff
 
 floorplan: synth
 	$(call run_stage,2_floorplan,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(SETUP_FILES) \
@@ -126,8 +127,20 @@ check-floorplan-fault:
 # ==================================================================
 # Continuous integration and sign-off
 # ==================================================================
-ci-flow: route
-	$(MAKE) check-floorplan CHECK_DEF=$(BUILD_DIR)/5_route.def
+# The flow of CI runs at full size up to CI_STAGE; scripts/ci then holds
+# that stage to the gate, the early sign-off, the floorplan check and
+# equivalence.
+CI_STAGE ?= 5_route
+ci_target_3_place        = place
+ci_target_4_cts          = cts
+ci_target_5_1_global_route = global-route
+ci_target_5_route        = route
+
+ci-flow:
+	$(MAKE) $(ci_target_$(CI_STAGE))
+
+ci:
+	scripts/ci
 
 signoff: views
 	@echo "signoff: configured in signoff/, run by the sign-off command"

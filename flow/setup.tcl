@@ -80,6 +80,7 @@ proc save_stage {stage} {
   global build_dir
   write_db [file join $build_dir $stage.odb]
   write_def [file join $build_dir $stage.def]
+  write_verilog [file join $build_dir $stage.v]
 }
 
 # Registers of each unit by name pattern, with the logic that feeds

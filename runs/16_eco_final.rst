@@ -76,7 +76,8 @@ gives the utilization of each region:
 
 The GDS was merged from the final DEF with the cells' layouts; the
 fakeram and fakeregfile cells keep their LEF abstracts. The picture of
-the final layout is ``15_final.png``.
+the final layout is ``15_final.png``. Run 16 replaced this database in
+the build folder.
 
 4. Open
 =======

@@ -28,16 +28,18 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 13   global route     -124.8     -604       -35.1      2,709      not run  15,235    01:57         09_rejected_trials
 14   detailed route   -143.5     -988       -34.2      1,534      6,627    15,128    01:57         14_pin_access
 15   final, GDS       -175.0     -640       -20.1      4,114      7        15,228    01:57         16_eco_final
+16   final, GDS       -172.9     -2,177     -49.2      1,900      1        15,328    02:54         17_netlist_0254
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
 stage wrote no figures. Runs 02 to 14 give timing on global routes,
 with both corners in one session. Run 15 gives the final database,
 each corner timed alone on extracted parasitics: its setup figures are
-the slow corner's and its hold figures the fast corner's. The timing
+the slow corner's and its hold figures the fast corner's, and so for
+run 16. The timing
 after the clock tree was met or nearly met in every run from 02 on
 (run 08: setup 10.4 ps, hold 9.7 ps).
 
-Runs 03 to 15 used a scratch copy of the scan stitch, since the
+Runs 03 to 16 used a scratch copy of the scan stitch, since the
 project's copy stopped on the new netlists ("chain has no flop that
 may end it"). Their chains are not the project's.

@@ -68,3 +68,28 @@ power-ratio-fault:
 
 clock-report-fault:
 	DEF=$(PLACED_DEF) CORNER=slow EXPECT_FAIL=1 PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/clock_report.tcl
+
+# ==================================================================
+# CI gate on a stage database
+# ==================================================================
+GATE_STAGE  ?= 3_place
+GATE_ENV     = FLOW_DIR=flow BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FUNC_SDC)
+
+.PHONY: flow-gate flow-gate-fault
+
+flow-gate:
+	$(GATE_ENV) GATE_STAGE=$(GATE_STAGE) $(PNR) scripts/flow_gate.tcl
+
+# A copy of the stage with two macros on one place and a cell without
+# ground; the gate must fail on it
+flow-gate-fault:
+	@mkdir -p $(BUILD_DIR)/gate_fault/reports
+	GATE_SOURCE=$(BUILD_DIR)/$(GATE_STAGE).odb GATE_TARGET=$(BUILD_DIR)/gate_fault/$(GATE_STAGE).odb \
+	  $(PNR) scripts/flow_gate_fault.tcl
+	@if $(GATE_ENV) BUILD_DIR=$(BUILD_DIR)/gate_fault GATE_STAGE=$(GATE_STAGE) $(PNR) scripts/flow_gate.tcl \
+	    > $(BUILD_DIR)/gate_fault/gate.log 2>&1; then \
+	  echo "flow-gate-fault: the gate passed a faulty database"; exit 1; \
+	else \
+	  grep -E "^FAIL" $(BUILD_DIR)/gate_fault/gate.log; \
+	  echo "flow-gate-fault: the gate failed as it must"; \
+	fi

@@ -3,14 +3,19 @@
 # Sign-off configuration of the zaurak_tpf level
 # ------------------------------------------------------------------
 
-include  = "signoff/zaurak_tpf.limits.toml"
+include  = ["signoff/zaurak_tpf.limits.toml", "signoff/zaurak_tpf.sources.toml"]
 design   = "design.json"
 patience = 3
 
+[vars]
+workload   = "workload"
+layout_def = "build/zaurak_tpf/7_final.def"
+layout_gds = "build/zaurak_tpf/7_final.gds"
+
 [files]
 synth = "build/zaurak_tpf/synth/zaurak_tpf.v"
-def   = "build/zaurak_tpf/7_final.def"
-gds   = "build/zaurak_tpf/7_final.gds"
+def   = "$layout_def"
+gds   = "$layout_gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -58,10 +63,21 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
+# The bump feed points are in the included zaurak_tpf.sources.toml.
+# Each macro counts at the specification's estimate for an access every
+# cycle: macro_mw is that estimate less the macro's own Liberty power in
+# the full-load run (the least over its instances), never below zero.
 [power]
-workload = "test=workload"
+workload = "test=$workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+[power.macro_mw]
+fakeram_256x128   = 4.0
+fakeram7_256x32   = 1.5
+fakeram7_256x34   = 1.5
+fakeregfile_32x46 = 1.2
+fakeregfile_64x64 = 1.2
 
 # ------------------------------------------------------------------
 # Ports that the specification's budgets leave out
@@ -111,3 +127,34 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awsize", "axi_awburst", "axi_wstrb", "axi_arsize", "axi_arburst"]
+reason = "every burst of this master moves full 32-byte beats with INCR addressing"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "every read and write starts on a 32-byte beat boundary (rows of 32 bytes, log lines of 64)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]",
+          "axi_arlen[6]", "axi_arlen[7]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]",
+          "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "bursts are one beat (a row) or two beats (a log line), so only bit 0 of the length moves"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid[1]", "axi_awid[2]", "axi_awid[3]"]
+reason = "writes use AWID 0 (evictions) and 1 (log lines) alone"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word aligned, so the byte offset within a word is ignored"
