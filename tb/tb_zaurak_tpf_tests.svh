@@ -36,6 +36,79 @@
     end
   endtask
 
+  // Every stream confirmed on slot 0 in turn, with offers spaced unevenly,
+  // so that the deep lookahead entries move down the queue at both parities
+  task automatic confirm_passes(int tags [$], int passes);
+    longint unconfirmed [STREAMS];
+    foreach (tags[i]) unconfirmed[tags[i]] = issued[tags[i]] - stream_popped[tags[i]];
+    for (int pass = 0; pass < passes; pass++) begin
+      foreach (tags[i]) begin
+        if (lookahead[tags[i]].size() > 0) send_trigger(lookahead[tags[i]][0], 1);
+        idle(2 + (pass + i) % 3);
+      end
+      idle(41 + pass);
+      foreach (tags[i]) begin
+        int s;
+        s = tags[i];
+        if (issued[s] - stream_popped[s] != unconfirmed[s]) begin
+          fail($sformatf("stream %0d holds %0d unconfirmed prefetches after confirmation pass %0d, %0d before the passes",
+                         s, issued[s] - stream_popped[s], pass, unconfirmed[s]));
+        end
+      end
+    end
+  endtask
+
+  // The lowest free engine takes each start
+  task automatic check_engines(int tags [$], string phase);
+    foreach (tags[i]) begin
+      if (tags[i] != i) fail($sformatf("%s: stream %0d started on engine %0d, engine %0d is the lowest free", phase, i, tags[i], i));
+    end
+  endtask
+
+  // Streams started one after another each take the lowest free engine.
+  // The last one outlives the others and is then confirmed on slot 3.
+  // Alone with an address, it takes the four credits in consecutive grants.
+  task automatic lone_round(tpf_sequence seqs [$]);
+    int tags [$];
+    int lone;
+    longint issued_at_confirm;
+    reg_write(REG_RETIRE, 1600);
+    foreach (seqs[i]) begin
+      int tag;
+      start_stream(seqs[i]);
+      wait_chain(seqs[i].body[0], 500, tag);
+      if (tag < 0) begin
+        fail($sformatf("stream %0d of a round of %0d did not start", i, seqs.size()));
+        return;
+      end
+      tags.push_back(tag);
+    end
+    check_engines(tags, $sformatf("round of %0d", seqs.size()));
+    lone = tags[tags.size() - 1];
+    while (cycle < chain_first_cycle[tags[tags.size() > 1 ? tags.size() - 2 : 0]] + 1700) begin
+      idle(200);
+      if (lookahead[lone].size() > 0) send_trigger(lookahead[lone][0], 1);
+    end
+    idle(60);
+    issued_at_confirm = issued[lone];
+    if (lookahead[lone].size() < 4) begin
+      fail($sformatf("stream %0d holds %0d prefetches, too few for a confirm on slot 3", lone, lookahead[lone].size()));
+      return;
+    end
+    send_trigger(lookahead[lone][3], 1);
+    repeat (100) begin
+      @(negedge clk);
+      if (issued[lone] != issued_at_confirm) break;
+    end
+    idle(3);
+    if (issued[lone] - issued_at_confirm != 4) begin
+      fail($sformatf("lone stream %0d issued %0d in the four cycles after a confirm that popped four", lone, issued[lone] - issued_at_confirm));
+    end
+    reg_write(REG_RETIRE, 256);
+    send_trigger(lookahead[lone][0], 1);
+    idle(600);
+  endtask
+
   // Another line with the same signature
   function automatic line_t signature_alias(line_t a);
     logic [13:0] flip;
@@ -1106,6 +1179,46 @@
       if (lone_count < 250) fail($sformatf("lone stream issued %0d prefetches in 1,000 cycles, four lines in flight give about 288", lone_count));
     end
     wait_quiet(300, 2000);
+
+    // A row with four successors, written back and fetched again into a
+    // fill buffer above the first two, starts on its oldest successor
+    begin
+      line_t owner;
+      line_t successors [4];
+      line_t bodies [4][$];
+      longint chains_before;
+      reg_write(REG_CTRL, 32'h1);
+      owner = p_address();
+      foreach (successors[k]) begin
+        successors[k] = t_address();
+        for (int i = 0; i < 8; i++) bodies[k].push_back(body_address());
+        send_trigger(owner);
+        send_trigger(successors[k]);
+        foreach (bodies[k][i]) send_trigger(bodies[k][i]);
+        idle(300);
+      end
+      pad_log();
+      set = int'(row_set(row_index(owner, regs.index_size())));
+      for (int i = 0; i < 8; i++) begin
+        send_trigger(fresh_address(set, 160 + i));
+        idle(20);
+      end
+      idle(300);
+      reg_write(REG_CTRL, 32'h3);
+      chains_before = chains_seen();
+      repeat (2) begin
+        send_trigger(misc_address());
+        idle(7);
+      end
+      send_trigger(owner);
+      send_trigger(successors[0]);
+      wait_new_chain(chains_before, 800, tag);
+      if (tag < 0) fail("row fetched with four successors started no stream on its oldest");
+      else if (chain_first_address[tag] != bodies[0][0]) begin
+        fail($sformatf("stream from the oldest of four successors began at %012h, expected %012h", chain_first_address[tag], bodies[0][0]));
+      end
+    end
+    wait_quiet(300, 2000);
     check_counters();
   endtask
 
@@ -1119,6 +1232,7 @@
     tpf_sequence unused;
     tpf_sequence first_round [$];
     tpf_sequence second_round [$];
+    tpf_sequence lone_rounds [STREAMS][$];
     line_t x;
     line_t y;
     line_t z;
@@ -1206,10 +1320,17 @@
       int first_tags [$];
       int second_tags [$];
       longint issued_before [STREAMS];
+      reg_write(REG_RETIRE, 1000);
       start_all(first_round, first_tags);
+      check_engines(first_tags, "first round");
+      idle(150);
+      confirm_passes(first_tags, 13);
+      reg_write(REG_RETIRE, 256);
+      confirm_passes(first_tags, 1);
       idle(600);
       for (int s = 0; s < STREAMS; s++) issued_before[s] = issued[s];
       start_all(second_round, second_tags);
+      check_engines(second_tags, "second round");
       idle(400);
       foreach (second_tags[i]) begin
         if (issued[second_tags[i]] - issued_before[second_tags[i]] != regs.distance()) begin
@@ -1219,6 +1340,16 @@
       end
       idle(300);
     end
+
+    // One stream left alone on each engine in turn. Every engine retires
+    // and is taken again by the next round.
+    reg_write(REG_CTRL, 32'h1);
+    for (int n = 0; n < STREAMS; n++) begin
+      for (int i = 0; i <= n; i++) lone_rounds[n].push_back(make_sequence(40));
+      record(lone_rounds[n]);
+    end
+    reg_write(REG_CTRL, 32'h3);
+    foreach (lone_rounds[n]) lone_round(lone_rounds[n]);
 
     // Learn and prefetch controls
     reg_write(REG_CTRL, 32'h2);
