@@ -78,7 +78,7 @@ eco: route
 # empty in the merge and are listed by it.
 final: eco
 	$(call run_stage,7_final,finish,$(BUILD_DIR)/6_eco.odb $(FUNC_SDC) $(SETUP_FILES) flow/finish.tcl)
-	$(KLAYOUT_PY) flow/gds_merge.py $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.gds \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PY) flow/gds_merge.py $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.gds \
 	  --allow-empty 'fake*'
 
 # Each corner's timing view is written in a session of its own, so that
@@ -101,9 +101,12 @@ PICTURE_PNG ?= $(BUILD_DIR)/layout.png
 picture:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/picture.py $(PICTURE_DEF) $(PICTURE_PNG) 800
 
+POWER_SOURCES ?= signoff/$(DESIGN).sources.toml
+
 power-sources: floorplan
-	$(PYTHON) scripts/bump_sources.py flow/settings.tcl $(BUILD_DIR)/2_floorplan.def > flow/power_sources.toml
-	cat flow/power_sources.toml
+	$(PYTHON) scripts/bump_sources.py flow/settings.tcl $(BUILD_DIR)/2_floorplan.def > $(BUILD_DIR)/sources.toml
+	mv $(BUILD_DIR)/sources.toml $(POWER_SOURCES)
+	head -n 4 $(POWER_SOURCES)
 
 CHECK_DEF ?= $(BUILD_DIR)/3_place.def
 CHECK_ENV = $(FLOW_ENV) CHECK_DEF=$(CHECK_DEF) SCAN_CHAIN_FILE=$(SCAN_CHAINS)

@@ -7,83 +7,133 @@ source [file join $::env(FLOW_DIR) setup.tcl]
 set ::clock_tree_built 1
 load_stage 5_route
 
-set rules [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -ext_model_file $rules
+read_extracted [file join $build_dir 6_eco_before.spef]
 report_stage 6_eco_before
 
 # ==================================================================
-# Repair round
+# Repair rounds
 # ==================================================================
-# Cells that stay are locked around legalization, so that only new
-# and resized cells move. Each cell's place and master is noted to find
-# the nets whose pins changed.
+# A threshold swap keeps the footprint and the pins, so a master is
+# noted without its flavor suffix and such a swap keeps its wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} base
+  return $base
+}
+
+# Each round repairs on the extracted wires of the last route, with
+# each corner timed on its own reading. Slew repair comes first, then
+# setup repair at the slow corner on a miss, with the logic kept, then
+# hold repair at the fast corner, which may not take the slow corner's
+# setup slack below the margin. New cells are placed and timed on
+# global routes, which the detailed router does not always follow, so
+# a later round repairs what the first one left on the real wires.
+set eco_rounds 4
 set block [ord::get_db_block]
-remove_fillers
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex $before($name) 1] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set slow [sta::find_corner slow]
+set fast [sta::find_corner fast]
+set eco_nets 0
+set repair_rounds 0
+set drc_report [file join $report_dir 6_eco.drc.rpt]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    read_extracted [file join $build_dir 6_eco_round.spef]
+    set patched 0
   }
-}
-adopt_into_fences
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# The router keeps the wires of untouched nets. Those of every net on a
-# new, moved or resized cell are taken up, so that it routes them anew.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq
-      [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  set setup_slack [sta::worst_slack -corner $slow -max]
+  set hold_slack [sta::worst_slack -corner $fast -min]
+  puts [format "ECO round %d: slow setup %.1f ps, fast hold %.1f ps" $round $setup_slack $hold_slack]
+  if {$round > 1 && $setup_slack >= $setup_margin && $hold_slack >= 0} {
+    break
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend touched $net
+
+  # Cells that stay are locked around legalization, so that only new
+  # and resized cells move
+  remove_fillers
+  array unset before
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [footprint $inst]]
+  }
+
+  global_route -start_incremental
+  repair_design
+  if {[sta::worst_slack -corner $slow -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+  }
+  if {[sta::worst_slack -corner $fast -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex $before($name) 1] eq [footprint $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  adopt_into_fences
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-set touched_count [llength $touched]
-puts "ECO: $touched_count nets rerouted"
-global_route -end_incremental
+  check_placement
 
-set drc_report [file join $report_dir 6_eco.drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_end_iter \
-  -or_seed $route_seed
-set violations [drt::detailed_route_num_drvs]
+  # The router keeps the wires of untouched nets. Those of every net on
+  # a new, moved or resized cell are taken up, so that it routes them
+  # anew.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [footprint $inst]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO round $round: [llength $touched] nets rerouted"
+  incr repair_rounds
+  incr eco_nets [llength $touched]
+  global_route -end_incremental
+
+  detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_end_iter \
+    -or_seed $route_seed
+  set violations [drt::detailed_route_num_drvs]
+  set patched 1
+}
+
+# Extraction drops the router's patches. The router runs once more if
+# the last round ended on an extraction, and restores them.
+if {!$patched} {
+  detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_end_iter \
+    -or_seed $route_seed
+  set violations [drt::detailed_route_num_drvs]
+}
+
+# ==================================================================
+# Fill and figures
+# ==================================================================
 filler_placement $filler_cells
 global_connect
 check_placement
 
 stage_hook eco
 save_stage 6_eco
-extract_parasitics -ext_model_file $rules
+read_extracted [file join $build_dir 6_eco.spef]
 report_stage 6_eco
 set figures [open [file join $report_dir 6_eco.figures] a]
 puts $figures [format "%-22s %d" drc_violations $violations]
-puts $figures [format "%-22s %d" eco_nets $touched_count]
+puts $figures [format "%-22s %d" eco_nets $eco_nets]
+puts $figures [format "%-22s %d" eco_rounds $repair_rounds]
 close $figures

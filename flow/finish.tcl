@@ -14,7 +14,6 @@ set view_dir [file join $build_dir views]
 file mkdir $view_dir
 write_verilog [file join $view_dir $design_name.v]
 write_verilog -include_pwr_gnd [file join $view_dir $design_name.pg.v]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $view_dir $design_name.spef]
+read_extracted [file join $view_dir $design_name.spef]
 write_sdc [file join $view_dir $design_name.sdc]
 report_stage 7_final

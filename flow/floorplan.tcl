@@ -94,17 +94,13 @@ proc macros_of {master} {
   return $found
 }
 
-# Size rounded up to whole sites and rows, with one site more in
-# width. Macros placed side by side then keep their obstructions a
-# metal spacing apart; the 0.02 um that rounding alone left broke the
-# M1 to M4 spacing rules between them.
+# Slot width from the settings, height rounded up to whole rows
 proc macro_size {master} {
-  global site_width row_height
+  global row_height
   set cell [[ord::get_db] findMaster $master]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set width  [expr {(ceil(double([$cell getWidth]) / $dbu / $site_width - 1e-6) + 1) * $site_width}]
   set height [expr {ceil(double([$cell getHeight]) / $dbu / $row_height - 1e-6) * $row_height}]
-  return [list $width $height]
+  return [list [macro_slot_width $master] $height]
 }
 
 proc require_count {master found expected} {

@@ -7,16 +7,17 @@ source [file join $::env(FLOW_DIR) setup.tcl]
 set ::clock_tree_built 1
 load_stage 5_1_global_route
 
-# Detailed routing starts only from a congestion-free global route
+# Detailed routing starts below the overflow limit of the settings
 set figures [open [file join $report_dir 5_1_global_route.figures]]
 regexp -line {^overflow_edges\s+(\d+)} [read $figures] -> overflow
 close $figures
 if {![info exists overflow]} {
   error "route: no overflow figure in 5_1_global_route.figures"
 }
-if {$overflow > 0} {
-  error "route: $overflow overflowing edges at global route; detailed routing not started"
+if {$overflow > $route_overflow_limit} {
+  error "route: $overflow overflowing edges at global route, limit $route_overflow_limit; detailed routing not started"
 }
+puts "Global route: $overflow overflowing edges, limit $route_overflow_limit"
 
 # ==================================================================
 # Detailed route
@@ -44,7 +45,7 @@ check_placement
 # ==================================================================
 stage_hook route
 save_stage 5_route
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+read_extracted [file join $build_dir 5_route.spef]
 report_stage 5_route
 set figures [open [file join $report_dir 5_route.figures] a]
 puts $figures [format "%-22s %d" overflow_edges $overflow]

@@ -45,10 +45,11 @@ set upper_layer_resistance(M9) 8.9e-3
 # Floorplan
 # ==================================================================
 
-# Outline: empty width and height derive the core from the netlist at
-# the target utilization and aspect ratio. Fix both at RTL freeze.
-set core_width         ""
-set core_height        ""
+# Outline, fixed from RTL freeze: the core that the frozen netlist gave
+# at 62% utilization and 1.6:1. Emptied, both are derived again from
+# the netlist at the target utilization and aspect ratio.
+set core_width         262.764
+set core_height        164.430
 set core_utilization   0.62
 set core_aspect        1.6
 set core_margin        2.16
@@ -77,6 +78,19 @@ set log_top_margin     3.0
 
 # Filter pair: channel between the two banks
 set filter_channel     15.0
+
+# Macros side by side keep their obstructions apart by the M4 spacing
+# of wide metal (0.072 um), since each is one wide M4 shape. Each slot
+# is the macro's width plus that spacing, rounded up to whole sites.
+set macro_side_spacing 0.072
+
+proc macro_slot_width {master} {
+  global site_width macro_side_spacing
+  set cell [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {double([$cell getWidth]) / $dbu + $macro_side_spacing}]
+  return [expr {ceil($width / $site_width - 1e-6) * $site_width}]
+}
 
 # Placement halo kept free of rows around every macro, x then y
 set macro_halo         {0.5 1.0}
@@ -234,6 +248,14 @@ set global_route_adjustment {
   M6 0.05
   M7 0.05
 }
+# Detailed routing starts when global routing leaves at most this many
+# overflowing edges. The count is taken against the capacity left after
+# the adjustments above, not against the real tracks. Routes with 439,
+# 1,900 and 4,114 such edges, and no gcell edge short of free tracks,
+# closed in detailed routing with no marker but those between macro
+# obstructions, so the limit sits just above the largest.
+set route_overflow_limit    4200
+
 set detailed_route_end_iter 64
 set detailed_route_calls    2
 set route_seed              1

@@ -83,6 +83,19 @@ proc save_stage {stage} {
   write_verilog [file join $build_dir $stage.v]
 }
 
+# The extractor hands its result to the timer only through a SPEF.
+# Each corner reads it back alone, as sign-off does; read so, the two
+# corners of one session time as each corner does in a session of its
+# own.
+proc read_extracted {spef} {
+  global platform_dir corners
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Registers of each unit by name pattern, with the logic that feeds
 # those registers and no other unit's. Takes {name patterns ...} and
 # returns {name instances ...}. The walk goes back from each unit's
@@ -234,7 +247,7 @@ proc stage_hook {point} {
 
 # Stage figures, one "key value" pair a line, for the run table
 proc report_stage {stage} {
-  global report_dir
+  global report_dir corners
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
@@ -265,6 +278,11 @@ proc report_stage {stage} {
     puts $out [format "%-22s %.1f" setup_tns_ps [sta::total_negative_slack -max]]
     puts $out [format "%-22s %.1f" hold_wns_ps [sta::worst_slack -min]]
     puts $out [format "%-22s %.1f" hold_tns_ps [sta::total_negative_slack -min]]
+    foreach corner_name $corners {
+      set corner [sta::find_corner $corner_name]
+      puts $out [format "%-22s %.1f" setup_wns_${corner_name}_ps [sta::worst_slack -corner $corner -max]]
+      puts $out [format "%-22s %.1f" hold_wns_${corner_name}_ps [sta::worst_slack -corner $corner -min]]
+    }
   }
   close $out
   report_checks -path_delay max -group_path_count 5 -format end > [file join $report_dir $stage.setup_ends.rpt]

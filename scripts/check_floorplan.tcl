@@ -227,38 +227,62 @@ if {$intruders == 0} {
 # ==================================================================
 # Utilization, in total and by region
 # ==================================================================
-set macro_area 0.0
-foreach inst $macros {
-  lassign [core_box $inst] x0 y0 x1 y1
-  set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0)}]
-}
-set cell_area 0.0
-foreach inst $cells {
-  lassign [core_box $inst] x0 y0 x1 y1
-  set cell_area [expr {$cell_area + ($x1 - $x0) * ($y1 - $y0)}]
-}
-set total [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set line [format "utilization: total %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $total}] $cell_area $macro_area]
-if {$total > $region_utilization_limit} {
-  fail "$line, above [expr {100 * $region_utilization_limit}]%"
+# The outline holds the netlist of the floorplan stage (cells and
+# macros, taps apart) at the utilization of RTL freeze. Cells that
+# the tree and repair add later count against each region's limit.
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+  set floorplan_def $::env(FLOORPLAN_DEF)
 } else {
-  pass $line
+  set floorplan_def [file join $::env(BUILD_DIR) 2_floorplan.def]
+}
+if {![file readable $floorplan_def]} {
+  fail "utilization: no floorplan DEF $floorplan_def"
+} else {
+  set handle [open $floorplan_def]
+  set netlist_area 0.0
+  set section ""
+  while {[gets $handle text] >= 0} {
+    if {[regexp {^COMPONENTS\s} $text]} {
+      set section components
+    } elseif {[regexp {^END COMPONENTS} $text]} {
+      break
+    } elseif {$section eq "components" && [regexp {^\s*-\s+\S+\s+(\S+)} $text -> master_name]} {
+      if {![info exists master_area($master_name)]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+          error "check_floorplan: no LEF for $master_name in $floorplan_def"
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+          set area 0.0
+        }
+        set master_area($master_name) $area
+      }
+      set netlist_area [expr {$netlist_area + $master_area($master_name)}]
+    }
+  }
+  close $handle
+  if {$section eq ""} {
+    error "check_floorplan: no COMPONENTS in $floorplan_def"
+  }
+  set total [expr {$netlist_area / ($core_width * $core_height)}]
+  set line [format "utilization: outline %.2f%% (netlist %.0f um2 of %.0f um2 core at the floorplan)" \
+    [expr {100 * $total}] $netlist_area [expr {$core_width * $core_height}]]
+  if {$total > $core_utilization + 0.0005} {
+    fail "$line, above [expr {100 * $core_utilization}]%"
+  } else {
+    pass $line
+  }
 }
 
-# Region boxes from the settings, with the macro sizes snapped to the
-# site grid and widened by one site as the floorplan does
-proc snapped_width {master} {
-  global dbu site_width
-  set cell [[ord::get_db] findMaster $master]
-  return [expr {(ceil(double([$cell getWidth]) / $dbu / $site_width - 1e-6) + 1) * $site_width}]
-}
+# Region boxes from the settings, with the macro slots of the floorplan
 proc snapped_length {master} {
   global dbu site_width
   set cell [[ord::get_db] findMaster $master]
   return [expr {ceil(double([$cell getHeight]) / $dbu / $site_width - 1e-6) * $site_width}]
 }
-set boxes [region_boxes $core_width $core_height [snapped_width fakeram_256x128] \
-  [snapped_width fakeram7_256x32] \
+set boxes [region_boxes $core_width $core_height [macro_slot_width fakeram_256x128] \
+  [macro_slot_width fakeram7_256x32] \
   [snapped_length fakeregfile_32x46] $chunk_count]
 foreach {name box} $boxes {
   lassign $box x0 y0 x1 y1
