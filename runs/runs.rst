@@ -29,6 +29,7 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 14   detailed route   -143.5     -988       -34.2      1,534      6,627    15,128    01:57         14_pin_access
 15   final, GDS       -175.0     -640       -20.1      4,114      7        15,228    01:57         16_eco_final
 16   final, GDS       -172.9     -2,177     -49.2      1,900      1        15,328    02:54         17_netlist_0254
+18   final, GDS       -30.7      -62        8.7        439        0        15,375    02:54         18_clean_rebuild
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -36,10 +37,16 @@ stage wrote no figures. Runs 02 to 14 give timing on global routes,
 with both corners in one session. Run 15 gives the final database,
 each corner timed alone on extracted parasitics: its setup figures are
 the slow corner's and its hold figures the fast corner's, and so for
-run 16. The timing
+run 16. Before run 18 the flow extracted the routed design without
+handing the result to the timer, so the route and ECO figures of runs
+14 to 16, and their corner sessions, are not on extracted wires; only
+the final figures, which the views read from the SPEF, are (run 16's
+routed design read -31.8 ps setup from its SPEF, not 43.3). Run 18
+gives each stage on the SPEF from detailed routing on. The timing
 after the clock tree was met or nearly met in every run from 02 on
 (run 08: setup 10.4 ps, hold 9.7 ps).
 
 Runs 03 to 16 used a scratch copy of the scan stitch, since the
 project's copy stopped on the new netlists ("chain has no flop that
-may end it"). Their chains are not the project's.
+may end it"). Their chains are not the project's. Run 18 used the
+project's copy.
