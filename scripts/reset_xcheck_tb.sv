@@ -117,9 +117,10 @@ module reset_xcheck_tb;
   // Control outputs by clock
   // ----------------------------------------------------------------
   // fill_out_ctrl is left out because the fill pipe has no reset.
-  wire [39:0] clk_outputs = {scan_out, trig_ready, pf_valid, axi_awvalid, axi_wvalid,
+  // Chain 31 holds the pclk flops, so scan_out[31] is judged by pclk
+  wire [38:0] clk_outputs = {scan_out[30:0], trig_ready, pf_valid, axi_awvalid, axi_wvalid,
                              axi_wlast, axi_bready, axi_arvalid, axi_rready};
-  wire [1:0]  pclk_outputs = {apb_pready, apb_pslverr};
+  wire [2:0]  pclk_outputs = {scan_out[31], apb_pready, apb_pslverr};
 
   function automatic string clk_output_name(int bit_index);
     string names [8] = '{"axi_rready", "axi_arvalid", "axi_bready", "axi_wlast", "axi_wvalid",
@@ -128,19 +129,24 @@ module reset_xcheck_tb;
     return names[bit_index];
   endfunction
 
+  function automatic string pclk_output_name(int bit_index);
+    string names [3] = '{"apb_pslverr", "apb_pready", "scan_out[31]"};
+    return names[bit_index];
+  endfunction
+
   int   unknown_bits;
   int   checked_cycles;
   int   checked_pclks;
   logic checking_clk = 1'b0;
   logic checking_pclk = 1'b0;
-  logic [39:0] clk_reported = '0;
-  logic [1:0]  pclk_reported = '0;
+  logic [38:0] clk_reported = '0;
+  logic [2:0]  pclk_reported = '0;
 
   // Sampled mid-cycle, away from either edge
   always @(negedge clk) begin
     if (checking_clk) begin
       checked_cycles++;
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < 39; i++) begin
         if ($isunknown(clk_outputs[i]) && !clk_reported[i]) begin
           $display("UNKNOWN %s = %b at %0.3f ns", clk_output_name(i), clk_outputs[i], $realtime);
           clk_reported[i] = 1'b1;
@@ -153,9 +159,9 @@ module reset_xcheck_tb;
   always @(negedge pclk) begin
     if (checking_pclk) begin
       checked_pclks++;
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 3; i++) begin
         if ($isunknown(pclk_outputs[i]) && !pclk_reported[i]) begin
-          $display("UNKNOWN %s = %b at %0.3f ns", i ? "apb_pready" : "apb_pslverr", pclk_outputs[i], $realtime);
+          $display("UNKNOWN %s = %b at %0.3f ns", pclk_output_name(i), pclk_outputs[i], $realtime);
           pclk_reported[i] = 1'b1;
           unknown_bits++;
         end
@@ -192,11 +198,11 @@ module reset_xcheck_tb;
     @(negedge clk);
 
     // Still unknown after the sweep
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 39; i++) begin
       if ($isunknown(clk_outputs[i])) $display("STILL UNKNOWN %s after the sweep", clk_output_name(i));
     end
-    for (int i = 0; i < 2; i++) begin
-      if ($isunknown(pclk_outputs[i])) $display("STILL UNKNOWN %s after the sweep", i ? "apb_pready" : "apb_pslverr");
+    for (int i = 0; i < 3; i++) begin
+      if ($isunknown(pclk_outputs[i])) $display("STILL UNKNOWN %s after the sweep", pclk_output_name(i));
     end
 
     // The block must also have left the sweep
