@@ -4,11 +4,13 @@ Run 18: clean rebuild on the frozen outline
 
 Run 18 rebuilt ``zaurak_tpf`` with make from the netlist of 02:54
 (68,363 cells), from cleared stage stamps at four threads, with the
-project's scan stitch and the outline fixed at RTL freeze. The stages
-from floorplan to detailed route ran once. The ECO stage ran three
-times, because its first two forms left setup worse or short; each
-time make started again from that stage alone, and the final stage and
-the views followed the last.
+project's scan stitch and the outline fixed at RTL freeze. The ECO
+stage took three forms, because the first two left setup worse or
+short, and make started again from that stage for each. The stamps
+were then cleared once more and the whole flow ran again with the
+last scripts, through ``make final`` and ``make views``. It repeated
+the stage figures of the run before exactly, and its database is the
+one described here.
 
 1. Cause: extracted wires never reached the timer
 =================================================
@@ -167,7 +169,8 @@ The floorplan check on the final DEF gives the regions below.
    FAIL utilization: region match       65.6% of   3715 um2 free, above 65.0%
    PASS utilization: region issue       62.3% of   3756 um2 free
 
-The database, DEF, GDS and views are in ``build/zaurak_tpf``
+The last make run took 16 minutes at four threads, 8.5 of them in the
+ECO stage. The database, DEF, GDS and views are in ``build/zaurak_tpf``
 (``7_final.odb``, ``7_final.def``, ``7_final.gds`` and ``views/``), and
 ``18_final.png`` is the picture.
 
