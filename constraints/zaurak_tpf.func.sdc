@@ -134,15 +134,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Scan ports, chains 0 to 30 on clk and chain 31 on pclk
 # ------------------------------------------------------------------
 
-# The tester holds the chain ports still in this mode, so they are
-# timed for their wires alone, with no budget outside the block.
+# The tester holds the chain ports still in this mode. They get a
+# nominal 100 ps outside the block, so that their wires are timed.
 set clk_chain_in  {}
 set clk_chain_out {}
 for {set chain 0} {$chain < 31} {incr chain} {
   lappend clk_chain_in  "scan_in\[$chain\]"
   lappend clk_chain_out "scan_out\[$chain\]"
 }
-set_input_delay  {*}$clk_at  0 [get_ports $clk_chain_in]
-set_output_delay {*}$clk_at  0 [get_ports $clk_chain_out]
-set_input_delay  {*}$pclk_at 0 [get_ports {scan_in[31]}]
-set_output_delay {*}$pclk_at 0 [get_ports {scan_out[31]}]
+set_input_delay  {*}$clk_at  -max 100 [get_ports $clk_chain_in]
+set_input_delay  {*}$clk_at  -min 0   [get_ports $clk_chain_in]
+set_output_delay {*}$clk_at  -max 100 [get_ports $clk_chain_out]
+set_output_delay {*}$clk_at  -min 0   [get_ports $clk_chain_out]
+set_input_delay  {*}$pclk_at -max 100 [get_ports {scan_in[31]}]
+set_input_delay  {*}$pclk_at -min 0   [get_ports {scan_in[31]}]
+set_output_delay {*}$pclk_at -max 100 [get_ports {scan_out[31]}]
+set_output_delay {*}$pclk_at -min 0   [get_ports {scan_out[31]}]

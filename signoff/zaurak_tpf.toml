@@ -75,13 +75,9 @@ to_ns    = "window_end_ns"
 # Liberty power in the full-load run of run 16 (mW, least and most
 # over the instances): 256x128 0.13 to 3.00, 256x32 1.56, 256x34 2.64 to
 # 2.80, 32x46 1.45 to 1.47, 64x64 2.94 to 2.97. Only the row-data macros
-# stay below their estimate of 4.0 mW.
+# stay below their estimate of 4.0 mW; the other four types add nothing.
 [power.macro_mw]
 fakeram_256x128   = 3.87
-fakeram7_256x32   = 0.0
-fakeram7_256x34   = 0.0
-fakeregfile_32x46 = 0.0
-fakeregfile_64x64 = 0.0
 
 # ------------------------------------------------------------------
 # Ports that the specification's budgets leave out
@@ -114,12 +110,13 @@ input_ns  = [0.0, 0.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
-# Scan ports are held still by the tester in the functional mode
+# Scan ports are held still by the tester in the functional mode, with
+# a nominal 100 ps outside the block
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
