@@ -30,6 +30,8 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 15   final, GDS       -175.0     -640       -20.1      4,114      7        15,228    01:57         16_eco_final
 16   final, GDS       -172.9     -2,177     -49.2      1,900      1        15,328    02:54         17_netlist_0254
 18   final, GDS       -30.7      -62        8.7        439        0        15,375    02:54         18_clean_rebuild
+19   sign-off of 16   -133.4     -1,383     -46.4      1,900      348      15,328    02:54         19_signoff_run16
+21   sign-off of 18   18.3       0          4.0        439        not run  15,375    02:54         21_signoff_timing_run18
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -50,3 +52,9 @@ Runs 03 to 16 used a scratch copy of the scan stitch, since the
 project's copy stopped on the new netlists ("chain has no flop that
 may end it"). Their chains are not the project's. Run 18 used the
 project's copy.
+
+Runs 19 and 21 are sign-off runs on the final databases of runs 16 and
+18, timed by the sign-off command with its 5% OCV at every corner. Their
+setup figure is the slow corner's and their hold figure the worst over
+the corners and modes; run 19's DRC column counts the markers of the
+sign-off deck, not the router's.

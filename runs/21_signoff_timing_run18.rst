@@ -1,0 +1,47 @@
+==============================================
+Run 21: sign-off timing of run 18's database
+==============================================
+
+The sign-off command's slack and electrical checks ran on the final
+database of run 18, in both modes and at the slow, typical and fast corners,
+on parasitics it extracted afresh, with the configuration of commit 978b096.
+
+1. Results
+==========
+
+Setup and hold are met at every corner. The flow's own reading of the same
+database had given -30.7 ps at the slow corner; the sign-off reads the SDC
+with the clock tree built and its own extraction, and the three paths that
+the flow saw short all meet there.
+
+.. code-block:: text
+
+   figures: period_ns=0.952 setup_slack_ns=0.018297 hold_slack_ns=0.00397
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 1067 pins over; worst load_slew56617/A 0.7115 ns (at most 0.32),
+              u_rowcache.fill_update_sig[4][13]$_DFFE_PP_/SE 0.7081 ns (at most 0.32)
+         fail slew/func/FF: 84 pins over; worst load_slew56617/A 0.524 ns (at most 0.32)
+
+The table compares the two sign-off readings.
+
+====================  ============  ============
+Figure                Run 16        Run 18
+====================  ============  ============
+Setup slack (ps)      -133.4        +18.3
+Hold slack (ps)       -46.4         +4.0
+Slew, pins over (SS)  2,009         1,067
+Worst slew (ns)       1.12          0.71
+====================  ============  ============
+
+2. Open
+=======
+
+Slew remains open. The worst pins are a slew buffer that the last ECO round
+placed on global-route estimates and the scan enable pins of flops in the
+row cache. The stitch builds the scan enable tree after the first global
+placement, in groups of 24 sinks along the placement curve; the cause of
+the slow edges at its leaves has not been traced, and no later step was
+seen to repair that tree. A repair of the scan enable tree on the final
+placement and one more slew round on routed wires are the next fixes.
+The other checks were not run on this database: run 19 holds the last whole
+run.
