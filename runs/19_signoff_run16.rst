@@ -56,8 +56,8 @@ pairs 0.074 um apart) and at tag macro pins.
 =======================
 
 The power check gave the full-load figures below. The partial load was run
-the same way with ``-D workload=partial``; the idle run had not ended when
-this record was written.
+the same way with ``-D workload=partial``; the idle run on this database
+stopped on a configuration error (a macro power entry of zero).
 
 ================================  ===========  ===========
 Figure (mW)                       Full load    Partial
@@ -68,7 +68,10 @@ Standard cells                    41.37        18.78
 Clock                             15.18        not read
 ================================  ===========  ===========
 
-Partial-load standard-cell power is 45.4% of full load against 40%. The macro
+Partial-load standard-cell power is 45.4% of full load against 40%. The
+three power runs were repeated on run 18's database with the corrected macro
+power below: full load 106.26 mW of which 39.30 mW in standard cells,
+partial 17.70 mW (45.05%), idle 0.72 mW (1.84%). The macro
 estimates were then set from this run: each macro type's Liberty power in the
 full-load run was read per instance, and only the row-data macros (0.13 mW
 at the least-used way) stay below their 4.0 mW estimate, so macro_mw is 3.87
