@@ -157,8 +157,8 @@ The specification changed after the two reviews: lookahead entries became
 flops with aging, up to eight row reads are in flight, a stream start is
 registered a cycle after the match, W beats follow AXI4 ordering, and an early
 reset clears the port handshake flops. The changed specification was reviewed
-by a reviewer who had no part in it and read only the requirements and the
-specification. Table 2 gives the findings, listed as C1 to C10.
+again, independently of its writing and from the requirements and the
+specification alone. Table 2 gives the findings, listed as C1 to C10.
 
 .. list-table:: Table 2. Findings on the changed plan
    :header-rows: 1
