@@ -20,14 +20,11 @@ then global routing with a uniform layer adjustment of 0.25.
 2. What failed
 ==============
 
-Global routing ended far from closing:
+Global routing ended far from closing.
 
-.. code-block:: text
-
-   [WARNING GRT-9012] 63% of the die asks for more than detailed routing
-   can fill, up to 768% near (204.1, 163.0) um. With 618446 tracks over
-   115% and 119735 gcell edges short of free tracks ...
-   Global route: 20000 overflowing edges
+The router reported 63% of the die over capacity, up to 768% near
+(204.1, 163.0) um, with 119,735 gcell edges short of free tracks, and
+its report listed 20,000 overflowing edges, its maximum.
 
 The congestion report lists at most 20,000 edges, so the count is a
 floor. Binned by 20 um, the overflow sits in narrow columns along the

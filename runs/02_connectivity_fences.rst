@@ -35,13 +35,10 @@ run 01.
 ==========
 
 The placed WNS rose from -953.8 to -185.5 ps and the tree met setup and
-hold. Global routing still overflowed, now mostly in the south:
+hold. Global routing still overflowed, now mostly in the south.
 
-.. code-block:: text
-
-   [WARNING GRT-9012] 39% of the die asks for more than detailed routing
-   can fill, up to 318% near (47.9, 28.5) um.
-   M6 ... Total Congestion 34345    M2 ... 25573
+The router reported 39% of the die over capacity, up to 318% near
+(47.9, 28.5) um, most of it on M6 and M2.
 
 Of the nets that crossed the east edge of the west strip, 1,736 ran
 from ``u_axi`` registers in the south half of the strip to logic in

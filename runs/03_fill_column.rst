@@ -37,14 +37,10 @@ AXI fence the rest of the strip. Stage 1 then stood by its pins. The
 bus's slack after global routing rose from -1,213 to -583 ps, and the
 worst path moved to ``u_axi.w_data_q[248]`` (-875 ps).
 
-Global routing after repair still showed 11,928 overflowing edges:
+Global routing after repair still showed 11,928 overflowing edges.
 
-.. code-block:: text
-
-   [WARNING GRT-9012] 23% of the die asks for more than detailed routing
-   can fill, up to 150% near (175.6, 6.8) um. With 10613 tracks over
-   115% and 66 gcell edges short of free tracks (0.3 tracks a crowded
-   gcell), most such dies close.
+The router reported 23% of the die over capacity, up to 150% near
+(175.6, 6.8) um, with 66 gcell edges short of free tracks.
 
 The worst nets at the south edge are buffer to buffer nets of repair
 (``load_slew*``, ``rebuffer*``) between the bottoms of the channels at

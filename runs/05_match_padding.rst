@@ -12,16 +12,11 @@ took it off and kept everything else of run 04, with the same netlist
 ==========
 
 The first global route improved, and repair on the routed estimates
-made it worse again:
+made it worse again.
 
-.. code-block:: text
-
-   Global route: 8745 overflowing edges
-   [WARNING GRT-9012] 23% of the die asks for more than detailed routing
-   can fill, up to 148% near (175.6, 12.5) um. With 6711 tracks over
-   115% and 12 gcell edges short of free tracks (0.2 tracks a crowded
-   gcell), most such dies close.
-   Global route after repair: 12707 overflowing edges
+The first global route gave 8,745 overflowing edges, 23% of the die over
+capacity and up to 148% near (175.6, 12.5) um, with 12 gcell edges
+short of free tracks; after the repair it gave 12,707.
 
 The overflow is still in the row-data channels (x = 100 to 140 um and
 160 to 180 um, vertical) and along the south edge (horizontal). The
@@ -43,7 +38,7 @@ After global routing the fill stage 1 column is full (99.7%). The
 stage 1 registers are clocked 89 ps after the mean arrival that the
 port budgets follow, so every ``fill_in`` bit missed hold by up to 69
 ps after the tree, and the hold buffers of repair filled the column
-(``RSZ-0064``, hold WNS -80.7 ps at global route).
+(hold repair left endpoints, hold WNS -80.7 ps at global route).
 
 2. Open
 =======

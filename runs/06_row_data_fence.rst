@@ -46,13 +46,10 @@ tracks in both runs.
 With the netlist of 01:57 the outline shrank to 262.5 x 164.2 um. The
 same settings gave a tree that met setup (10.4 ps) and hold (9.7 ps),
 and 1,439 overflowing edges at global routing, M2 (1,219) and M6 (613)
-the most. A first detailed route from this run stopped at pin access:
+the most. A first detailed route from this run stopped at pin access.
 
-.. code-block:: text
-
-   [ERROR DRT-0073] No access point for u_stream_gen\[4\].u_stream.u_chunk.u_macro/rdata_out[0]
-   (fakeregfile_32x46). 1236 pins have none ... 1236 pins of blocks lie on no track of
-   their layer (place_macro puts them on tracks), or fixed metal shuts them in.
+The router found no access point on 1,236 pins of the chunk macros
+(fakeregfile_32x46), which lay on no routing track of their layer.
 
 3. Figures
 ==========

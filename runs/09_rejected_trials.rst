@@ -43,7 +43,7 @@ clean.
 Run 12 was kept in part. Its macros were moved until a track crossed
 each pin, but a track at the edge of a pin was not enough: detailed
 routing still found no access to 780 pins of the tags, filters and log
-macros (DRT-0073). Run 14 puts the track through the pin's centre.
+macros (no access point). Run 14 puts the track through the pin's centre.
 
 Run 13 did not reduce the overflow over the tag macros.
 

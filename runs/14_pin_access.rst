@@ -23,13 +23,11 @@ of run 08 the check fails, as it must:
    FAIL macro u_logapp.g_buffer[0].u_staging.u_macro has 208 pins that no routing track crosses
 
 Detailed routing of run 14 then passed pin access, but stopped after
-four rounds with 6,627 violations:
+four rounds with 6,627 violations.
 
-.. code-block:: text
-
-   [WARNING DRT-9910] 6627 violations are left after 4 rounds; this call does not close the route.
-   north chunks 2848  (Lef58EolKeepOut M4 1120, RightWayOnGridOnly M4 608, ...)
-   south chunks 2863  (the same counts)
+The router stopped after four rounds with 6,627 violations, 2,848 at the
+north chunk row and 2,863 at the south one, most of them M4 end-of-line
+keep-out and on-grid rules.
 
 Each of the eight turned chunk macros had one RightWayOnGridOnly
 marker on every one of its 152 pins. Turned a quarter, a chunk puts all
@@ -44,7 +42,7 @@ facing east into the gap before the next, and the turned macro grid of
 the supply is gone. The lower row moved from y = 98.0 to 97.2 um, which
 lies on both the row and the M4 track grid. The filler list now takes
 the fillers of every threshold flavor: the first routed run stopped at
-``DPL-0050 No fillers found for LVTN``.
+a message that no fillers were found for the LVT rows.
 
 Global routing reported 4,114 overflowing edges (0 gcell edges short of
 free tracks). This is above the start rule of the route stage, and the

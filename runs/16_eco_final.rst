@@ -14,7 +14,7 @@ the global routes open, locks every cell that stays, legalizes the new
 and resized ones, takes up the wires of every net on a new, moved or
 resized cell (1,478 nets) and routes them again. The round added 263
 buffers for 27 slew violations and resized 437 cells, and its setup
-repair was taken back by the tool (``RSZ-9930``, it ended worse than it
+repair was taken back by the tool (it ended worse than it
 began). Hold repair added 162 buffers. The router ended with the same
 7 markers as before, M1 to M4 spacing between the obstructions of
 macros placed side by side.

@@ -14,14 +14,12 @@ start rule was raised, as in run 15.
 
 Global routing ended with 1,900 overflowing edges (0 gcell edges short
 of free tracks). The route stage's first router call closed the route
-down to one marker in 8 minutes; the second call could not move it:
+down to one marker in 8 minutes; the second call could not move it.
 
-.. code-block:: text
-
-   22825, 15100, 12265, 7705, 1117, 122, 0, 0, 0, 0, 1, 1
-   violation type: Metal Spacing
-     srcs: inst:u_rowcache.g_way\[1\].u_tag.u_macro inst:u_rowcache.g_way\[2\].u_tag.u_macro
-     bbox = (93.8960, 109.3440) - (93.9600, 151.3440) on Layer M4
+The violation count of the router's rounds fell 22,825, 15,100, 12,265,
+7,705, 1,117, 122 and then 0 four times, before a last round left one M4
+spacing marker between tag macros 1 and 2, at x = 93.9 um from y = 109.3
+to 151.3 um.
 
 The widening cleared the spacing markers between the row-data macros
 (0.074 um apart now) but not between tags 1 and 2, which stand 0.064
@@ -50,7 +48,7 @@ The first ECO round on this database failed. Slew repair (190 buffers,
 331 cells resized) broke setup on 150 endpoints, and setup repair then
 resized 39,353 cells, 27,547 of them by threshold alone. Every net on a
 cell whose master changed was taken up, 38,711 in all, and the router
-left 84 markers; extraction then refused the layout (``RCX-0577``).
+left 84 markers; extraction then refused the layout .
 The ECO stage now runs setup repair only on a miss, and treats a swap
 of threshold flavor, which keeps footprint and pins, as no change of
 wires.
