@@ -45,3 +45,31 @@ seen to repair that tree. A repair of the scan enable tree on the final
 placement and one more slew round on routed wires are the next fixes.
 The other checks were not run on this database: run 19 holds the last whole
 run.
+
+3. Power and IR drop
+====================
+
+The power check ran once for each workload on the same database, with the
+macro power of the row-data macros alone added (3.87 mW each), and the IR
+check on the full load. Standard-cell power is the total less the macros'.
+
+==============  ===========  ===========  ===========
+Figure (mW)     Full load    Partial      Idle
+==============  ===========  ===========  ===========
+Total           106.26       59.32        34.78
+Macros          66.96        41.62        34.05
+Standard cells  39.30        17.70        0.72
+Share of full   100%         45.05%       1.84%
+==============  ===========  ===========  ===========
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 826 s
+         fail drop/VSS: 2.5157 % (at most 2.4), 17.6 mV at rebuffer1828 (180.9, 100.44)
+
+The idle target (15%) is met and the partial-load target (40%) is not. The
+issue arbiter's and the AXI master's unit gates open whenever any stream is
+active, so with two streams they run every cycle; that is the likely cause,
+though the power was not split by unit. VDD meets the drop limit and VSS misses it by 0.12 points next to the
+chunk macros, where the grid above M7 has straps only under the bump rows
+and columns.
