@@ -73,3 +73,16 @@ active, so with two streams they run every cycle; that is the likely cause,
 though the power was not split by unit. VDD meets the drop limit and VSS misses it by 0.12 points next to the
 chunk macros, where the grid above M7 has straps only under the bump rows
 and columns.
+
+4. Under the committed constraints
+==================================
+
+After this run the functional SDC gave the scan ports a nominal 100 ps
+outside the block, which the early check asks for. The slack check on the
+same database under that SDC finds one path short; run 18 was built before
+the budget, so nothing placed that path for it.
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS: -0.018819 ns (at least 0), scan_in[26] to
+                 u_stream_gen[6].u_stream.skip_count[2]$_SDFFE_PP0P_/SI; 1 of 39833 endpoints miss
