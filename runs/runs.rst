@@ -32,6 +32,7 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 18   final, GDS       -30.7      -62        8.7        439        0        15,375    02:54         18_clean_rebuild
 19   sign-off of 16   -133.4     -1,383     -46.4      1,900      348      15,328    02:54         19_signoff_run16
 21   sign-off of 18   18.3       0          4.0        439        not run  15,375    02:54         21_signoff_timing_run18
+22   final, GDS       -1.6       -2         10.1       797        0        15,249    05:53         22_rebuild_scan_budget
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
