@@ -27,7 +27,10 @@ proc footprint {inst} {
 # setup slack below the margin. New cells are placed and timed on
 # global routes, which the detailed router does not always follow, so
 # a later round repairs what the first one left on the real wires.
-set eco_rounds 4
+set eco_rounds 6
+# New buffers are sized on global routes, and the detailed router's
+# wires come out longer, so slew is repaired with a margin in percent
+set eco_slew_margin 20
 set block [ord::get_db_block]
 set slow [sta::find_corner slow]
 set fast [sta::find_corner fast]
@@ -41,8 +44,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set setup_slack [sta::worst_slack -corner $slow -max]
   set hold_slack [sta::worst_slack -corner $fast -min]
-  puts [format "ECO round %d: slow setup %.1f ps, fast hold %.1f ps" $round $setup_slack $hold_slack]
-  if {$round > 1 && $setup_slack >= $setup_margin && $hold_slack >= 0} {
+  set slew_pins [slew_violations]
+  puts [format "ECO round %d: slow setup %.1f ps, fast hold %.1f ps, %d pins over slew" \
+    $round $setup_slack $hold_slack $slew_pins]
+  if {$round > 1 && $setup_slack >= $setup_margin && $hold_slack >= 0 && $slew_pins == 0} {
     break
   }
 
@@ -55,7 +60,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   global_route -start_incremental
-  repair_design
+  repair_design_with_scan -slew_margin $eco_slew_margin
   if {[sta::worst_slack -corner $slow -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
   }

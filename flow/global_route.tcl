@@ -43,6 +43,7 @@ puts "Global route: $first_overflow overflowing edges"
 # ==================================================================
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_first
+repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 adopt_into_fences

@@ -60,7 +60,7 @@ $root_inst setPlacementStatus PLACED
 # Electrical repair and legalization
 # ==================================================================
 buffer_ports -inputs -outputs
-repair_design
+repair_design_with_scan
 adopt_into_fences
 detailed_placement
 $root_inst setPlacementStatus FIRM

@@ -62,6 +62,23 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# The functional SDC holds scan_en by case analysis, so the timer
+# gives its tree no slew and repair would pass it by. Sign-off judges
+# slew in both modes, so the case is lifted while repair runs.
+proc repair_design_with_scan {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Pins over their slew limit, scan_en tree included
+proc slew_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+
 proc load_netlist {} {
   global design_name
   read_verilog $::env(NETLIST)
@@ -283,6 +300,7 @@ proc report_stage {stage} {
       puts $out [format "%-22s %.1f" setup_wns_${corner_name}_ps [sta::worst_slack -corner $corner -max]]
       puts $out [format "%-22s %.1f" hold_wns_${corner_name}_ps [sta::worst_slack -corner $corner -min]]
     }
+    puts $out [format "%-22s %d" slew_pins [slew_violations]]
   }
   close $out
   report_checks -path_delay max -group_path_count 5 -format end > [file join $report_dir $stage.setup_ends.rpt]
