@@ -906,15 +906,23 @@ only VDD and VSS.
 
 Each rail's bumps lie on a 50 um square grid, with the VSS columns 25 um east
 of the VDD columns and the pattern of both rails centred on the die. The VDD
-columns are at x = x_c - 12.5 + 50i and the VSS columns at x_c + 12.5 + 50i,
-the rows at y = y_c + 50j, where (x_c, y_c) is the die centre. Only bumps
-whose 10 um square feed footprint lies inside the die are used, which on the
-estimated outline gives five columns and three rows, 15 bumps per rail. M9
-straps run under the bump columns and M8 straps under the bump rows (VDD
-south and VSS north of the row line), and the grid steps down through M7 and
-M5 to the followpin rails and to grids on M5 over each macro. Over the field
-the step from M7 to M5 uses stacked vias and no M6 straps. Each bump feeds
-the grid over its footprint.
+columns are at x = x_c + 50i and the VSS columns at x_c + 25 + 50i, the rows
+at y = y_c + 50j, where (x_c, y_c) is the die centre. Only bumps whose feed
+footprint lies inside the die are used, which on the frozen outline gives
+five VDD and six VSS columns and three rows. M9 straps run under the bump
+columns and M8 straps under the bump rows (VDD and VSS alternating), and the
+grid steps down through M7, M6 and M5 to the followpin rails and to grids on
+M5 over each macro. Each bump feeds the grid over its footprint.
+
+Between the bump lines the upper layers form a mesh. An M8 pair (VDD and
+VSS) runs midway between bump rows and near the north and south edges, and
+one M9 strap runs midway between each VDD column and its neighbouring VSS
+columns, so that no cell is more than about 12 um from an M8 strap of each
+net. Row pieces shorter than 16 um between macros that stand side by side
+(the gaps between chunk macros and the pair channels) get extra M5 pairs
+halfway between the regular 5.4 um straps, because a thin rail piece fed
+from one via stack gave the worst drop of the block (run 18, 17.6 mV on
+VSS between two chunk macros).
 
 Derived sizes and margins
 =========================

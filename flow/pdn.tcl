@@ -52,6 +52,44 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+# Rows between macros standing side by side are short pieces that the
+# M5 pitch feeds from one via stack. Each such piece gets extra M5
+# pairs halfway between the regular ones, which halves the distance
+# along the thin rails. Without them the cells between the chunk
+# macros saw the worst VSS drop of the block.
+set short_row_width 16.0
+set m5_pitch        5.4
+set m5_offset       0.300
+set m5_pair_step    0.192
+set short_pieces {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  if {$x1 - $x0 < $short_row_width} {
+    lappend short_pieces [list [format %.3f $x0] [format %.3f $x1]]
+  }
+}
+set extra_m5 {}
+foreach piece [lsort -unique $short_pieces] {
+  lassign $piece x0 x1
+  set first [expr {int(ceil(($x0 - $core_x0 - $m5_offset - $m5_pitch / 2) / $m5_pitch))}]
+  for {set index $first} {1} {incr index} {
+    set offset [expr {$m5_offset + $m5_pitch / 2 + $index * $m5_pitch}]
+    if {$core_x0 + $offset + $m5_pair_step + 0.06 > $x1} {
+      break
+    }
+    lappend extra_m5 [format %.3f $offset]
+  }
+}
+foreach offset [lsort -real -unique $extra_m5] {
+  add_pdn_stripe -grid core -layer M5 -nets VDD -width 0.12 -offset $offset \
+    -pitch [expr {2 * $m5_pitch}] -number_of_straps 1
+  add_pdn_stripe -grid core -layer M5 -nets VSS -width 0.12 \
+    -offset [format %.3f [expr {$offset + $m5_pair_step}]] -pitch [expr {2 * $m5_pitch}] -number_of_straps 1
+}
+puts "Short rows: [llength [lsort -unique $short_pieces]] pieces, extra M5 pairs at offsets [lsort -real -unique $extra_m5]"
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.608 -pitch 10.8 -offset 2.0
 
@@ -85,6 +123,32 @@ foreach {net columns} [list VDD $vdd_columns VSS $vss_columns] {
     }
   }
 }
+
+# Mesh between the bump lines. An M8 pair (VDD south, VSS north)
+# midway between bump rows and by the north and south edges, and one
+# M9 strap midway between columns (VDD east of a VDD column, VSS west
+# of it), which is all that fits between the column groups at the
+# strap spacing. No cell is then more than about 12 um from an M8
+# strap of each net. Without the mesh the chunk macros by the north
+# edge drew their current 24 um along M7.
+set mesh_rows {}
+foreach row $bump_rows {
+  foreach centre [list [expr {$row - $bump_pitch / 2}] [expr {$row + $bump_pitch / 2}]] {
+    if {$centre > $core_y0 + $upper_strap_pitch && $centre < $core_y1 - $upper_strap_pitch} {
+      lappend mesh_rows $centre
+    }
+  }
+}
+set mesh_rows [lsort -real -unique $mesh_rows]
+foreach centre $mesh_rows {
+  add_strap M8 VDD [expr {$centre - $upper_strap_pitch / 2}] $core_y0 $core_y1
+  add_strap M8 VSS [expr {$centre + $upper_strap_pitch / 2}] $core_y0 $core_y1
+}
+foreach column $vdd_columns {
+  add_strap M9 VDD [expr {$column + $bump_vss_offset / 2}] $core_x0 $core_x1
+  add_strap M9 VSS [expr {$column - $bump_vss_offset / 2}] $core_x0 $core_x1
+}
+puts "Mesh: M8 pairs at $mesh_rows, M9 straps midway between the columns"
 
 # Vias. The cut pitches on V6 and V8 keep the arrays to the deck's
 # spacing, which the default arrays break.
