@@ -74,8 +74,8 @@ eco: route
 # ==================================================================
 # GDS and hand-off views
 # ==================================================================
-# The fakeram and fakeregfile macros ship no GDS, so their cells stay
-# empty in the merge and are listed by it.
+# The fakeram and fakeregfile macros ship no GDS, so their cells carry
+# the LEF pins and obstructions in the merge.
 final: eco
 	$(call run_stage,7_final,finish,$(BUILD_DIR)/6_eco.odb $(FUNC_SDC) $(SETUP_FILES) flow/finish.tcl)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PY) flow/gds_merge.py $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.gds \
@@ -145,6 +145,7 @@ ci-flow:
 ci:
 	scripts/ci
 
+# The layout and its views from this checkout, then the sign-off
+# command in both modes and the project's own checks. Outside CI.
 signoff: views
-	@echo "signoff: configured in signoff/, run by the sign-off command"
-	@exit 1
+	scripts/sign_off

@@ -38,7 +38,7 @@ sram-enables:
 # One power run of the sign-off command for each workload
 power-runs:
 	for workload in workload partial idle; do \
-	  signoff run signoff/$(DESIGN).toml --only power -D workload=$$workload --out $(POWER_DIR)/$$workload; \
+	  signoff run signoff/$(DESIGN).toml --only power -j 4 -D workload=$$workload --out $(POWER_DIR)/$$workload; \
 	done
 
 power-ratio:

@@ -5,7 +5,9 @@
 
 include  = ["signoff/zaurak_tpf.limits.toml", "signoff/zaurak_tpf.sources.toml"]
 design   = "design.json"
-patience = 3
+# The constraint audit traces each of the 2,141 ports alone, in both
+# modes, which takes hours at this size
+patience = 6
 
 [vars]
 workload   = "workload"
