@@ -33,6 +33,8 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 19   sign-off of 16   -133.4     -1,383     -46.4      1,900      348      15,328    02:54         19_signoff_run16
 21   sign-off of 18   18.3       0          4.0        439        not run  15,375    02:54         21_signoff_timing_run18
 22   final, GDS       -1.6       -2         10.1       797        0        15,249    05:53         22_rebuild_scan_budget
+23   final, GDS       8.4        0          10.0       2,107      0        15,661    07:37         23_scan_enable_slew_and_grid
+24   sign-off of 23   5.5        0          6.6        2,107      332      15,661    07:37         24_signoff_run23
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -54,8 +56,8 @@ project's copy stopped on the new netlists ("chain has no flop that
 may end it"). Their chains are not the project's. Run 18 used the
 project's copy.
 
-Runs 19 and 21 are sign-off runs on the final databases of runs 16 and
-18, timed by the sign-off command with its 5% OCV at every corner. Their
+Runs 19, 21 and 24 are sign-off runs on the final databases of runs 16,
+18 and 23, timed by the sign-off command with its 5% OCV at every corner. Their
 setup figure is the slow corner's and their hold figure the worst over
-the corners and modes; run 19's DRC column counts the markers of the
+the corners and modes; the DRC column of runs 19 and 24 counts the markers of the
 sign-off deck, not the router's.
