@@ -13,9 +13,20 @@ load_stage 3_place
 # there. Every macro hangs on its own gate, whose clock pin is an
 # ordinary sink of its unit's branch, so macros and registers balance
 # as one tree.
+#
+# The tree builder keeps its buffers out of the fences, so the leaves of
+# the fenced units were driven from outside across up to 90 um, with
+# clock pin slews up to 190 ps and 220 ps of skew. The fences are lifted
+# while the tree is built, and its cells then join the fence they stand
+# in.
 set_wire_rc -clock -layer $clock_wire_layer
+set fences_lifted [lift_fences]
 clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew -max_slew $cts_max_slew \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span
+restore_fences $fences_lifted
+adopt_into_fences
+detailed_placement
 
 # ==================================================================
 # Timing repair on the built tree

@@ -112,9 +112,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   incr eco_nets [llength $touched]
   global_route -end_incremental
 
-  detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_end_iter \
-    -or_seed $route_seed
-  set violations [drt::detailed_route_num_drvs]
+  # A round's route that ends with markers goes on in a second call,
+  # as the first route does. One of run 26 left 47 in the channel of
+  # ways 0 and 1 high, and extraction refuses shorted wires.
+  for {set call 1} {$call <= $detailed_route_calls} {incr call} {
+    detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_end_iter \
+      -or_seed $route_seed
+    set violations [drt::detailed_route_num_drvs]
+    puts "ECO round $round, route call $call: $violations violations"
+    if {$violations == 0} {
+      break
+    }
+  }
+  if {$violations > 0} {
+    error "eco: round $round ends with $violations routing violations"
+  }
   set patched 1
 }
 

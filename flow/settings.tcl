@@ -31,6 +31,10 @@ set corner_lib_tag(fast) FF
 # Cells that no step may use. DFFHQx4 has no scan twin, and the
 # fractional-drive cells crowd the pins.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+# The hold buffers are freed again: each gives about three buffers'
+# delay in one cell, and inputs timed against the mean clock arrival
+# need up to five buffers a bit of hold delay.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # Clocks are routed and estimated on M5, which has 19 ohm/um against
 # the platform's generic 51 ohm/um for clock wires.
@@ -227,8 +231,14 @@ set match_pad_sites     0
 # ==================================================================
 set cts_buffer          BUFx12_ASAP7_75t_R
 set cts_root_buffer     BUFx12_ASAP7_75t_R
-# Times in ps, the Liberty unit
+# Times in ps, the Liberty unit. The slew aim holds at the slow corner
+# on estimated wires, which keeps the typical corner's routed clock
+# pin slew under the specification's 60 ps.
 set cts_max_skew        30
+set cts_max_slew        45
+# Sinks per leaf and the span of a leaf cluster in um
+set cts_cluster_size    16
+set cts_cluster_span    30
 set setup_margin        0
 set hold_margin         10
 

@@ -50,7 +50,7 @@ foreach corner $corners {
 # Stage helpers
 # ==================================================================
 proc read_constraints {} {
-  global platform_dir upper_layer_resistance dont_use_cells
+  global platform_dir upper_layer_resistance dont_use_cells hold_cells
   if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
   }
@@ -60,6 +60,7 @@ proc read_constraints {} {
     set_layer_rc -layer $layer -resistance $upper_layer_resistance($layer)
   }
   set_dont_use $dont_use_cells
+  unset_dont_use $hold_cells
 }
 
 # The functional SDC holds scan_en by case analysis, so the timer
@@ -142,6 +143,9 @@ proc unit_members {units} {
     if {![info exists members($unit)]} {
       error "unit_members: $unit matches no cell"
     }
+  }
+
+  foreach {unit patterns} $units {
     set front $members($unit)
     array unset seen
     while {[llength $front]} {
@@ -250,6 +254,43 @@ proc adopt_into_fences {} {
     }
   }
   puts "adopt_into_fences: $adopted cells joined the fence they stand in"
+}
+
+# Fences taken off and put back, with their members, for a step whose
+# new cells must reach the fenced area
+proc lift_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set members [$group getInsts]
+    foreach inst $members {
+      $group removeInst $inst
+    }
+    lappend fences [list [$region getName] $boxes $members]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  return $fences
+}
+
+proc restore_fences {fences} {
+  set block [ord::get_db_block]
+  foreach fence $fences {
+    lassign $fence name boxes members
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+  }
 }
 
 # Optional hook of the tool set, sourced at the named point of a stage
