@@ -44,9 +44,14 @@ power-runs:
 power-ratio:
 	scripts/power_ratio $(POWER_DIR)
 
+# Skew at every corner, slew at the typical one. The tree's own stage
+# is judged on estimated wires, the final layout on its SPEF.
+CLOCK_SPEF ?= none
+
 clock-report:
-	for corner in slow fast; do \
-	  DEF=$(TREE_DEF) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/clock_report.tcl || exit 1; \
+	for corner in slow fast typical; do \
+	  DEF=$(TREE_DEF) SPEF=$(CLOCK_SPEF) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR) scripts/clock_report.tcl || exit 1; \
 	done
 
 # Bad inputs, each of which must fail its check

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # clock_report.tcl
-# Clock skew and insertion delay to registers and macros
+# Clock skew, insertion delay and slew, by branch
 # ------------------------------------------------------------------
 
 proc fail {message} {
@@ -25,9 +25,16 @@ set platform_dir [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/f
 set clock_name   [setting CLOCK clk]
 set spef_file    [setting SPEF none]
 
-set lib_tags {slow SS fast FF}
+# The specification's clock tree targets: skew among register and
+# macro clock pins at every corner, and clock pin slew at the typical
+# corner
+set skew_limit_ps [setting SKEW_LIMIT_PS 50]
+set slew_limit_ps [setting SLEW_LIMIT_PS 60]
+set slew_corner   typical
+
+set lib_tags {slow SS fast FF typical TT}
 if {![dict exists $lib_tags $corner]} {
-  fail "CORNER is $corner, not slow or fast"
+  fail "CORNER is $corner, not slow, fast or typical"
 }
 foreach file [list $def_file $sdc_file] {
   if {![file isfile $file]} {
@@ -127,6 +134,67 @@ foreach cell [get_cells -quiet -filter "ref_name =~ BUF* || ref_name =~ INV* || 
 
 set time_scale_ps [expr {[sta::unit_scale time] / 1e-12}]
 set faults {}
+
+# Branch of a clock pin: the nearest named clock gate above it, through
+# buffers and the register-level gates of synthesis
+proc branch_of {pin} {
+  global branch_cache
+  set net [get_nets -of_objects $pin]
+  set walked {}
+  while {1} {
+    set name [get_full_name $net]
+    if {[info exists branch_cache($name)]} {
+      set branch $branch_cache($name)
+      break
+    }
+    lappend walked $name
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+      set branch "clock pin"
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[string match ICG* [get_property $cell ref_name]] && ![string match clockgate* $cell_name]} {
+      set branch [regsub {\.u_icg$} $cell_name {}]
+      break
+    }
+    set input [lindex [get_pins -of_objects $cell -filter "direction == input && (lib_pin_name == A || lib_pin_name == CLK)"] 0]
+    if {$input eq ""} {
+      set branch "clock pin"
+      break
+    }
+    set net [get_nets -of_objects $input]
+  }
+  foreach name $walked {
+    set branch_cache($name) $branch
+  }
+  return $branch
+}
+
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+set slew_over 0
+set slew_worst 0.0
+set slew_worst_pin ""
+foreach pin [concat $register_pins $macro_pins $gate_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew]} {
+    lappend faults "no slew at [get_full_name $pin]"
+    continue
+  }
+  set slew [expr {$slew * $time_scale_ps}]
+  set branch [branch_of $pin]
+  if {![info exists branch_slew($branch)] || $slew > $branch_slew($branch)} {
+    set branch_slew($branch) $slew
+  }
+  if {$slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_worst_pin [get_full_name $pin]
+  }
+  if {$slew > $slew_limit_ps} {
+    incr slew_over
+  }
+}
 set summary {}
 set all_latencies {}
 foreach {group pins} [list registers $register_pins macros $macro_pins] {
@@ -141,7 +209,9 @@ foreach {group pins} [list registers $register_pins macros $macro_pins] {
       }
       continue
     }
-    lappend latencies [expr {$arrival * $time_scale_ps}]
+    set latency [expr {$arrival * $time_scale_ps}]
+    lappend latencies $latency
+    lappend branch_latency([branch_of $pin]) $latency
   }
   if {$missing > 0} {
     lappend faults "$missing $group clock pins have no arrival"
@@ -170,6 +240,17 @@ if {$tree_cells == 0} {
   lappend faults "no buffer or inverter drives a clock net, so no tree was built"
 }
 
+# ------------------------------------------------------------------
+# Branches
+# ------------------------------------------------------------------
+
+puts [format "%-40s %6s %8s %8s %8s" branch sinks "min ps" "max ps" "slew ps"]
+foreach branch [lsort [array names branch_latency]] {
+  set sorted [lsort -real $branch_latency($branch)]
+  puts [format "%-40s %6d %8.1f %8.1f %8.1f" $branch [llength $sorted] [lindex $sorted 0] \
+          [lindex $sorted end] $branch_slew($branch)]
+}
+
 puts "corner     $corner"
 puts "parasitics $parasitics"
 puts "tree cells $tree_cells"
@@ -183,6 +264,14 @@ if {[llength $all_latencies] > 0} {
   set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]
   puts [format "FIGURE clock_skew_%s_ps %.1f" $corner $skew]
   puts [format "FIGURE clock_insertion_%s_ps %.1f" $corner [lindex $sorted end]]
+  if {$skew > $skew_limit_ps} {
+    lappend faults [format "skew %.1f ps over the limit of %.1f ps" $skew $skew_limit_ps]
+  }
+}
+puts [format "FIGURE clock_slew_%s_ps %.1f" $corner $slew_worst]
+puts "worst slew at $slew_worst_pin"
+if {$corner eq $slew_corner && $slew_over > 0} {
+  lappend faults [format "%d clock pins over the slew limit of %.1f ps" $slew_over $slew_limit_ps]
 }
 
 foreach fault $faults {

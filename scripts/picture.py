@@ -3,6 +3,9 @@
 # picture.py
 # Placement picture from a DEF, cells coloured by unit
 # ------------------------------------------------------------------
+# With a global-route congestion report as fourth argument, each
+# overflowing gcell edge is drawn over the cells, yellow to red by its
+# overflow.
 
 import os
 import re
@@ -78,8 +81,24 @@ def write_png(path, width, height, pixels):
         png.write(chunk(b"IEND", b""))
 
 
+def read_congestion(path):
+    edges = []
+    overflow = 0
+    box = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    with open(path) as report:
+        for line in report:
+            found = re.search(r"congestion:(\d+)", line)
+            if found:
+                overflow = int(found.group(1))
+            found = box.search(line)
+            if found:
+                edges.append(tuple(float(v) for v in found.groups()) + (overflow,))
+    return edges
+
+
 def main():
     def_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    congestion = read_congestion(sys.argv[4]) if len(sys.argv) > 4 else None
     lef_dir = os.path.join(os.environ["PLATFORM_DIR"], "lef")
     sizes = lef_sizes([os.path.join(lef_dir, name) for name in os.listdir(lef_dir) if name.endswith(".lef")])
     die, components = read_def(def_file)
@@ -119,6 +138,15 @@ def main():
             edges = {"W": (x, y, x + 0.6, y + h), "E": (x + w - 0.6, y, x + w, y + h),
                      "S": (x, y, x + w, y + 0.6), "N": (x, y + h - 0.6, x + w, y + h)}
             fill(*edges[side], PIN_EDGE)
+
+    # Congestion, dimmed cells under it
+    if congestion is not None:
+        for index in range(0, len(pixels)):
+            pixels[index] //= 2
+        for x0, y0, x1, y1, overflow in congestion:
+            level = min(overflow, 8) / 8
+            fill(x0, y0, x1, y1, (255, int(230 * (1 - level)), 0))
+        print(f"picture: {len(congestion)} overflowing gcell edges")
 
     write_png(png_file, width, height, pixels)
     print(f"picture: {png_file} {width}x{height} from {def_file}")
