@@ -82,13 +82,24 @@ final: eco
 	  --allow-empty 'fake*'
 
 # Each corner's timing view is written in a session of its own, so that
-# no corner's clock-to-output leaks into another.
+# no corner's clock-to-output leaks into another. The final stage has
+# already written the netlist and the parasitics into the views folder.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+
 views: final
-	@mkdir -p $(VIEW_DIR)
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	cp $(BUILD_DIR)/7_final.gds $(VIEW_DIR)/$(DESIGN).gds
-	for corner in slow fast; do \
+	@for view in $(DESIGN).v $(DESIGN).spef; do \
+	  test -s $(VIEW_DIR)/$$view || { echo "views: $(VIEW_DIR)/$$view is missing"; exit 1; }; \
+	done
+	for corner in $(VIEW_CORNERS); do \
 	  $(FLOW_ENV) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  $(FLOW_ENV) SDC_FILE=constraints/$(DESIGN).$$mode.sdc VIEW_MODE=$$mode $(PNR) flow/view_sdc.tcl \
+	    > $(LOG_DIR)/views_$$mode.log 2>&1 || { tail -n 30 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
 	done
 	ls -l $(VIEW_DIR)
 

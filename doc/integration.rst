@@ -8,15 +8,22 @@ Integration Notes
 
 .. sectnum::
 
+.. include:: power_figures.rst
+
 Instances
 =========
 
 Zaurak-TPF is one hard block, ``zaurak_tpf``, placed beside each core's L2
-controller, so the 96-core part carries 96 identical instances. The stream
-count ``STREAMS`` is fixed at synthesis and reads back in the PARAM register.
-The block is delivered as GDS, LEF, Liberty, a netlist, SPEF and SDC. Its
-behaviour at the ports is given in the Zaurak-TPF Interface and its design in
-the Zaurak-TPF Temporal Prefetcher Specification.
+controller, so the 96-core part carries 96 identical instances. The block
+is 267.084 um by 168.750 um, with the long side east to west. The stream
+count ``STREAMS`` is fixed at synthesis and reads back in the PARAM
+register. The block is delivered as GDS, LEF, Liberty at the slow, typical
+and fast corners, a netlist, SPEF and the SDC of the functional and scan
+shift modes. The extraction rules of the kit hold one process corner, so
+the SPEF of every corner holds the same extraction. The SRAM and register
+file macros have typical timing views only, which serve all three corners.
+Its behaviour at the ports is given in the Zaurak-TPF Interface and its
+design in the Zaurak-TPF Temporal Prefetcher Specification.
 
 Every instance needs its own index table and log in DRAM, at addresses that
 no other instance uses: 32 x 2^k bytes of index table and 8 x 2^m bytes of
@@ -24,31 +31,75 @@ log, with k = INDEX_SIZE and m = LOG_SIZE. Both are metadata only. No other
 agent reads or writes them, so they need no coherence, and they keep their
 contents through a reset of the block.
 
+Pins
+====
+
+Every signal pin lies on the edge that faces its neighbour. The spans and
+layers that the LEF must hold are given in the Zaurak-TPF Interface,
+Section 1 (Table 6), and the hand-off check holds the LEF to them. Table 1
+gives the pins of each edge in the LEF of run 25.
+
+.. table:: Table 1. Pins by edge (run 25)
+
+   =====  ==========================================  =====  ======  ====================================
+   Edge   Ports                                       Pins   Layers  Neighbour
+   =====  ==========================================  =====  ======  ====================================
+   North  ``apb_*``, ``pclk``, ``presetn``            83     M5 M7   APB bridge, x 4.1 to 45.2 um
+   North  ``trig_*``                                  49     M5 M7   L2 controller, x 62.1 to 126.1 um
+   North  ``clk``, ``rst_n``                          2      M5 M7   Clock and reset, x 128.0 to 138.1 um
+   North  ``pf_*``                                    52     M5 M7   L2 controller, x 240.9 to 256.0 um
+   West   ``axi_*``                                   706    M4 M6   Mesh stop, y 89.1 to 165.6 um
+   West   ``fill_in_*``                               592    M6      L2 fill source, y 7.1 to 88.2 um
+   East   ``fill_out_*``                              592    M6      L2 data array, same heights as input
+   South  ``scan_*``                                  65     M5 M7   Scan controller, x 4.1 to 45.2 um
+   =====  ==========================================  =====  ======  ====================================
+
+The fill bus runs straight through the block on M6. Fill output bit i
+leaves at the height of fill input bit i, on a 0.128 um pitch from
+y = 7.184 um, so the L2 data array can take the bits on the tracks they
+arrive on.
+
 Clocks and resets
 =================
 
-Table 1 lists what the block needs from the chip's clock and reset network.
+Table 2 lists what the block needs from the chip's clock and reset network.
 
-.. table:: Table 1. Clocks and resets
+.. table:: Table 2. Clocks and resets
 
    ============  ===============================================================================
    Port          Requirement
    ============  ===============================================================================
-   ``clk``       The core's L2 clock, 1.05 GHz. Setup uncertainty 30 ps and hold 8 ps are in the
-                 block's constraints. The root clock gate stands beside the pin.
+   ``clk``       The core's L2 clock, 1.05 GHz (952 ps). Setup uncertainty 30 ps and hold 8 ps
+                 are in the block's constraints. The root clock gate stands beside the pin.
    ``pclk``      The APB clock, 100 MHz, asynchronous to ``clk``. No phase relation is assumed.
-   ``rst_n``     Asynchronous assertion, held low for at least three ``clk`` cycles. The mesh
-                 stop's AXI port must take this same ``rst_n`` as its ARESETn, so that the AXI
-                 link is reset at both ends.
+   ``rst_n``     Asynchronous assertion, held low for at least three ``clk`` cycles. It resets
+                 the AXI link too, so the mesh stop's AXI port must take this same ``rst_n`` as
+                 its ARESETn.
    ``presetn``   The APB bridge's reset, held low for at least three ``pclk`` cycles.
    ============  ===============================================================================
 
 Either reset may be applied alone. After ``rst_n`` rises the block takes two
 ``clk`` edges to leave reset and then 256 cycles to sweep its tags, and
-``trig_ready`` and every AXI valid stay low until the sweep ends. An APB
-access in that time ends at once with ``apb_pslverr``. A reset of the pclk
-domain alone leaves the clock domain and its traffic running. The Zaurak-TPF
-Interface, Section 8, gives the APB outcomes under each reset.
+``trig_ready`` and every AXI valid stay low until the sweep ends. Nothing is
+outstanding on the AXI link when the sweep ends, because the mesh stop's
+port was reset by the same ``rst_n``. An APB access in that time ends at
+once with ``apb_pslverr``. A reset of the pclk domain alone leaves the clock
+domain and its traffic running. The Zaurak-TPF Interface, Section 8, gives
+the APB outcomes under each reset.
+
+The clock reaches the registers through the block's own tree. Table 3 gives
+the mean clock arrival at the registers after the clock pin, measured on
+run 25 with its extracted parasitics. The port budgets of Section 5 count
+from this arrival.
+
+.. table:: Table 3. Mean clock arrival at the registers (run 25)
+
+   ======  ===========  ===========  ===========  =========
+   Clock   SS           TT           FF           Registers
+   ======  ===========  ===========  ===========  =========
+   clk     489.8 ps     347.5 ps     266.3 ps     18,150
+   pclk    172.6 ps     119.4 ps     89.3 ps      86
+   ======  ===========  ===========  ===========  =========
 
 L2 controller
 =============
@@ -68,41 +119,72 @@ per-stream throttling, and need not return it. A prefetch of a line already
 present or in flight is discarded by the controller. Holding ``pf_ready`` low
 loses no prefetch and stops the streams for as long as it is low.
 
+Port budgets
+============
+
+Table 4 gives the budgets that the block's constraints assume. Each is the
+external share of the input or output delay, counted from the mean clock
+arrival at the block's registers (Table 3), in the functional mode, and the
+block keeps the rest of the period less the setup uncertainty. The
+neighbour's own registers must see their clock at that same arrival, so the
+top's clock tree must balance its leaves against the block's clock pin plus
+that arrival. Every input is assumed driven by a BUFx2_ASAP7_75t_R and
+every output loaded with 10 fF. The minimum input and output delay is 0
+for every group.
+
+.. table:: Table 4. Port budgets
+
+   =============  ================  ================  ===========================================
+   Group          External          Inside the block  Neighbour
+   =============  ================  ================  ===========================================
+   Trigger        380 ps            542 ps            L2 controller, abutting
+   Prefetch       380 ps            542 ps            L2 controller, abutting
+   AXI4           475 ps            447 ps            Mesh stop, beyond the L2 tags
+   Fill in        430 ps            492 ps            L2 fill source
+   Fill out       430 ps            492 ps            L2 data array
+   APB            4 ns              5.97 ns           APB bridge, ``pclk``
+   =============  ================  ================  ===========================================
+
+No path runs combinationally from an input to an output of the block, and
+``axi_rready`` and ``pf_valid`` come from flops. Table 5 gives how much of
+each inside budget the Liberty view of run 25 uses at the slow corner, for
+the worst port of each group. Each figure is the view's setup time or
+clock-to-output delay, read at 10 ps slews and a 10 fF load and moved to the
+mean clock arrival of Table 3. Ports tied to a constant or not read (71, the
+same as the sign-off configuration allows) have no arc and are left out.
+
+.. table:: Table 5. Inside budgets used by the timing view (run 25, SS)
+
+   ============  ======================  ========  ========
+   Group         Worst port              Used      Budget
+   ============  ======================  ========  ========
+   Trigger in    ``trig_valid``          343.8 ps  542 ps
+   Trigger out   ``trig_ready``          296.9 ps  542 ps
+   Prefetch in   ``pf_ready``            456.4 ps  542 ps
+   Prefetch out  ``pf_valid``            225.7 ps  542 ps
+   AXI4 in       ``axi_wready``          417.1 ps  447 ps
+   AXI4 out      ``axi_wdata[28]``       329.2 ps  447 ps
+   Fill in       ``fill_in_data[0]``     404.4 ps  492 ps
+   Fill out      ``fill_out_data[358]``  229.4 ps  492 ps
+   APB in        ``apb_penable``         385.0 ps  5.97 ns
+   APB out       ``apb_prdata[26]``      270.3 ps  5.97 ns
+   ============  ======================  ========  ========
+
+At the fast corner the same view holds every port to a minimum delay of 0
+from the mean arrival with at least 32 ps to spare (``apb_paddr[3]``).
+The figures include the 5% on-chip variation of the block's constraints.
+
 Fill bus
 ========
 
 The L2 data array's fill bus, 576 bits of data and ECC and 16 bits of
 control, passes west to east through the block in exactly two flop stages
-with no reset, so it adds two cycles of latency and passes beats through any
-reset of the block. ``fill_in_ctrl[0]`` marks a beat. ``fill_out_ctrl`` is
-``fill_in_ctrl`` of two cycles before in every cycle, and ``fill_out_data``
-is valid only when ``fill_out_ctrl[0]`` is set. The input pins are on the
-west edge and each output pin at the same height on the east edge, on M6.
-
-Port budgets
-============
-
-Table 2 gives the budgets that the block's constraints assume. They are input
-and output delays against the mean clock arrival at the port registers, in
-the functional mode. Every input is assumed driven by a BUFx2_ASAP7_75t_R and
-every output loaded with 10 fF.
-
-.. table:: Table 2. Port budgets
-
-   =============  ================  ================  ==========================================
-   Group          Edge              Input and output  Neighbour
-   =============  ================  ================  ==========================================
-   Trigger        North             380 ps            L2 controller, abutting
-   Prefetch       North             380 ps            L2 controller, abutting
-   APB            North             4 ns              APB bridge, ``pclk``
-   AXI4           West, north part  475 ps            Mesh stop, beyond the L2 tags
-   Fill in        West, south part  430 ps            L2 fill source
-   Fill out       East, south part  430 ps            L2 data array
-   =============  ================  ================  ==========================================
-
-No path runs combinationally from an input to an output of the block, and
-``axi_rready`` and ``pf_valid`` come from flops. The Zaurak-TPF Temporal
-Prefetcher Specification, Section 16.4, gives the pin edges and layers.
+with no reset. It adds exactly two ``clk`` cycles of latency, and beats
+pass through any reset of the block. ``fill_in_ctrl[0]`` marks a beat.
+``fill_out_ctrl`` is ``fill_in_ctrl`` of two cycles before in every cycle,
+and ``fill_out_data`` is valid only when ``fill_out_ctrl[0]`` is set. Stage
+1 stands in a column by the west edge and stage 2 in a strip by the east
+edge, and the 200 um between them is one full clock period on M6.
 
 AXI port
 ========
@@ -114,35 +196,129 @@ for them (normal, non-secure data access). The block accepts responses out
 of order across IDs. The IDs, lengths and ordering rules are in the
 Zaurak-TPF Interface, Section 3.
 
+Supply and bumps
+================
+
+The block takes VDD and VSS only, from bumps over it, and has no supply
+pins on its edges. Each rail's bumps lie on a 50 um square grid, with the
+VSS columns 25 um east of the VDD columns and the pattern centred on the
+die. Table 6 gives the bump positions in block coordinates. The chip's
+bump array must be aligned with the block so that these positions carry
+VDD and VSS bumps, each with a 16 um pad.
+
+.. table:: Table 6. Bump map
+
+   ====  ============================================  ========================  =====
+   Net   Columns, x (um)                               Rows, y (um)              Bumps
+   ====  ============================================  ========================  =====
+   VDD   33.542, 83.542, 133.542, 183.542, 233.542     34.375, 84.375, 134.375   15
+   VSS   8.542, 58.542, 108.542, 158.542, 208.542,     34.375, 84.375, 134.375   18
+         258.542
+   ====  ============================================  ========================  =====
+
+Under each bump column lie five M9 straps of its net, 1.6 um wide on a
+4 um pitch, and under each bump row six M8 straps, VDD and VSS alternating.
+Between the bump lines an M8 pair runs midway between the rows and near
+the north and south edges, and one M9 strap of each net runs midway
+between neighbouring columns. The top must connect its bumps to the M9
+straps under them and nothing else. M8 and M9 over the block carry only
+the block's own grid, and nothing of the chip may route over the block on
+M1 to M9.
+
+The static drop limit is 3% per rail at 1.25 times full load, from the
+bumps to the cells, and the block and the levels above it share it, since
+their drops add. Table 7 gives the block's own share, measured from its
+bumps by the sign-off run 24 on the layout of run 23 at full load and
+scaled to 1.25 times full load, since static drop is linear in current.
+
+.. table:: Table 7. Static drop and the share left to the levels above
+
+   ====  ==============  ================  =====================  ================
+   Rail  Full load       1.25 x full load  Left of 3% at 1.25 x   Of 0.70 V
+   ====  ==============  ================  =====================  ================
+   VDD   1.92%           2.40%             0.60%                  4.2 mV
+   VSS   1.55%           1.94%             1.06%                  7.4 mV
+   ====  ==============  ================  =====================  ================
+
+The block's limit at full load is 2.4% (3% at 1.25 times), which both rails
+meet. The package, the bumps and the top's grid together may therefore drop
+no more than 0.60% on VDD and 1.06% on VSS at 1.25 times full load. The
+layout of run 25 has not been through the drop analysis.
+
 Power
 =====
 
-The block takes VDD and VSS only, from bumps over it. Each rail's bumps lie
-on a 50 um square grid with the VSS columns 25 um east of the VDD columns,
-and the pattern of both rails is centred on the block. The chip's bump array
-must therefore be aligned with the block so that these positions carry VDD
-and VSS bumps. M8 and M9 over the block carry only the block's own supply
-grid, and nothing of the chip routes over it on M1 to M9.
+The power of one block at the typical corner, from the workload runs of
+the testbench on the netlist of |power_run|, is given in Table 8 together
+with that of the 96 blocks of the part. Totals include the SRAM macros,
+whose views are typical-only, so they are estimates. The Zaurak-TPF Power
+document gives the figures by group and unit.
 
-The static drop limit of 3% per rail at 1.25 times full load applies from
-the bumps to the cells, which is the block's share. The drop in the package
-and the bumps is the chip's.
+.. table:: Table 8. Power at the typical corner (|power_run|)
+
+   =========  ======================  ======================  ======================
+   Load       One block, total        One block, std cells    96 blocks, total
+   =========  ======================  ======================  ======================
+   Full       |workload_total|        |workload_cells|        |workload_total_96|
+   Partial    |partial_total|         |partial_cells|         |partial_total_96|
+   Idle       |idle_total|            |idle_cells|            |idle_total_96|
+   =========  ======================  ======================  ======================
 
 Scan
 ====
 
 Every flop is a scan flop, in 32 chains on ``scan_in[31:0]`` and
-``scan_out[31:0]``. Chain 31 holds the pclk domain and chains 0 to 30 the
-clock domain. In shift mode (``scan_en`` = 1) the tester drives ``clk`` and
-``pclk`` at 10 ns, every clock gate is open and every SRAM is disabled.
-``scan_en`` must be held low in functional mode. The chains are stitched
-after placement, so their order is given with the delivered netlist.
+``scan_out[31:0]``. In shift mode (``scan_en`` = 1) the tester drives
+``clk`` and ``pclk`` at 10 ns (100 MHz), every clock gate is open and
+every SRAM is disabled. ``scan_en`` must be held low in functional mode.
+The chains are stitched after placement, so their order is delivered with
+the netlist. Table 9 gives the chains of run 25.
+
+.. table:: Table 9. Scan chains (run 25)
+
+   ==========  =====  ====================
+   Chains      Clock  Length (flops)
+   ==========  =====  ====================
+   0 to 30     clk    584 to 587, 18,150 in all
+   31          pclk   86
+   ==========  =====  ====================
+
+Each scan flop drives the next from its QN output, so a chain of odd
+length delivers the shifted pattern inverted.
 
 Registers
 =========
 
-The APB register map, with every field, reset value, clamp and access type,
-is given in the Zaurak-TPF Interface, Section 6. Software sets INDEX_BASE,
-INDEX_SIZE, LOG_BASE and LOG_SIZE while CTRL is 0, then sets CTRL.learn and
+The APB register map, with every field, reset value, clamp, access type
+and the outcome of an access in reset or in the sweep, is given in the
+Zaurak-TPF Interface, Section 6. Software sets INDEX_BASE, INDEX_SIZE,
+LOG_BASE and LOG_SIZE while CTRL is 0, then sets CTRL.learn and
 CTRL.prefetch. After ``rst_n`` the registers hold their reset values, with
 learning and prefetching on and the log at 4 GiB.
+
+Known limits
+============
+
+The block is not signed off. Table 10 gives the known limits with their
+figures and the run that measured each.
+
+.. table:: Table 10. Known limits
+
+   ================================  ==============================================================
+   Limit                             Figure
+   ================================  ==============================================================
+   Partial-load standard-cell power  |partial_ratio| of full load against 40% (|power_run|). The
+                                     Zaurak-TPF Power, Section 2, gives the units that draw it
+   Lone active stream                277 prefetches per 1,000 cycles (gap 83 cycles) against one a
+                                     cycle. A 32-entry chunk at a 100-cycle memory latency cannot
+                                     carry it, and one prefetch a cycle needs four active streams
+   Clock slew at the typical corner  102.5 ps against 60 ps on 2,269 of 18,236 clock pins (run 24),
+                                     worst at the fill pipe's stage-1 flops on the ungated clock
+   M4 markers at the macro pins      246 M4.S.2 and 86 M4.W.5 markers (run 24) at the macros' M4
+                                     pin edges, where the GDS carries the macros' LEF shapes
+   Region utilization                West strip north 69.9%, fill column 69.6%, match cluster
+                                     67.4% against 65% (run 23)
+   Macro models                      The SRAM and register file views are typical-only, so their
+                                     timing at SS and FF and every power figure with macros is an
+                                     estimate
+   ================================  ==============================================================

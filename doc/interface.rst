@@ -121,6 +121,29 @@ the east edge, bit for bit at the same height.
    ``fill_out_ctrl``  out    16     clk    ``fill_in_ctrl`` two cycles late
    =================  =====  =====  =====  ==============================================
 
+Table 6 gives the edge, span and layers of every pin. The die is 267.084 um
+wide (east to west) and 168.750 um tall, and spans are measured from its
+south-west corner, along x on the north and south edges and along y on the
+west and east edges. Every pin lies in its span and on one of its layers.
+Fill output bit i stands at the height of fill input bit i. VDD and VSS have
+no signal pins and are reached from the bumps over the block (Zaurak-TPF
+Integration Notes, Section 8).
+
+.. table:: Table 6. Pin edges
+
+   ====================================  =====  =================  ======
+   Ports                                 Edge   Span (um)          Layers
+   ====================================  =====  =================  ======
+   ``apb_*``, ``pclk``, ``presetn``      North  x 4.1 to 45.2      M5 M7
+   ``trig_*``                            North  x 62.1 to 126.1    M5 M7
+   ``clk``, ``rst_n``                    North  x 128.0 to 138.1   M5 M7
+   ``pf_*``                              North  x 240.9 to 256.0   M5 M7
+   ``axi_*``                             West   y 89.1 to 165.6    M4 M6
+   ``fill_in_*``                         West   y 7.1 to 88.2      M6
+   ``fill_out_*``                        East   y 7.1 to 88.2      M6
+   ``scan_*``                            South  x 4.1 to 45.2      M5 M7
+   ====================================  =====  =================  ======
+
 Trigger and prefetch
 ====================
 
@@ -144,9 +167,9 @@ AXI4 master
 IDs, lengths and addresses
 --------------------------
 
-Table 6 gives every transaction the block issues.
+Table 7 gives every transaction the block issues.
 
-.. table:: Table 6. AXI transactions
+.. table:: Table 7. AXI transactions
 
    ===========  ====  =====  ================================  =========================================
    Transaction  ID    Beats  Address                           Outstanding at most
@@ -220,67 +243,104 @@ ready status is low while the clock domain is in reset or in the sweep.
 Register map
 ============
 
-Table 7 gives every register. Offsets are byte offsets. An unmapped offset
-returns ``apb_pslverr`` = 1 and read data 0, and a write to it has no effect.
-A write to a read-only register is ignored without error. No register has a
-read side effect. Bits outside the fields read as zero and ignore writes. A
-clamped field stores and reads back the clamped value. Counters are 32 bits,
-count in the clock domain and wrap. Every register takes its reset value when
-the clock domain is reset, and keeps its value through a reset of the pclk
-domain alone.
+Table 8 gives every register and every field. Offsets are byte offsets from
+the base of the block's APB window, which is 4 KiB (``apb_paddr`` [11:0]).
+Bits outside the fields read as zero and ignore writes. A clamped field
+stores and reads back the clamped value. No register has a read side
+effect. A write completes with ``apb_prdata`` = 0.
 
-.. table:: Table 7. Register map
+.. table:: Table 8. Register map
 
-   ======  ===============  ======  ===========  =======  ==========================================================
-   Offset  Name             Access  Reset        Bits     Field
-   ======  ===============  ======  ===========  =======  ==========================================================
-   0x000   ID               RO      0x5A540001   [31:0]   Block identification
-   0x004   CTRL             RW      0x00000003   [0]      learn: log triggers and look up and update rows
-                                                 [1]      prefetch: start streams (running streams go on until they
-                                                          retire)
-   0x008   STATUS           RO      0x00000001   [0]      ready: clock domain out of reset and sweep (reads 1)
-                                                 [25:16]  Active streams, bit 16 + s for engine s, 0 above STREAMS
-   0x00C   PARAM            RO      STREAMS      [3:0]    Number of stream engines
-   0x010   INDEX_BASE_LO    RW      0            [31:5]   Index table base, byte address bits [31:5]
-   0x014   INDEX_BASE_HI    RW      0            [19:0]   Index table base, bits [51:32]
-   0x018   INDEX_SIZE       RW      16           [4:0]    k, index table of 2^k rows, clamped to 8..24
-   0x020   LOG_BASE_LO      RW      0            [31:6]   Log base, byte address bits [31:6]
-   0x024   LOG_BASE_HI      RW      0x1          [19:0]   Log base, bits [51:32] (the log is at 4 GiB after reset)
-   0x028   LOG_SIZE         RW      16           [4:0]    m, log ring of 2^m entries, clamped to 6..24
-   0x030   DISTANCE         RW      16           [4:0]    D, unconfirmed addresses a stream may hold, clamped to 4..16
-   0x034   RETIRE           RW      256          [15:0]   Cycles without a confirm before a stream retires, clamped to
-                                                          at least 16
-   0x038   FILTER_AGE       RW      512          [15:0]   Accepted triggers between two bank clears, 0: never
-   0x040   TRIGGERS         RO      0            [31:0]   Trigger handshakes
-   0x044   PREFETCHES       RO      0            [31:0]   Prefetch handshakes
-   0x048   FILTERED         RO      0            [31:0]   Granted addresses dropped by the filter
-   0x04C   STARTS           RO      0            [31:0]   Streams started, by a trigger or by a fill
-   0x050   RETIRES          RO      0            [31:0]   Streams retired
-   0x054   ROW_HITS         RO      0            [31:0]   Lookups that hit
-   0x058   ROW_MISSES       RO      0            [31:0]   Lookups that missed or were pending
-   0x05C   UPDATE_DROPS     RO      0            [31:0]   Row updates dropped (queue full, fill-buffer slot taken)
-   0x060   FILL_DROPS       RO      0            [31:0]   Misses with no fill buffer, no eviction entry or no way
-   0x064   LOG_DROPS        RO      0            [31:0]   Log entries dropped
-   0x068   FILTER_DROPS     RO      0            [31:0]   Filter write-buffer entries dropped
-   0x06C   AXI_ERRORS       RO      0            [31:0]   Non-zero RRESP or BRESP
-   0x070   START_DROPS      RO      0            [31:0]   Starts with no free engine, fill starts lost
-   ======  ===============  ======  ===========  =======  ==========================================================
+   ======  ===============  =======  =============  ======  ===========  ==================================================
+   Offset  Register         Bits     Field          Access  Reset        Effect
+   ======  ===============  =======  =============  ======  ===========  ==================================================
+   0x000   ID               [31:0]   id             RO      0x5A540001   Block identification
+   0x004   CTRL             [0]      learn          RW      1            1: triggers are logged and look up and update
+                                                                         rows. 0: triggers are still accepted and
+                                                                         matched against the streams, but not logged,
+                                                                         looked up or used for a row update
+   \                        [1]      prefetch       RW      1            1: a candidate match or a fill may start a
+                                                                         stream. 0: no stream starts, fill start
+                                                                         requests are discarded without a count, and
+                                                                         running streams go on until they retire
+   0x008   STATUS           [0]      ready          RO      1            Clock domain out of reset and sweep. Reads 1,
+                                                                         since no access completes otherwise
+   \                        [25:16]  active         RO      0            Bit 16 + s is set while engine s holds a stream.
+                                                                         Bits at and above 16 + STREAMS read 0
+   0x00C   PARAM            [3:0]    streams        RO      STREAMS      Number of stream engines
+   0x010   INDEX_BASE_LO    [31:5]   base           RW      0            Index table base, byte address bits [31:5]
+   0x014   INDEX_BASE_HI    [19:0]   base           RW      0            Index table base, byte address bits [51:32]
+   0x018   INDEX_SIZE       [4:0]    k              RW      16           Index table of 2^k rows, clamped to 8..24
+   0x020   LOG_BASE_LO      [31:6]   base           RW      0            Log base, byte address bits [31:6]
+   0x024   LOG_BASE_HI      [19:0]   base           RW      0x1          Log base, byte address bits [51:32]. The log is
+                                                                         at 4 GiB after reset
+   0x028   LOG_SIZE         [4:0]    m              RW      16           Log ring of 2^m entries, clamped to 6..24
+   0x030   DISTANCE         [4:0]    d              RW      16           Unconfirmed addresses a stream may hold, clamped
+                                                                         to 4..16. Acts from the cycle after the write
+   0x034   RETIRE           [15:0]   cycles         RW      256          Cycles without a confirm before a stream
+                                                                         retires, clamped to 16 or more. Acts from the
+                                                                         cycle after the write
+   0x038   FILTER_AGE       [15:0]   triggers       RW      512          Accepted triggers between two bank clears, 0:
+                                                                         never. A write restarts the trigger count
+   0x040   TRIGGERS         [31:0]   count          RO      0            Trigger handshakes
+   0x044   PREFETCHES       [31:0]   count          RO      0            Prefetch handshakes
+   0x048   FILTERED         [31:0]   count          RO      0            Granted addresses dropped by the filter
+   0x04C   STARTS           [31:0]   count          RO      0            Streams started, by a trigger or by a fill
+   0x050   RETIRES          [31:0]   count          RO      0            Streams retired, up to STREAMS in one cycle
+   0x054   ROW_HITS         [31:0]   count          RO      0            Lookups that hit
+   0x058   ROW_MISSES       [31:0]   count          RO      0            Lookups that missed or were pending
+   0x05C   UPDATE_DROPS     [31:0]   count          RO      0            Row updates dropped (queue full, fill-buffer
+                                                                         slot taken)
+   0x060   FILL_DROPS       [31:0]   count          RO      0            Misses with no fill buffer, no eviction entry or
+                                                                         no way
+   0x064   LOG_DROPS        [31:0]   count          RO      0            Log entries dropped
+   0x068   FILTER_DROPS     [31:0]   count          RO      0            Filter write-buffer entries dropped
+   0x06C   AXI_ERRORS       [31:0]   count          RO      0            Non-zero RRESP or BRESP, up to two in one cycle
+   0x070   START_DROPS      [31:0]   count          RO      0            Starts with no free engine and fill starts lost,
+                                                                         up to two in one cycle
+   ======  ===============  =======  =============  ======  ===========  ==================================================
 
-DISTANCE and RETIRE act from the cycle after the write. A write to
-FILTER_AGE restarts its trigger count when the clock domain performs it,
-before the access completes. INDEX_BASE, INDEX_SIZE, LOG_BASE and
-LOG_SIZE are meant to be written while CTRL is 0 and STATUS shows no active
-stream. A write at another time keeps the block live and its AXI traffic
-legal, but which rows, log lines and prefetches follow is not specified.
+Counters are 32 bits, count in the clock domain and wrap. An event is
+counted two ``clk`` cycles after the cycle in which it happens, so a read
+taken by the clock domain in the next cycle may not yet show it.
+INDEX_BASE, INDEX_SIZE, LOG_BASE and LOG_SIZE are meant to be written while
+CTRL is 0 and STATUS shows no active stream. A write at another time keeps
+the block live and its AXI traffic legal, but which rows, log lines and
+prefetches follow is not specified.
+
+Table 9 gives the outcome of an access by the state of the block. It holds
+for every register and for every unmapped offset. The clock domain is in
+reset from the fall of ``rst_n`` until two ``clk`` edges after its rise,
+and the sweep takes the next 256 cycles.
+
+.. table:: Table 9. Access outcome by state
+
+   ====================================  ========================================================
+   State                                 Outcome of a read or write
+   ====================================  ========================================================
+   Normal operation, mapped offset       A write to an RW field takes effect as in Table 8 and a
+                                         write to an RO register is ignored, both without error.
+                                         A read returns the register
+   Normal operation, unmapped offset     ``apb_pslverr`` = 1, read data 0, a write has no effect
+   Clock domain in reset                 Ends at once with ``apb_pslverr`` = 1 and no effect.
+                                         Every register holds its reset value
+   Sweep after ``rst_n``                 Ends at once with ``apb_pslverr`` = 1 and no effect, so
+                                         a register cannot change before the sweep ends
+   pclk domain in reset                  The access is not answered until ``presetn`` rises and
+                                         is then taken as a new access (Table 11)
+   ====================================  ========================================================
+
+Every register takes its reset value when the clock domain is reset, and
+keeps its value through a reset of the pclk domain alone.
 
 Requests that meet
 ==================
 
-Table 8 gives the outcome wherever two requests can meet on one address or
+Table 10 gives the outcome wherever two requests can meet on one address or
 resource, or states that the order is free. Section numbers refer to the
 Zaurak-TPF Temporal Prefetcher Specification.
 
-.. table:: Table 8. Outcomes where requests meet
+.. table:: Table 10. Outcomes where requests meet
 
    ==================================  =========================================================================
    Meeting                             Outcome
@@ -347,9 +407,9 @@ Zaurak-TPF Temporal Prefetcher Specification.
 APB crossing and resets
 =======================
 
-Table 9 gives the outcome of an APB access under each reset alone.
+Table 11 gives the outcome of an APB access under each reset alone.
 
-.. table:: Table 9. APB under each reset
+.. table:: Table 11. APB under each reset
 
    =====================================  ======================================================================
    Case                                   Outcome

@@ -14,10 +14,11 @@ POWER_DIR   := $(BUILD_DIR)/power
 CASES       := tests/cases/own_checks
 
 .PHONY: own-checks own-checks-fault reset-xcheck gated-flops vt-share sram-enables power-runs \
-        power-ratio clock-report reset-xcheck-fault gated-flops-fault vt-share-fault \
-        sram-enables-fault power-ratio-fault clock-report-fault
+        power-ratio clock-report stream-rate reset-xcheck-fault gated-flops-fault vt-share-fault \
+        sram-enables-fault power-ratio-fault clock-report-fault power-reports check-views \
+        check-views-fault
 
-own-checks: reset-xcheck gated-flops vt-share sram-enables power-ratio clock-report
+own-checks: reset-xcheck gated-flops vt-share sram-enables power-ratio clock-report stream-rate
 
 own-checks-fault: reset-xcheck-fault gated-flops-fault vt-share-fault sram-enables-fault \
                   power-ratio-fault clock-report-fault
@@ -54,6 +55,29 @@ clock-report:
 	    $(PNR) scripts/clock_report.tcl || exit 1; \
 	done
 
+# The bench's stream_rate run with one, two and three streams at 100 and
+# 200 cycles of read latency. It fails while a stream waits longer than N
+# cycles between prefetches, which is open for these counts, so it stands
+# outside the sign-off bench and CI.
+RATE_DIR     := $(BUILD_DIR)/stream_rate
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MACRO_MODELS := $(wildcard macros/*.v)
+
+stream-rate:
+	@mkdir -p $(RATE_DIR)
+	@printf '%s\n' $(abspath $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)) +incdir+$(abspath tb) > $(RATE_DIR)/files.f
+	@status=0; \
+	for streams in 1 2 3; do \
+	  for latency in 100 200; do \
+	    log=$(RATE_DIR)/streams$${streams}_latency$${latency}.log; \
+	    $(SIM) -f $(RATE_DIR)/files.f --top tb_zaurak_tpf +test=stream_rate +streams=$$streams +latency=$$latency \
+	      > $$log 2>&1; \
+	    grep -h "^stream_gap" $$log; \
+	    grep -q "^BENCH PASS" $$log || { status=1; grep -m 1 "^BENCH FAIL" $$log || tail -n 3 $$log; }; \
+	  done; \
+	done; \
+	exit $$status
+
 # Bad inputs, each of which must fail its check
 reset-xcheck-fault:
 	SIM="$(SIM)" scripts/reset_xcheck --drop-reset tpf_issue.sv:queue_valid_q --expect-fail $(CHECK_DIR)/reset_fault
@@ -73,6 +97,38 @@ power-ratio-fault:
 
 clock-report-fault:
 	DEF=$(PLACED_DEF) CORNER=slow EXPECT_FAIL=1 PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/clock_report.tcl
+
+# ==================================================================
+# Workload power reports
+# ==================================================================
+# The three workloads simulated on the final netlist, their activity
+# over the bench's measurement window read with the final parasitics at
+# the typical corner. POWER_RUN names the layout run in the reports and
+# in the figures and tables that the documents include, and POWER_COMMIT
+# its commit where that is not the checkout's own.
+POWER_NETLIST ?= $(BUILD_DIR)/views/$(DESIGN).v
+POWER_SPEF    ?= $(BUILD_DIR)/views/$(DESIGN).spef
+
+power-reports:
+	@test -n "$(POWER_RUN)" || { echo "power-reports: name the layout run, e.g. POWER_RUN='run 25'"; exit 1; }
+	GATE_SIM="$(GATE_SIM)" POWER_STA="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  scripts/power_reports $(BUILD_DIR)/power_reports --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
+	  --run "$(POWER_RUN)" $(if $(POWER_COMMIT),--commit "$(POWER_COMMIT)") \
+	  --values doc/power_figures.rst --tables doc/power_tables.rst
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+# The abstract against the pin table of the interface, the timing views
+# against the port budgets, and the netlist against the RTL. The views
+# are checked as built, so synthesis is not rerun for the equivalence.
+check-views:
+	scripts/check_views $(BUILD_DIR)/views
+	$(MAKE) -o $(SYNTH_NETLIST) equivalence EQ_NETLIST=$(BUILD_DIR)/views/$(DESIGN).v EQ_DIR=$(BUILD_DIR)/eq_views
+
+# A copy of the abstract with trig_valid moved to the south edge
+check-views-fault:
+	scripts/check_views $(BUILD_DIR)/views --move-pin trig_valid --expect-fail
 
 # ==================================================================
 # CI gate on a stage database
