@@ -39,7 +39,7 @@ estimate_parasitics -placement
 report_stage 4_cts_tree
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 adopt_into_fences
 detailed_placement
 check_placement

@@ -65,7 +65,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
   }
   if {[sta::worst_slack -corner $fast -min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
   }
 
   set locked {}

@@ -45,7 +45,7 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_route_first
 repair_design_with_scan
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 adopt_into_fences
 detailed_placement
 check_placement

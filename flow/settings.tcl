@@ -23,17 +23,20 @@ set macro_masters {
   fakeregfile_64x64
 }
 
-# Liberty corners: slow for setup, fast for hold
+# Liberty corners: slow for setup, fast for hold. The typical corner
+# is loaded only by the sessions that ask for it, for views and power.
 set corners {slow fast}
-set corner_lib_tag(slow) SS
-set corner_lib_tag(fast) FF
+set corner_lib_tag(slow)    SS
+set corner_lib_tag(typical) TT
+set corner_lib_tag(fast)    FF
 
 # Cells that no step may use. DFFHQx4 has no scan twin, and the
 # fractional-drive cells crowd the pins.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
-# The hold buffers are freed again: each gives about three buffers'
-# delay in one cell, and inputs timed against the mean clock arrival
-# need up to five buffers a bit of hold delay.
+# The hold buffers are freed for hold repair alone: each gives about
+# three buffers' delay in one cell, and inputs timed against the mean
+# clock arrival need up to five buffers a bit of hold delay. Freed for
+# every step, they also became the port buffers.
 set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # Clocks are routed and estimated on M5, which has 19 ohm/um against

@@ -24,7 +24,7 @@ foreach master $macro_masters {
 # ==================================================================
 # Liberty by corner
 # ==================================================================
-# The macros have a typical view only, so it serves both corners. A
+# The macros have a typical view only, so it serves every corner. A
 # view session loads its own corner alone, so that no other corner's
 # delays reach its timing model.
 if {[info exists ::env(VIEW_CORNER)]} {
@@ -50,7 +50,7 @@ foreach corner $corners {
 # Stage helpers
 # ==================================================================
 proc read_constraints {} {
-  global platform_dir upper_layer_resistance dont_use_cells hold_cells
+  global platform_dir upper_layer_resistance dont_use_cells
   if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
   }
@@ -60,7 +60,14 @@ proc read_constraints {} {
     set_layer_rc -layer $layer -resistance $upper_layer_resistance($layer)
   }
   set_dont_use $dont_use_cells
+}
+
+# Hold repair with the hold buffers freed
+proc repair_hold {args} {
+  global hold_cells
   unset_dont_use $hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_cells
 }
 
 # The functional SDC holds scan_en by case analysis, so the timer
