@@ -67,10 +67,10 @@ it.
    | R6       | A misses and B follows. The        | High     | The fill buffer carries the pending  | test=row_hazards with pairs    |
    |          | write-back at B's cycle 3 finds    |          | update and merges it at the fill. A  | repeated after misses and the  |
    |          | the victim row in the register, so |          | lookup of the row being written back | sequence X, A, A, B.           |
-   |          | A to B is recorded nowhere. With   |          | takes the updated row by a bypass. A |                                |
-   |          | X, A, A, B the second lookup of A  |          | miss without a fill buffer drops the |                                |
-   |          | reads the row before the first     |          | update with a count.                 |                                |
-   |          | update lands.                      |          |                                      |                                |
+   |          | A to B is recorded nowhere. With   |          | takes the updated row by a bypass. A | test=fill_merge with rows      |
+   |          | X, A, A, B the second lookup of A  |          | miss without a fill buffer drops the | placed in memory, each merged  |
+   |          | reads the row before the first     |          | update with a count.                 | update shown by a repeat of    |
+   |          | update lands.                      |          |                                      | its pair.                      |
    +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
    | R7       | A write waits through a long       | Medium   | An access that finds the clock       | test=reset_apb with rst_n      |
    |          | clk-domain reset and stalls the    |          | domain in reset or sweep, or is      | alone and presetn alone during |
@@ -120,10 +120,10 @@ it.
    |          |                                    |          | set.                                 |                                |
    +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
    | Case 2   | Triggers come every 10 cycles and  | High     | Before its first issue a stream      | test=streams (skip).           |
-   |          | the first log line takes 100, so   |          | discards one entry for each trigger  |                                |
-   |          | the window p+1 to p+4 has passed   |          | that confirmed no stream since its   |                                |
-   |          | when a new stream first issues,    |          | start, saturated at 31. A fill start |                                |
-   |          | and it never matches.              |          | adds the triggers logged since the   |                                |
+   |          | the first log line takes 100, so   |          | discards one entry for each trigger  | test=fill_skip with the skip   |
+   |          | the window p+1 to p+4 has passed   |          | that confirmed no stream since its   | saturated and an unmatched     |
+   |          | when a new stream first issues,    |          | start, saturated at 31. A fill start | trigger around a delayed fill  |
+   |          | and it never matches.              |          | adds the triggers logged since the   | start on every engine.         |
    |          |                                    |          | buffer's trigger.                    |                                |
    +----------+------------------------------------+----------+--------------------------------------+--------------------------------+
    | Case 3   | The recent-prefetch filter never   | Medium   | Valid bits are flops. Every          | test=filter (aging).           |
@@ -179,7 +179,8 @@ specification alone. Table 2 gives the findings, listed as C1 to C10.
        fill buffer keeps that with B's update, and a fill start is made only
        when B found neither.
      - test=axi_stress and test=streams, in which the suppression is seen to
-       act.
+       act. test=fill_merge, in which the next trigger confirms a stream
+       while the fill lands around its match stage.
    * - C2
      - A staging buffer that waits for the write responses of its eight lines
        is still busy when the log comes round to it at one trigger every two
@@ -248,7 +249,9 @@ specification alone. Table 2 gives the findings, listed as C1 to C10.
      - Medium
      - No change in the design, whose chunk size is the requirement's. The
        miss is listed in the open items with its figure.
-     - test=streams (lone stream gap).
+     - make stream-rate, the run test=stream_rate with one to three streams
+       at 100 and 200 cycles of latency, which fails until the rate is met.
+       test=row_hazards prints the gap of a lone stream.
    * - C10
      - When the next trigger's log entry was dropped the fill-start skip
        would be -1, and triggers logged before the landing could be counted

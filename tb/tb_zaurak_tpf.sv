@@ -542,6 +542,10 @@ module tb_zaurak_tpf;
   longint window_min_gap;
   longint window_start_cycle;
   longint window_end_cycle;
+  bit     rate_open = 0;
+  longint rate_last [STREAMS];
+  longint rate_gap [STREAMS];
+  longint rate_count [STREAMS];
   longint prefetch_cycle [line_t];
   int     prefetch_times [line_t];
   int     prefetch_tag [line_t];
@@ -561,6 +565,11 @@ module tb_zaurak_tpf;
         if (lone_last >= 0 && cycle - lone_last > lone_gap) lone_gap = cycle - lone_last;
         lone_last = cycle;
         lone_count++;
+      end
+      if (rate_open) begin
+        if (cycle - rate_last[pf_tag] > rate_gap[pf_tag]) rate_gap[pf_tag] = cycle - rate_last[pf_tag];
+        rate_last[pf_tag] = cycle;
+        rate_count[pf_tag]++;
       end
       if (window_open) begin
         window_prefetches++;
@@ -679,6 +688,7 @@ module tb_zaurak_tpf;
   logic [51:0]  row_read_order [$];
   int           line_generation [longint];
   longint       row_reads [logic [51:0]];
+  longint       row_read_cycle [logic [51:0]];
   longint       eviction_count;
   longint       row_read_count;
   longint       chunk_read_count;
@@ -697,6 +707,7 @@ module tb_zaurak_tpf;
     row_read_order.delete();
     line_generation.delete();
     row_reads.delete();
+    row_read_cycle.delete();
   endfunction
 
   function automatic bit address_in_flight(logic [51:0] addr, int beats_of_row);
@@ -846,6 +857,7 @@ module tb_zaurak_tpf;
           row_read_count++;
           if (row_reads.exists(axi_araddr)) row_reads[axi_araddr]++;
           else row_reads[axi_araddr] = 1;
+          row_read_cycle[axi_araddr] = cycle;
           if (axi_araddr < regs.index_base() || (offset >> 5) >= (52'd1 << regs.index_size())) begin
             fail($sformatf("row read at %0h outside the index table", axi_araddr));
           end
@@ -1286,10 +1298,22 @@ module tb_zaurak_tpf;
     fail("block not ready after reset");
   endtask
 
+  // A run may hold several tests, each from its own power-on with an
+  // empty memory. Memory timing is left to the test.
   task automatic power_on(int preloaded = 0);
     rst_n = 0;
     presetn = 0;
     reset_models();
+    u_memory.clear();
+    credit_check = 1;
+    strict_rows = 1;
+    quiet_window = 0;
+    abort_triggers = 0;
+    pf_stalls = 0;
+    fill_manual = 0;
+    lone_open = 0;
+    window_open = 0;
+    rate_open = 0;
     for (int k = 0; k < preloaded; k++) preload_stream(k);
     idle(8);
     @(negedge pclk);
@@ -1315,12 +1339,22 @@ module tb_zaurak_tpf;
   // Run selection and watchdog
   // ================================================================
 
+  // test=A,B runs A and then B in one simulation
   initial begin
+    string tests [$];
+    int    from;
     void'($value$plusargs("test=%s", test_name));
     debug = $test$plusargs("debug");
     u_memory.debug = debug;
     clear_streams();
-    run_test(test_name);
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (tests[i]) run_test(tests[i]);
     finish_run();
   end
 

@@ -1388,23 +1388,761 @@
   endtask
 
   // ================================================================
+  // Rows and logs placed in memory
+  // ================================================================
+
+  // Memory timing of the directed runs: 100 cycles, in order, no stalls
+  task automatic memory_defaults();
+    u_memory.read_latency = 100;
+    u_memory.read_jitter = 0;
+    u_memory.write_latency = 20;
+    u_memory.write_jitter = 0;
+    u_memory.stall_percent = 0;
+    u_memory.reorder = 0;
+    u_memory.late_writes = 0;
+    u_memory.hold_b = 0;
+    u_memory.hold_w = 0;
+    u_memory.trap_w = 0;
+    warm_history = 0;
+  endtask
+
+  int     spare_count = 0;
+  int     owner_count = 0;
+  longint placed_next = 40000;
+
+  // Triggers of the directed runs take sets 32 to 239, owners of placed
+  // rows sets 240 to 255, so that no trigger evicts a row under test
+  function automatic line_t spare_address();
+    spare_count++;
+    return fresh_address(32 + (spare_count - 1) % 208, 64 + (spare_count - 1) / 208);
+  endfunction
+
+  function automatic line_t owner_address();
+    owner_count++;
+    return fresh_address(240 + (owner_count - 1) % 16, 64 + (owner_count - 1) / 16);
+  endfunction
+
+  function automatic void place_entry(longint n, line_t a);
+    log_model.preload(n, a, 0);
+    u_memory.poke_entry(regs.log_base() + 52'(n * 8), log_entry(a, 0));
+  endfunction
+
+  // Owner, then a, then the body, at fresh log positions far above the
+  // logged ones. Returns the position of a, the successor's pointer.
+  function automatic longint place_thread(line_t owner, line_t a, line_t body [$]);
+    longint base;
+    base = placed_next;
+    placed_next += body.size() + 8;
+    place_entry(base, owner);
+    place_entry(base + 1, a);
+    foreach (body[i]) place_entry(base + 2 + i, body[i]);
+    return base + 1;
+  endfunction
+
+  function automatic row_t make_row(logic [31:0] trigger, logic [31:0] sigs [$], longint pointers [$]);
+    row_t row;
+    row = '0;
+    row[31:0] = trigger;
+    foreach (sigs[j]) row[32 + 56 * j +: 56] = {24'(pointers[j]), sigs[j]};
+    return row;
+  endfunction
+
+  function automatic void place_row(line_t owner, row_t row);
+    u_memory.poke(row_address(owner), row);
+  endfunction
+
+  function automatic void fresh_body(int n, output line_t body [$]);
+    body.delete();
+    repeat (n) body.push_back(spare_address());
+  endfunction
+
+  // Start that a pair (owner, z) makes from the row: the first slot that
+  // holds sig(z), slot 0 first, else none (-1)
+  function automatic longint row_start(row_t row, line_t owner, line_t z);
+    if (row_trigger(row) != signature(owner)) return -1;
+    for (int j = 0; j < 4; j++) begin
+      if (!row_succ_empty(row, j) && row_succ_sig(row, j) == signature(z)) return longint'(row_succ_ptr(row, j)) + 1;
+    end
+    return -1;
+  endfunction
+
+  function automatic longint logged_at(line_t a);
+    return log_model.positions_of[a][$];
+  endfunction
+
+  // Fresh triggers at full rate, padding the log to a whole staging buffer
+  task automatic pad_spare();
+    while (log_model.count % 64 != 0) send_trigger(spare_address());
+    idle(160);
+  endtask
+
+  // One stream started by the pair at exactly the expected position, or
+  // none, seen at the prefetch port and in STARTS
+  task automatic expect_start(line_t owner, line_t z, longint expected, string what);
+    longint starts_before;
+    longint starts_after;
+    longint chains_before;
+    int tag;
+    read_counter(REG_STARTS, starts_before);
+    chains_before = chains_seen();
+    send_trigger(owner);
+    send_trigger(z);
+    if (expected >= 0) begin
+      wait_new_chain(chains_before, 700, tag);
+      if (tag < 0) fail($sformatf("%s: no stream started, expected one at position %0d", what, expected));
+      else if (chain_first_position[tag] != expected) begin
+        fail($sformatf("%s: stream started at position %0d, expected %0d", what, chain_first_position[tag], expected));
+      end
+    end else begin
+      idle(700);
+      if (chains_seen() != chains_before) fail($sformatf("%s: a stream started, expected none", what));
+    end
+    read_counter(REG_STARTS, starts_after);
+    if (starts_after - starts_before != ((expected >= 0) ? 1 : 0)) begin
+      fail($sformatf("%s: STARTS rose by %0d, expected %0d", what, starts_after - starts_before, (expected >= 0) ? 1 : 0));
+    end
+  endtask
+
+  // Every stream idle, so that no later trigger confirms one
+  task automatic wait_retired();
+    logic [31:0] status;
+    idle(regs.retire_cycles() + 60);
+    reg_read(REG_STATUS, status);
+    if (status[25:16] != 0) fail($sformatf("streams %03h still active after RETIRE idle cycles", status[25:16]));
+  endtask
+
+  // Cycle of the AR handshake of the row read for a, which the owner's
+  // miss must make
+  task automatic wait_row_read(line_t a, output longint handshake, output bit found);
+    found = 0;
+    handshake = -1;
+    repeat (300) begin
+      @(negedge clk);
+      if (row_read_cycle.exists(row_address(a))) begin
+        handshake = row_read_cycle[row_address(a)];
+        found = 1;
+        return;
+      end
+    end
+    fail($sformatf("no row read for %012h, whose row is not on chip", a));
+  endtask
+
+  // ================================================================
+  // Fill merge
+  // ================================================================
+
+  // Rows placed in memory miss in the row cache, and the next trigger's
+  // update travels in the fill buffer to the fill. A repeat of each pair
+  // then shows the written row through the stream it starts.
+  task automatic test_fill_merge();
+    line_t owner [3];
+    line_t next [3];
+    line_t old_succ [3][4];
+    longint old_ptr [3][4];
+    row_t rows [3];
+    line_t sweep_owner [$];
+    line_t sweep_next [$];
+    longint sweep_ptr [$];
+    line_t body [$];
+    memory_defaults();
+    power_on();
+
+    // Merge into a full row (oldest drops), into a row that holds the
+    // update's signature (that slot goes), and into a row of another owner
+    // (replaced)
+    for (int c = 0; c < 3; c++) begin
+      line_t alias_owner;
+      logic [31:0] sigs [$];
+      longint pointers [$];
+      owner[c] = owner_address();
+      next[c] = t_address();
+      alias_owner = fresh_address(int'(row_set(row_index(owner[c], 16))), int'(row_tag(row_index(owner[c], 16))));
+      for (int j = 0; j < 4; j++) begin
+        old_succ[c][j] = (c == 1 && j == 2) ? next[c] : spare_address();
+        fresh_body(24, body);
+        old_ptr[c][j] = place_thread((c == 2) ? alias_owner : owner[c], old_succ[c][j], body);
+        sigs.push_back(signature(old_succ[c][j]));
+        pointers.push_back(old_ptr[c][j]);
+      end
+      rows[c] = make_row(signature((c == 2) ? alias_owner : owner[c]), sigs, pointers);
+      place_row(owner[c], rows[c]);
+    end
+
+    // First pass. The pair with its successor in the row starts a stream
+    // from the fill, the others none.
+    for (int c = 0; c < 3; c++) begin
+      idle(200);
+      expect_start(owner[c], next[c], (c == 1) ? old_ptr[1][2] + 1 : -1, $sformatf("first pass of merge case %0d", c));
+      rows[c] = row_update(rows[c], signature(owner[c]), signature(next[c]), 24'(logged_at(next[c])));
+      repeat (20) send_trigger(spare_address());
+    end
+    pad_spare();
+    wait_retired();
+
+    // Repeats, each predicted from the merged row and then applied to it
+    begin
+      line_t pairs [$][2];
+      int    cases [$];
+      pairs = '{'{owner[0], old_succ[0][2]}, '{owner[0], next[0]}, '{owner[0], old_succ[0][3]},
+                '{owner[1], old_succ[1][3]}, '{owner[1], next[1]}, '{owner[1], old_succ[1][0]},
+                '{owner[2], old_succ[2][0]}, '{owner[2], next[2]}};
+      cases = '{0, 0, 0, 1, 1, 1, 2, 2};
+      foreach (pairs[i]) begin
+        longint expected;
+        int c;
+        c = cases[i];
+        expected = row_start(rows[c], pairs[i][0], pairs[i][1]);
+        expect_start(pairs[i][0], pairs[i][1], expected, $sformatf("repeat %0d of merge case %0d", i, c));
+        rows[c] = row_update(rows[c], signature(pairs[i][0]), signature(pairs[i][1]), 24'(logged_at(pairs[i][1])));
+        repeat (20) send_trigger(spare_address());
+        pad_spare();
+        wait_retired();
+      end
+    end
+
+    // Fill landings around the next trigger's pipeline. The row read of
+    // the owner returns a fixed time after its AR, and the next trigger
+    // comes from 14 cycles before that to 3 after. In the second half the
+    // next trigger is also the head of a running stream, which it
+    // confirms, so the fill must start nothing.
+    reg_write(REG_RETIRE, 600);
+    for (int hit = 0; hit < 2; hit++) begin
+      for (int k = -14; k <= 3; k++) begin
+        line_t x;
+        line_t y;
+        longint pointer;
+        longint due;
+        longint starts_before;
+        longint starts_after;
+        longint chains_before;
+        int head_tag;
+        int tag;
+        bit found;
+        longint popped_before;
+        x = owner_address();
+        y = t_address();
+        fresh_body(24, body);
+        pointer = place_thread(x, y, body);
+        place_row(x, make_row(signature(x), '{signature(y)}, '{pointer}));
+        head_tag = -1;
+        if (hit) begin
+          line_t head_x;
+          line_t head_y;
+          longint head_pointer;
+          line_t head_body [$];
+          head_x = owner_address();
+          head_y = t_address();
+          fresh_body(24, head_body);
+          head_body.push_front(y);
+          head_pointer = place_thread(head_x, head_y, head_body);
+          place_row(head_x, make_row(signature(head_x), '{signature(head_y)}, '{head_pointer}));
+          send_trigger(head_x);
+          send_trigger(head_y);
+          wait_chain(y, 700, head_tag);
+          if (head_tag < 0) begin
+            fail($sformatf("stream with %012h at its head did not start", y));
+            continue;
+          end
+          idle(150);
+        end
+        read_counter(REG_STARTS, starts_before);
+        chains_before = chains_seen();
+        popped_before = (head_tag >= 0) ? stream_popped[head_tag] : 0;
+        row_read_cycle.delete(row_address(x));
+        send_trigger(x);
+        wait_row_read(x, due, found);
+        if (!found) continue;
+        due += u_memory.read_latency + 1 + k;
+        while (cycle + 1 < due) @(negedge clk);
+        send_trigger(y);
+        if (hit) begin
+          idle(400);
+          if (chains_seen() != chains_before) fail($sformatf("next trigger at %0d from the row beat confirmed a stream, and its fill started another", k));
+          if (stream_popped[head_tag] != popped_before + 1) fail($sformatf("next trigger at %0d from the row beat did not confirm the stream at its head", k));
+        end else begin
+          wait_new_chain(chains_before, 700, tag);
+          if (tag < 0) fail($sformatf("next trigger at %0d from the row beat: no stream started from the fetched row", k));
+          else if (chain_first_position[tag] != pointer + 1) begin
+            fail($sformatf("next trigger at %0d from the row beat: stream started at %0d, expected %0d", k, chain_first_position[tag], pointer + 1));
+          end
+          idle(100);
+        end
+        read_counter(REG_STARTS, starts_after);
+        if (starts_after - starts_before != (hit ? 0 : 1)) begin
+          fail($sformatf("next trigger at %0d from the row beat%s: STARTS rose by %0d", k, hit ? " on a stream head" : "", starts_after - starts_before));
+        end
+        sweep_owner.push_back(x);
+        sweep_next.push_back(y);
+        sweep_ptr.push_back(logged_at(y));
+        repeat (20) send_trigger(spare_address());
+        wait_quiet(100, 2000);
+      end
+    end
+    pad_spare();
+    idle(600);
+    reg_write(REG_RETIRE, 256);
+    wait_retired();
+
+    // Each swept row holds the next trigger's update in slot 0
+    foreach (sweep_owner[i]) begin
+      expect_start(sweep_owner[i], sweep_next[i], sweep_ptr[i] + 1, $sformatf("repeat of swept pair %0d", i));
+      repeat (20) send_trigger(spare_address());
+    end
+    pad_spare();
+    wait_quiet(300, 3000);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Fill start skip
+  // ================================================================
+
+  // A fill start whose initial skip saturates at 31 waits a cycle behind
+  // a start by a candidate, and an unmatched trigger two cycles behind
+  // that candidate pulses around it. Whatever the order, the fill stream
+  // skips exactly 31 entries and the candidate's stream one. The three
+  // triggers move over nine placements against the row beat, and each
+  // placement runs once with the pairs of engines (0, 1) to (6, 7) and
+  // once with (1, 2) to (5, 6), engine 0 taken first by a plain start.
+  task automatic fill_skip_case(int k, int lowest);
+    line_t x;
+    line_t y;
+    line_t p;
+    line_t t;
+    line_t body [$];
+    line_t candidate_body [$];
+    longint pointer;
+    longint candidate_pointer;
+    longint due;
+    bit found;
+    int fill_tag;
+    int candidate_tag;
+    x = owner_address();
+    y = t_address();
+    p = owner_address();
+    t = t_address();
+    fresh_body(64, body);
+    pointer = place_thread(x, y, body);
+    place_row(x, make_row(signature(x), '{signature(y)}, '{pointer}));
+    fresh_body(24, candidate_body);
+    candidate_pointer = place_thread(p, t, candidate_body);
+    place_row(p, make_row(signature(p), '{signature(t)}, '{candidate_pointer}));
+
+    // The candidate's row on chip first
+    send_trigger(p);
+    idle(150);
+
+    // Skip of the fill start saturated by 34 triggers before its landing
+    row_read_cycle.delete(row_address(x));
+    send_trigger(x);
+    send_trigger(y);
+    repeat (34) send_trigger(spare_address());
+    wait_row_read(x, due, found);
+    if (!found) return;
+    due += u_memory.read_latency + 1 + k;
+    while (cycle + 3 < due) @(negedge clk);
+    send_trigger(p);
+    send_trigger(t);
+    send_trigger(spare_address());
+
+    wait_chain(candidate_body[1], 700, candidate_tag);
+    wait_chain(body[31], 700, fill_tag);
+    if (candidate_tag < 0) begin
+      fail($sformatf("placement %0d: no stream from the candidate at position %0d after one unmatched trigger", k, candidate_pointer + 2));
+    end
+    if (fill_tag < 0) begin
+      fail($sformatf("placement %0d: no stream from the fill at position %0d after a skip of 31", k, pointer + 32));
+    end else if (chain_first_position[fill_tag] != pointer + 32) begin
+      fail($sformatf("placement %0d: fill stream on engine %0d first at %0d, expected %0d", k, fill_tag, chain_first_position[fill_tag], pointer + 32));
+    end
+    if (candidate_tag >= 0 && fill_tag >= 0 && !(candidate_tag + fill_tag == 2 * lowest + 1 && (candidate_tag == lowest || fill_tag == lowest))) begin
+      fail($sformatf("placement %0d: starts took engines %0d and %0d, the lowest free are %0d and %0d", k, candidate_tag, fill_tag, lowest, lowest + 1));
+    end
+    idle(20);
+  endtask
+
+  task automatic test_fill_skip();
+    memory_defaults();
+    power_on();
+    for (int k = -4; k <= 4; k++) begin
+      for (int shift = 0; shift < 2; shift++) begin
+        longint starts_before;
+        longint starts_after;
+        logic [31:0] status;
+        reg_write(REG_RETIRE, 4000);
+        read_counter(REG_STARTS, starts_before);
+        if (shift) begin
+          line_t x;
+          line_t y;
+          line_t body [$];
+          longint pointer;
+          int tag;
+          x = owner_address();
+          y = t_address();
+          fresh_body(24, body);
+          pointer = place_thread(x, y, body);
+          place_row(x, make_row(signature(x), '{signature(y)}, '{pointer}));
+          send_trigger(x);
+          send_trigger(y);
+          wait_chain(body[0], 700, tag);
+          if (tag != 0) fail($sformatf("plain start took engine %0d, engine 0 is free", tag));
+        end
+        for (int pair = 0; pair < STREAMS / 2 - shift; pair++) fill_skip_case(k, 2 * pair + shift);
+        read_counter(REG_STARTS, starts_after);
+        if (starts_after - starts_before != STREAMS - shift) begin
+          fail($sformatf("STARTS rose by %0d in a round of %0d starts", starts_after - starts_before, STREAMS - shift));
+        end
+
+        // A write of RETIRE does not shorten a running stream's idle time,
+        // so a clock-domain reset frees every engine for the next round.
+        // The placed rows and logs stay in memory.
+        wait_quiet(100, 2000);
+        clk_reset(4);
+        wait_ready();
+        reg_read(REG_STATUS, status);
+        if (status[25:16] != 0) fail($sformatf("streams %03h active after a clock-domain reset", status[25:16]));
+      end
+    end
+    reg_write(REG_RETIRE, 256);
+    pad_spare();
+    wait_quiet(300, 3000);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Candidate sets
+  // ================================================================
+
+  // A trigger meets the candidates of the two triggers before it and of
+  // no other, and a row whose trigger field is another signature gives
+  // none
+  task automatic test_candidate_sets();
+    line_t owner;
+    line_t succ;
+    line_t other;
+    line_t shared;
+    line_t victims [4];
+    line_t body [$];
+    row_t row;
+    row_t other_row;
+    longint pointer;
+    memory_defaults();
+    power_on();
+
+    // Owner's row in memory with one successor, fetched by a first miss
+    owner = owner_address();
+    succ = t_address();
+    fresh_body(24, body);
+    pointer = place_thread(owner, succ, body);
+    row = make_row(signature(owner), '{signature(succ)}, '{pointer});
+    place_row(owner, row);
+    begin
+      line_t first_next;
+      first_next = spare_address();
+      send_trigger(owner);
+      send_trigger(first_next);
+      row = row_update(row, signature(owner), signature(first_next), 24'(logged_at(first_next)));
+      idle(300);
+    end
+
+    // The owner's candidates meet the next trigger and the one after it,
+    // and no later one
+    expect_start(owner, succ, row_start(row, owner, succ), "successor right after its owner");
+    row = row_update(row, signature(owner), signature(succ), 24'(logged_at(succ)));
+    repeat (20) send_trigger(spare_address());
+    pad_spare();
+    wait_retired();
+    begin
+      line_t between;
+      between = spare_address();
+      expect_start(owner, between, -1, "owner and a fresh line");
+      row = row_update(row, signature(owner), signature(between), 24'(logged_at(between)));
+      expect_start(spare_address(), succ, -1, "successor three triggers after its owner");
+    end
+    repeat (20) send_trigger(spare_address());
+    pad_spare();
+    wait_retired();
+    begin
+      longint chains_before;
+      longint starts_before;
+      longint starts_after;
+      longint expected;
+      int tag;
+      expected = row_start(row, owner, succ);
+      read_counter(REG_STARTS, starts_before);
+      chains_before = chains_seen();
+      send_trigger(owner);
+      send_trigger(spare_address());
+      send_trigger(succ);
+      wait_new_chain(chains_before, 700, tag);
+      if (tag < 0) fail("successor two triggers after its owner started no stream");
+      else if (chain_first_position[tag] != expected) fail($sformatf("set B start at %0d, expected %0d", chain_first_position[tag], expected));
+      read_counter(REG_STARTS, starts_after);
+      if (starts_after - starts_before != 1) fail($sformatf("STARTS rose by %0d for one start from set B", starts_after - starts_before));
+      repeat (20) send_trigger(spare_address());
+      pad_spare();
+      wait_retired();
+      read_counter(REG_STARTS, starts_before);
+      chains_before = chains_seen();
+      send_trigger(owner);
+      send_trigger(spare_address());
+      send_trigger(spare_address());
+      send_trigger(succ);
+      idle(700);
+      read_counter(REG_STARTS, starts_after);
+      if (chains_seen() != chains_before || starts_after != starts_before) fail("successor three triggers after a hit of its owner started a stream");
+    end
+    repeat (20) send_trigger(spare_address());
+    pad_spare();
+    wait_retired();
+
+    // Another signature of the same row hits it, but takes no candidates
+    other = fresh_address(int'(row_set(row_index(owner, 16))), int'(row_tag(row_index(owner, 16))));
+    expect_start(other, succ, -1, "successor after a hit on a row of another trigger");
+    repeat (20) send_trigger(spare_address());
+    pad_spare();
+    wait_retired();
+    other_row = make_row(signature(other), '{signature(succ)}, '{logged_at(succ)});
+    expect_start(other, succ, row_start(other_row, other, succ), "successor after the row was taken over");
+    repeat (20) send_trigger(spare_address());
+    pad_spare();
+    wait_retired();
+    expect_start(owner, succ, -1, "successor after the old owner lost its row");
+    repeat (20) send_trigger(spare_address());
+    pad_spare();
+    wait_retired();
+
+    // Four rows of one set, each with the same successor, then a miss
+    // that evicts one of them: its successors are no candidates
+    shared = t_address();
+    for (int i = 0; i < 4; i++) begin
+      victims[i] = fresh_address(250, 200 + i);
+      send_trigger(victims[i]);
+      send_trigger(shared);
+      repeat (20) send_trigger(spare_address());
+      idle(300);
+    end
+    pad_spare();
+    wait_retired();
+    begin
+      longint evictions_before;
+      evictions_before = eviction_count;
+      expect_start(fresh_address(250, 210), shared, -1, "successor after a miss that evicts a row holding it");
+      if (eviction_count == evictions_before) fail("the miss into a full set evicted no row");
+    end
+    repeat (20) send_trigger(spare_address());
+    pad_spare();
+    wait_quiet(300, 3000);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Stream priority
+  // ================================================================
+
+  // Line with the signature of a and other upper bits. Alias 0 is a.
+  function automatic line_t signature_twin(line_t a, int n);
+    logic [13:0] flip;
+    line_t twin;
+    flip = (n == 0) ? 14'h0 : 14'(n * 14'h0A3 + 14'h101);
+    twin = {a[45:32] ^ flip, a[31:0] ^ {18'b0, flip}};
+    used_address[twin] = 1;
+    return twin;
+  endfunction
+
+  // One trigger on the heads of credit-bound streams: only the winner
+  // pops, so only it issues one more prefetch
+  task automatic shared_trigger(line_t a, int winner, string what);
+    longint issued_before [STREAMS];
+    idle(14);
+    for (int s = 0; s < STREAMS; s++) issued_before[s] = issued[s];
+    send_trigger(a, 1);
+    idle(14);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (issued[s] - issued_before[s] != ((s == winner) ? 1 : 0)) begin
+        fail($sformatf("%s: stream %0d issued %0d prefetches, expected %0d", what, s, issued[s] - issued_before[s], (s == winner) ? 1 : 0));
+      end
+    end
+  endtask
+
+  // Every engine replays its own lines, and chosen entries of all of them
+  // share a signature: entry 0 and entries 29 on are shared by every
+  // engine, and each of entries 1 to 28 by one pair of engines. A trigger
+  // of a shared signature hits every stream that holds it, and only the
+  // lowest of them, at its lowest slot, pops and is confirmed. Steps on
+  // entries 0 to 28 confirm every stream once, so that all heads stay
+  // level.
+  task automatic test_stream_priority();
+    line_t shared [$];
+    line_t lines [STREAMS][$];
+    int pair_low [$];
+    int pair_high [$];
+    int tags [$];
+    int order [$];
+    int trigger_count;
+    logic [31:0] status;
+    memory_defaults();
+    power_on();
+    reg_write(REG_RETIRE, 4000);
+    for (int a = 0; a < STREAMS; a++) begin
+      for (int b = a + 1; b < STREAMS; b++) begin
+        pair_low.push_back(a);
+        pair_high.push_back(b);
+      end
+    end
+    fresh_body(1 + pair_low.size() + 40, shared);
+    for (int s = 0; s < STREAMS; s++) begin
+      foreach (shared[i]) begin
+        bit holds;
+        holds = (i == 0 || i > pair_low.size()) || pair_low[i - 1] == s || pair_high[i - 1] == s;
+        lines[s].push_back(holds ? signature_twin(shared[i], s) : spare_address());
+      end
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      line_t x;
+      line_t y;
+      longint pointer;
+      int tag;
+      x = owner_address();
+      y = t_address();
+      pointer = place_thread(x, y, lines[s]);
+      place_row(x, make_row(signature(x), '{signature(y)}, '{pointer}));
+      send_trigger(x);
+      send_trigger(y);
+      wait_chain(lines[s][0], 700, tag);
+      if (tag < 0) begin
+        fail($sformatf("stream %0d of the shared lines did not start", s));
+        return;
+      end
+      tags.push_back(tag);
+    end
+    check_engines(tags, "shared lines");
+    idle(300);
+    reg_read(REG_STATUS, status);
+    if (status[25:16] != 10'((1 << STREAMS) - 1)) fail($sformatf("STATUS shows streams %03h active, expected all", status[25:16]));
+
+    // Entry 0 of every engine: eight triggers confirm the engines in order
+    trigger_count = 0;
+    for (int n = 0; n < STREAMS; n++) begin
+      shared_trigger(signature_twin(shared[0], 100 + trigger_count++), n, $sformatf("trigger %0d on the shared head", n));
+    end
+
+    // One pair of engines at a time: the lower engine of the pair takes
+    // the first trigger, the higher one the second, the others their own
+    foreach (pair_low[i]) begin
+      string what;
+      what = $sformatf("entry held by engines %0d and %0d", pair_low[i], pair_high[i]);
+      shared_trigger(signature_twin(shared[i + 1], 100 + trigger_count++), pair_low[i], {"first trigger on the ", what});
+      shared_trigger(signature_twin(shared[i + 1], 100 + trigger_count++), pair_high[i], {"second trigger on the ", what});
+      for (int s = 0; s < STREAMS; s++) begin
+        if (s != pair_low[i] && s != pair_high[i]) begin
+          send_trigger(lines[s][i + 1], 1);
+          idle(4);
+        end
+      end
+    end
+    idle(100);
+
+    // Deeper slots: the lowest stream with a hit wins even when a higher
+    // one holds the line nearer its head
+    order = '{3, 1, 3, 2, 5, 4, 6, 2, 3, 4, 7, 5, 6, 8, 7, 9};
+    foreach (order[i]) begin
+      send_trigger(signature_twin(shared[1 + pair_low.size() + order[i]], 100 + trigger_count++), 1);
+      idle(5);
+    end
+    idle(300);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (issued[s] != regs.distance() + stream_popped[s]) begin
+        fail($sformatf("stream %0d issued %0d, DISTANCE %0d plus the %0d entries that its confirmations popped",
+                       s, issued[s], regs.distance(), stream_popped[s]));
+      end
+    end
+    $display("stream_priority: confirmations per engine %0d %0d %0d %0d %0d %0d %0d %0d", stream_confirms[0], stream_confirms[1],
+             stream_confirms[2], stream_confirms[3], stream_confirms[4], stream_confirms[5], stream_confirms[6], stream_confirms[7]);
+    pad_spare();
+    wait_quiet(300, 3000);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Issue rate of few streams
+  // ================================================================
+
+  // N placed streams at the given read latency, confirmed on slot 1 in
+  // turn every other cycle as in the full load, which lets each of them
+  // issue once every N cycles. Run by name outside the sign-off bench,
+  // because the rate is not met for one to three streams.
+  task automatic test_stream_rate();
+    int n;
+    int latency;
+    int tags [$];
+    longint first_trigger;
+    if (!$value$plusargs("streams=%d", n)) n = 1;
+    if (!$value$plusargs("latency=%d", latency)) latency = 100;
+    memory_defaults();
+    u_memory.read_latency = latency;
+    u_memory.write_latency = latency;
+    power_on(n);
+    reg_write(REG_RETIRE, 4096);
+    for (int k = 0; k < n; k++) begin
+      int tag;
+      start_preloaded(k, tag);
+      if (tag < 0) return;
+      tags.push_back(tag);
+    end
+    first_trigger = cycle + 1;
+    fork
+      drive_slots(tags, 2, 1, first_trigger + 2100);
+      begin
+        while (cycle < first_trigger + 500) @(negedge clk);
+        for (int s = 0; s < STREAMS; s++) begin
+          rate_last[s] = cycle;
+          rate_gap[s] = 0;
+          rate_count[s] = 0;
+        end
+        rate_open = 1;
+        idle(1500);
+        rate_open = 0;
+
+        // An interval still open at the close counts up to it
+        for (int s = 0; s < STREAMS; s++) begin
+          if (cycle - rate_last[s] > rate_gap[s]) rate_gap[s] = cycle - rate_last[s];
+        end
+      end
+    join
+    foreach (tags[i]) begin
+      int s;
+      s = tags[i];
+      $display("stream_gap N=%0d latency=%0d stream=%0d max_gap=%0d prefetches=%0d", n, latency, s, rate_gap[s], rate_count[s]);
+      if (rate_gap[s] > n) fail($sformatf("stream %0d waited %0d cycles between prefetches with %0d streams active, at most %0d allowed", s, rate_gap[s], n, n));
+    end
+    wait_quiet(300, 6000);
+    check_counters();
+  endtask
+
+  // ================================================================
   // Dispatch
   // ================================================================
 
   task automatic run_test(string name);
     case (name)
-      "workload":    test_workload();
-      "partial":     test_partial();
-      "idle":        test_idle();
-      "reset_clk":   test_reset_clk();
-      "reset_apb":   test_reset_apb();
-      "registers":   test_registers();
-      "axi_stress":  test_axi_stress();
-      "fill_pipe":   test_fill_pipe();
-      "filter":      test_filter();
-      "row_hazards": test_row_hazards();
-      "streams":     test_streams();
-      "slot0":       test_slot0();
-      default:       fail($sformatf("unknown test %s", name));
+      "workload":        test_workload();
+      "partial":         test_partial();
+      "idle":            test_idle();
+      "reset_clk":       test_reset_clk();
+      "reset_apb":       test_reset_apb();
+      "registers":       test_registers();
+      "axi_stress":      test_axi_stress();
+      "fill_pipe":       test_fill_pipe();
+      "filter":          test_filter();
+      "row_hazards":     test_row_hazards();
+      "streams":         test_streams();
+      "slot0":           test_slot0();
+      "fill_merge":      test_fill_merge();
+      "fill_skip":       test_fill_skip();
+      "candidate_sets":  test_candidate_sets();
+      "stream_priority": test_stream_priority();
+      "stream_rate":     test_stream_rate();
+      default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask

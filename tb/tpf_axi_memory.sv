@@ -117,6 +117,10 @@ module tpf_axi_memory (
     return responses.size() + writes_open.size();
   endfunction
 
+  function automatic void clear();
+    storage.delete();
+  endfunction
+
   function automatic void poke(logic [51:0] addr, logic [255:0] data);
     storage[addr[51:5]] = data;
   endfunction
