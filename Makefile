@@ -74,8 +74,9 @@ eco: route
 # ==================================================================
 # GDS and hand-off views
 # ==================================================================
-# The fakeram and fakeregfile macros ship no GDS, so their cells carry
-# the LEF pins and obstructions in the merge.
+# The fakeram and fakeregfile macros ship no GDS. Their cells are
+# written empty, as the kit's own flow streams them, and sign-off takes
+# them as black boxes by their LEF pins.
 final: eco
 	$(call run_stage,7_final,finish,$(BUILD_DIR)/6_eco.odb $(FUNC_SDC) $(SETUP_FILES) flow/finish.tcl)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PY) flow/gds_merge.py $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.gds \

@@ -21,7 +21,7 @@ platform_dir = os.environ["PLATFORM_DIR"]
 lef_dir = os.path.join(platform_dir, "lef")
 gds_dir = os.path.join(platform_dir, "gds")
 
-# The technology's layer map, read from its KLayout technology file
+# Layer map from the kit's KLayout technology
 technology = db.Technology()
 technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -31,25 +31,40 @@ config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + sorted(
     if name.endswith(".lef") and name != "asap7_tech_1x_201209.lef")
 config.macro_resolution_mode = 1
 
+macros = set()
+for path in config.lef_files:
+    with open(path) as lef:
+        macros.update(line.split()[1] for line in lef if line.startswith("MACRO "))
+
 layout = db.Layout()
 layout.read(arguments.def_file, options)
 top = layout.top_cell()
 
-# Cell layouts replace the LEF abstracts of the same name
+# Cell layouts replace the LEF abstracts
 cell_options = db.LoadLayoutOptions()
 cell_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+drawn = set()
 for name in sorted(os.listdir(gds_dir)):
     if name.endswith(".gds"):
+        library = db.Layout()
+        library.read(os.path.join(gds_dir, name))
+        drawn.update(cell.name for cell in library.each_cell())
         layout.read(os.path.join(gds_dir, name), cell_options)
 
-empty = []
+# A macro without a layout is written as an empty cell, as the kit's own
+# flow streams it. Its LEF pins would otherwise enter the GDS as metal
+# that is narrower than the M4 rules allow.
+missing = []
 for cell_index in top.each_child_cell():
     cell = layout.cell(cell_index)
-    if cell.is_empty() or cell.bbox().empty():
-        empty.append(cell.name)
-missing = [name for name in empty if not any(fnmatch.fnmatch(name, pattern) for pattern in arguments.allow_empty)]
-for name in empty:
-    print(f"gds_merge: {name} has no layout" + ("" if name in missing else " (allowed)"))
+    if cell.name not in macros or cell.name in drawn:
+        continue
+    if any(fnmatch.fnmatch(cell.name, pattern) for pattern in arguments.allow_empty):
+        cell.clear()
+        print(f"gds_merge: {cell.name} has no layout and stays empty")
+    else:
+        missing.append(cell.name)
+        print(f"gds_merge: {cell.name} has no layout")
 if missing:
     sys.exit(f"gds_merge: {len(missing)} cells without a layout")
 
