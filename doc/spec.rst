@@ -1039,3 +1039,77 @@ P, 9.5 mA per 100 mW. The strap widths of M8 and M9 are set in the power grid
 script and held to the limit by sign-off's ir check on the full-load window.
 Every figure of this section rests on the typical-only fakeram Liberty and on
 estimates, and none of them is a measured result.
+
+Clock tree
+==========
+
+Structure
+---------
+
+The ``clk`` pin on the north edge drives one root buffer, and the tree
+divides there into a gated and an ungated part. The block gate
+``u_block_gate`` stands beside the pin and feeds every unit gate, the
+lookahead queue gates of ``tpf_match`` and the flops on the block clock
+(Section 14). Below each unit gate hang the stream gates, the macro
+gates of the unit's macros and about 1,400 register-level gates that
+synthesis adds for registers with a common load enable. The ungated part
+feeds the fill pipe's control stages (32 flops), the fill pipe's stage-1 and
+stage-2 data gates (576 flops each), the trigger input gate, the reset
+synchronizer and the clock side of the APB synchronizers. ``pclk`` has its
+own tree of 86 flops, which meets ``clk`` only at the synchronizers.
+
+The block gate is held at the ``clk`` pin. Every other gate is placed
+among its unit's cells, and a gate of a fenced unit (the row cache, the
+west strip units and the fill pipe) is a member of its fence. The two fill
+data gates stand in the fill column and the east strip with their flops,
+so the fill pipe's 1,184 flops form branches of their own that the tree
+builder balances against the gated part with buffers on the ungated trunk.
+A macro gate drives only its macro's clock pin, so the macro clock pin is
+a leaf of its unit's branch at the depth of the unit's registers.
+
+Targets
+-------
+
+Table 15 gives the targets of the tree. The slew limit is sign-off's for
+ASAP7. The skew limit counts every register and macro clock pin of ``clk``
+at each corner and is derived below.
+
+.. table:: Table 15. Clock tree targets
+
+   ==========================================  ==========  ==============================================
+   Figure                                      Limit       Where it is judged
+   ==========================================  ==========  ==============================================
+   Clock pin slew, typical corner              60 ps       Every register, macro and clock gate pin
+   Skew of ``clk``, register and macro pins    50 ps       Slow, typical and fast corners, routed wires
+   Insertion delay of ``clk``, slow corner     550 ps      Latest register or macro clock pin
+   Port registers from the mean arrival        47.6 ps     Every corner (5% of the period)
+   ==========================================  ==========  ==============================================
+
+The skew limit follows from the setup and hold budgets. Setup loses the
+full skew on a path from a late to an early register, so 50 ps takes 5.3%
+of the 952 ps period beside the 30 ps of uncertainty. A tree no wider than
+the window of the port registers (5% of the period, 47.6 ps) also keeps
+every register within that window of the mean. At the fast corner the
+tree's delays shrink to about 0.6 times, so 50 ps at the slow corner is
+about 30 ps there. A flop-to-flop path of one gate has about 45 ps of
+clock-to-output and gate delay at the fast corner, against the 30 ps of skew,
+8 ps of hold uncertainty and up to 11 ps of hold time that it must exceed,
+so such paths need little or no hold delay.
+
+The insertion delay bounds the hold delay of the input ports. An input is
+timed from the mean arrival at the early derate and captured at the late
+derate, so the 5% derates on each side cost 10% of the insertion delay.
+At 550 ps this is 55 ps at the slow corner and about 30 ps at the fast
+corner, about two hold cells on each of the 900 data inputs.
+
+Construction
+------------
+
+The tree builder takes BUFx12 cells, a slew aim of 45 ps at the slow corner
+on estimated wires (which gives about 35 ps at the typical corner on the
+routed wires), a skew limit of 30 ps for its own balancing and leaf clusters
+of at most 16 sinks within 30 um. The placement fences are lifted while it
+runs and put back afterwards, with each new tree cell joining the fence it
+stands in. A builder that must keep out of the fences drives the fenced
+leaves from outside, as far as 90 um away. Clock nets route on M4 to M7 and
+are estimated on M5.
