@@ -151,8 +151,17 @@ if {[string compare $stage 5_route] >= 0} {
 # ==================================================================
 # Slack at both corners
 # ==================================================================
+# A routed stage is timed on the SPEF that the stage extracted, each
+# corner reading it alone as sign-off does
 if {[string compare $stage 5_route] >= 0} {
-  estimate_parasitics -global_routing
+  set spef [file join $build_dir $stage.spef]
+  if {![file exists $spef]} {
+    fault "$spef is missing, so the routed slack cannot be read"
+  } else {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
 } else {
   estimate_parasitics -placement
 }
