@@ -35,7 +35,7 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 22   final, GDS       -1.6       -2         10.1       797        0        15,249    05:53         22_rebuild_scan_budget
 23   final, GDS       8.4        0          10.0       2,107      0        15,661    07:37         23_scan_enable_slew_and_grid
 24   sign-off of 23   5.5        0          6.6        2,107      332      15,661    07:37         24_signoff_run23
-25   final, GDS       8.4        0          10.0       2,107      0        15,661    15:54         26_clock_tree_fences
+25   final, GDS       8.4        0          10.0       2,107      0        15,661    15:54         25_drc_macro_pins
 26   detailed route   -53.6      -263       0.2        1,230      0        14,380    15:54         26_clock_tree_fences
 27   global route     not read   not read   not read   14,026     not run  not read  16:58         26_clock_tree_fences
 28   final, GDS       26.5       0          10.0       1,104      0        14,474    17:19         28_routed_before_eco
