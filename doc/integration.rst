@@ -22,6 +22,8 @@ and fast corners, a netlist, SPEF and the SDC of the functional and scan
 shift modes. The extraction rules of the kit hold one process corner, so
 the SPEF of every corner holds the same extraction. The SRAM and register
 file macros have typical timing views only, which serve all three corners.
+The kit has no layout for these macros, so the GDS holds each of them as
+an empty cell, and LVS takes them as black boxes by their LEF pins.
 Its behaviour at the ports is given in the Zaurak-TPF Interface and its
 design in the Zaurak-TPF Temporal Prefetcher Specification.
 
@@ -37,9 +39,9 @@ Pins
 Every signal pin lies on the edge that faces its neighbour. The spans and
 layers that the LEF must hold are given in the Zaurak-TPF Interface,
 Section 1 (Table 6), and the hand-off check holds the LEF to them. Table 1
-gives the pins of each edge in the LEF of run 25.
+gives the pins of each edge in the LEF of run 28.
 
-.. table:: Table 1. Pins by edge (run 25)
+.. table:: Table 1. Pins by edge (run 28)
 
    =====  ==========================================  =====  ======  ====================================
    Edge   Ports                                       Pins   Layers  Neighbour
@@ -89,16 +91,16 @@ the APB outcomes under each reset.
 
 The clock reaches the registers through the block's own tree. Table 3 gives
 the mean clock arrival at the registers after the clock pin, measured on
-run 25 with its extracted parasitics. The port budgets of Section 5 count
+run 28 with its extracted parasitics. The port budgets of Section 5 count
 from this arrival.
 
-.. table:: Table 3. Mean clock arrival at the registers (run 25)
+.. table:: Table 3. Mean clock arrival at the registers (run 28)
 
    ======  ===========  ===========  ===========  =========
    Clock   SS           TT           FF           Registers
    ======  ===========  ===========  ===========  =========
-   clk     489.8 ps     347.5 ps     266.3 ps     18,150
-   pclk    172.6 ps     119.4 ps     89.3 ps      86
+   clk     445.9 ps     312.1 ps     237.8 ps     18,150
+   pclk    143.7 ps     99.8 ps      75.2 ps      86
    ======  ===========  ===========  ===========  =========
 
 L2 controller
@@ -147,31 +149,31 @@ for every group.
 
 No path runs combinationally from an input to an output of the block, and
 ``axi_rready`` and ``pf_valid`` come from flops. Table 5 gives how much of
-each inside budget the Liberty view of run 25 uses at the slow corner, for
+each inside budget the Liberty view of run 28 uses at the slow corner, for
 the worst port of each group. Each figure is the view's setup time or
 clock-to-output delay, read at 10 ps slews and a 10 fF load and moved to the
 mean clock arrival of Table 3. Ports tied to a constant or not read (71, the
 same as the sign-off configuration allows) have no arc and are left out.
 
-.. table:: Table 5. Inside budgets used by the timing view (run 25, SS)
+.. table:: Table 5. Inside budgets used by the timing view (run 28, SS)
 
    ============  ======================  ========  ========
    Group         Worst port              Used      Budget
    ============  ======================  ========  ========
-   Trigger in    ``trig_valid``          343.8 ps  542 ps
-   Trigger out   ``trig_ready``          296.9 ps  542 ps
-   Prefetch in   ``pf_ready``            456.4 ps  542 ps
-   Prefetch out  ``pf_valid``            225.7 ps  542 ps
-   AXI4 in       ``axi_wready``          417.1 ps  447 ps
-   AXI4 out      ``axi_wdata[28]``       329.2 ps  447 ps
-   Fill in       ``fill_in_data[0]``     404.4 ps  492 ps
-   Fill out      ``fill_out_data[358]``  229.4 ps  492 ps
-   APB in        ``apb_penable``         385.0 ps  5.97 ns
-   APB out       ``apb_prdata[26]``      270.3 ps  5.97 ns
+   Trigger in    ``trig_valid``          382.7 ps  542 ps
+   Trigger out   ``trig_ready``          284.0 ps  542 ps
+   Prefetch in   ``pf_ready``            440.3 ps  542 ps
+   Prefetch out  ``pf_addr[7]``          295.4 ps  542 ps
+   AXI4 in       ``axi_arready``         376.6 ps  447 ps
+   AXI4 out      ``axi_wdata[112]``      307.0 ps  447 ps
+   Fill in       ``fill_in_data[340]``   341.9 ps  492 ps
+   Fill out      ``fill_out_data[403]``  219.6 ps  492 ps
+   APB in        ``apb_penable``         375.6 ps  5.97 ns
+   APB out       ``apb_prdata[6]``       277.9 ps  5.97 ns
    ============  ======================  ========  ========
 
 At the fast corner the same view holds every port to a minimum delay of 0
-from the mean arrival with at least 32 ps to spare (``apb_paddr[3]``).
+from the mean arrival with at least 22 ps to spare (``axi_rid[1]``).
 The figures include the 5% on-chip variation of the block's constraints.
 
 Fill bus
@@ -231,7 +233,7 @@ their drops add. Table 7 gives the block's own share, measured from its
 bumps by the sign-off run 24 on the layout of run 23 at full load and
 scaled to 1.25 times full load, since static drop is linear in current.
 
-.. table:: Table 7. Static drop and the share left to the levels above
+.. table:: Table 7. Static drop and the share left to the levels above (run 24)
 
    ====  ==============  ================  =====================  ================
    Rail  Full load       1.25 x full load  Left of 3% at 1.25 x   Of 0.70 V
@@ -242,8 +244,9 @@ scaled to 1.25 times full load, since static drop is linear in current.
 
 The block's limit at full load is 2.4% (3% at 1.25 times), which both rails
 meet. The package, the bumps and the top's grid together may therefore drop
-no more than 0.60% on VDD and 1.06% on VSS at 1.25 times full load. The
-layout of run 25 has not been through the drop analysis.
+no more than 0.60% on VDD and 1.06% on VSS at 1.25 times full load. These
+are the figures of run 24. The final layout of run 28 has not been through
+the drop analysis.
 
 Power
 =====
@@ -272,9 +275,9 @@ Every flop is a scan flop, in 32 chains on ``scan_in[31:0]`` and
 ``clk`` and ``pclk`` at 10 ns (100 MHz), every clock gate is open and
 every SRAM is disabled. ``scan_en`` must be held low in functional mode.
 The chains are stitched after placement, so their order is delivered with
-the netlist. Table 9 gives the chains of run 25.
+the netlist. Table 9 gives the chains of run 28.
 
-.. table:: Table 9. Scan chains (run 25)
+.. table:: Table 9. Scan chains (run 28)
 
    ==========  =====  ====================
    Chains      Clock  Length (flops)
@@ -307,18 +310,30 @@ figures and the run that measured each.
    ================================  ==============================================================
    Limit                             Figure
    ================================  ==============================================================
-   Partial-load standard-cell power  |partial_ratio| of full load against 40% (|power_run|). The
-                                     Zaurak-TPF Power, Section 2, gives the units that draw it
-   Lone active stream                277 prefetches per 1,000 cycles (gap 83 cycles) against one a
-                                     cycle. A 32-entry chunk at a 100-cycle memory latency cannot
-                                     carry it, and one prefetch a cycle needs four active streams
-   Clock slew at the typical corner  102.5 ps against 60 ps on 2,269 of 18,236 clock pins (run 24),
-                                     worst at the fill pipe's stage-1 flops on the ungated clock
-   M4 markers at the macro pins      246 M4.S.2 and 86 M4.W.5 markers (run 24) at the macros' M4
-                                     pin edges, where the GDS carries the macros' LEF shapes
-   Region utilization                West strip north 69.9%, fill column 69.6%, match cluster
-                                     67.4% against 65% (run 23)
+   Partial-load standard-cell power  44.58% of full load against 40% in the sign-off power runs of
+                                     run 28 (16.07 of 36.05 mW, idle 1.65%). The Zaurak-TPF
+                                     Power, Section 2, gives the units that draw it
+   Lone active stream                With one, two and three active streams a stream waits up to
+                                     83, 49 and 25 cycles between prefetches at a read latency of
+                                     100 cycles, and 183, 151 and 127 at 200, against 1, 2 and 3
+                                     cycles (``make stream-rate`` at commit 91b9aa6). A 32-entry
+                                     chunk per memory round trip cannot carry that rate
+   Clock slew at the typical corner  104.8 ps against 60 ps on 56 clock pins (run 28), all behind
+                                     13 leaf buffers whose long leaf wires reach clock gate pins
+                                     (the tag macro gates and the issue and match gates)
+   Clock skew                        63.8 ps at SS (61.8 ps at TT, 63.4 ps at FF) across the
+                                     register and macro clock pins against the specification's
+                                     50 ps (run 28). The tag macros (486.9 ps at SS) and the row
+                                     cache's leaves are the latest
+   Region utilization                The west strip's fenced logic region fills 65.5% of its free
+                                     area against 65% (run 28)
    Macro models                      The SRAM and register file views are typical-only, so their
                                      timing at SS and FF and every power figure with macros is an
                                      estimate
    ================================  ==============================================================
+
+Two limits open at run 25 are closed. The DRC markers at the macros' M4
+pin edges (332 in run 24) came from the macros' LEF shapes in the GDS. With
+the macros written as empty cells the sign-off deck found no marker on the
+layout of run 25. The routed design of run 28 meets setup and hold before
+the ECO stage, at +27.1 ps and +4.8 ps.

@@ -68,6 +68,22 @@ For 96 blocks the full-load power is |workload_total_96| (estimate), of
 which the standard cells take |workload_cells_96|, partial load is
 |partial_total_96| (estimate) and idle |idle_total_96| (estimate).
 
+The targets are checked (``make power-ratio``) on the sign-off power runs
+instead, which simulate the same three workloads over the same windows.
+Table 5 gives their standard-cell figures on the layout of run 28. They
+differ from the power reports of run 28 by up to 0.74 mW (full load), and
+the cause of the difference has not been traced.
+
+.. table:: Table 5. Standard-cell power in the sign-off power runs (run 28)
+
+   ==============  ==============  ======  ======
+   Workload        Standard cells  Limit   Ratio
+   ==============  ==============  ======  ======
+   Full load       36.05 mW                100%
+   Partial         16.07 mW        40%     44.58%
+   Idle            0.60 mW         15%     1.65%
+   ==============  ==============  ======  ======
+
 Method and estimates
 ====================
 

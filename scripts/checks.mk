@@ -50,10 +50,12 @@ power-ratio:
 CLOCK_SPEF ?= none
 
 clock-report:
+	@status=0; \
 	for corner in slow fast typical; do \
 	  DEF=$(TREE_DEF) SPEF=$(CLOCK_SPEF) CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR) scripts/clock_report.tcl || exit 1; \
-	done
+	    $(PNR) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # The bench's stream_rate run with one, two and three streams at 100 and
 # 200 cycles of read latency. It fails while a stream waits longer than N
