@@ -94,3 +94,28 @@ register block is still fenced there.
 
 .. image:: 28_final.png
    :width: 640
+
+6. Clock slew at the gate pins
+==============================
+
+The clock report of run 28's final layout finds 56 clock pins over 60 ps at
+the typical corner, the worst 104.8 ps at the clock pin of the tag macro
+gate of way 3, and a skew of 61.8 ps (63.8 ps at SS) against 50 ps. All 56
+pins hang on 13 leaf buffers whose wires reach clock gate pins up to 46 um
+apart: one BUFx12 at (83.6, 142.6) um drives the four tag macro gates at
+y 99 um, x 69 to 115 um. The tree builder's slew aim holds at the register
+pins, not at the gates' clock pins. Three trials, none kept:
+
+=========================================  ===================================================
+Trial                                      Result
+=========================================  ===================================================
+Long clock wires buffered after the tree   521 buffers on 205 nets; register pins over 45 ps
+(30 um)                                    (slow, estimated) rose from 38 to 182
+A buffer at the centroid of each gate       78 buffers; gate pins over 45 ps fell only from 417
+group over 40 ps                           to 386, register skew rose from 81 to 204 ps
+Non-default rule on every tree level       routed: 26 pins over 60 ps at TT, skew 68.9 ps (TT)
+(run 30, to detailed routing)              and 86.2 ps (SS), setup -8.5 ps, 3,143 edges
+=========================================  ===================================================
+
+The first two were judged on the tree stage's estimates, the third on the
+SPEF of its detailed route.

@@ -39,6 +39,8 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 26   detailed route   -53.6      -263       0.2        1,230      0        14,380    15:54         26_clock_tree_fences
 27   global route     not read   not read   not read   14,026     not run  not read  16:58         26_clock_tree_fences
 28   final, GDS       26.5       0          10.0       1,104      0        14,474    17:19         28_routed_before_eco
+29   sign-off of 28   not read   not read   not read   1,104      not read 14,474    17:19         28_routed_before_eco
+30   detailed route   -8.5       -8.5       0.4        3,143      0        14,511    17:19         28_routed_before_eco
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -65,3 +67,12 @@ Runs 19, 21 and 24 are sign-off runs on the final databases of runs 16,
 setup figure is the slow corner's and their hold figure the worst over
 the corners and modes; the DRC column of runs 19 and 24 counts the markers of the
 sign-off deck, not the router's.
+
+Run 29, the whole sign-off run on run 28's final database, was cut off
+when its machine was shut down, during the constraint audit. By then 19
+checks had passed (lock, size, design, placement, structure, lvs, grid,
+crossings, equiv, coverage, rtl, bench, power, routing, ir, macros,
+gatesim, drc and mutants), and the audit and the remaining checks had
+not reported. Its report was lost with the machine, so no figure
+of it is entered. Runs 25 to 30 give each stage on the SPEF of its
+detailed route from that stage on.
