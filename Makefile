@@ -85,6 +85,8 @@ final: eco
 # Each corner's timing view is written in a session of its own, so that
 # no corner's clock-to-output leaks into another. The final stage has
 # already written the netlist and the parasitics into the views folder.
+# The timing model is written without the input driving cells, which the
+# model would otherwise add to every arc from the clk port.
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
 
@@ -94,8 +96,10 @@ views: final
 	@for view in $(DESIGN).v $(DESIGN).spef; do \
 	  test -s $(VIEW_DIR)/$$view || { echo "views: $(VIEW_DIR)/$$view is missing"; exit 1; }; \
 	done
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/model.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW_ENV) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	  $(FLOW_ENV) SDC_FILE=$(VIEW_DIR)/model.sdc VIEW_CORNER=$$corner $(PNR) flow/views.tcl \
+	    > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in $(VIEW_MODES); do \
