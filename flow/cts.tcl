@@ -29,6 +29,52 @@ adopt_into_fences
 detailed_placement
 
 # ==================================================================
+# Clock gates far from their leaf
+# ==================================================================
+# The builder groups a unit's clock gates with its registers by count
+# and span, and a leaf buffer could still reach a gate up to 96 um away,
+# whose clock pin then saw 105 ps of slew at the typical corner. Each
+# gate farther than the reach from its leaf moves towards it. Its
+# branch then comes up to 15 ps earlier, which the skew figures show;
+# a second build of the whole tree around the moved gates was worse.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set gates_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach gate $loads {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance > $cts_gate_reach} {
+      set share [expr {$cts_gate_pull / $distance}]
+      $gate setLocation [expr {int($driver_x + ($x - $driver_x) * $share)}] \
+        [expr {int($driver_y + ($y - $driver_y) * $share)}]
+      incr gates_moved
+    }
+  }
+}
+puts "cts: $gates_moved clock gates moved towards their leaf buffers"
+detailed_placement
+
+# ==================================================================
 # Timing repair on the built tree
 # ==================================================================
 # Port delays follow the mean clock arrival, so the SDC is read again

@@ -232,7 +232,10 @@ set match_pad_sites     0
 # ==================================================================
 # Clock tree
 # ==================================================================
-set cts_buffer          BUFx12_ASAP7_75t_R
+# Leaf drivers come in two sizes. With BUFx12 alone, a leaf of 16 clock
+# gate pins (2.2 fF each, 5.9 fF on the DC gates, against 0.5 fF at a
+# flop) reached 115 ps of slew on estimated wires.
+set cts_buffer          {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cts_root_buffer     BUFx12_ASAP7_75t_R
 # Times in ps, the Liberty unit. The slew aim holds at the slow corner
 # on estimated wires, which keeps the typical corner's routed clock
@@ -242,6 +245,10 @@ set cts_max_slew        45
 # Sinks per leaf and the span of a leaf cluster in um
 set cts_cluster_size    16
 set cts_cluster_span    30
+# A clock gate farther than the reach from its leaf buffer, in um, is
+# moved to the pull distance from it once the tree is built
+set cts_gate_reach      30
+set cts_gate_pull       20
 set setup_margin        0
 set hold_margin         10
 
