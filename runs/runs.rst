@@ -39,7 +39,7 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 26   detailed route   -53.6      -263       0.2        1,230      0        14,380    15:54         26_clock_tree_fences
 27   global route     not read   not read   not read   14,026     not run  not read  16:58         26_clock_tree_fences
 28   final, GDS       26.5       0          10.0       1,104      0        14,474    17:19         28_routed_before_eco
-29   sign-off of 28   not read   not read   not read   1,104      not read 14,474    17:19         28_routed_before_eco
+29   sign-off of 28   lost       lost       lost       1,104      lost     14,474    17:19         28_routed_before_eco
 30   detailed route   -8.5       -8.5       0.4        3,143      0        14,511    17:19         28_routed_before_eco
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
