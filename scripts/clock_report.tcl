@@ -26,11 +26,13 @@ set clock_name   [setting CLOCK clk]
 set spef_file    [setting SPEF none]
 
 # The specification's clock tree targets: skew among register and
-# macro clock pins at every corner, and clock pin slew at the typical
-# corner
-set skew_limit_ps [setting SKEW_LIMIT_PS 50]
-set slew_limit_ps [setting SLEW_LIMIT_PS 60]
-set slew_corner   typical
+# macro clock pins at every corner, clock pin slew at the typical
+# corner and insertion delay at the slow corner
+set skew_limit_ps      [setting SKEW_LIMIT_PS 50]
+set slew_limit_ps      [setting SLEW_LIMIT_PS 60]
+set insertion_limit_ps [setting INSERTION_LIMIT_PS 550]
+set slew_corner        typical
+set insertion_corner   slow
 
 set lib_tags {slow SS fast FF typical TT}
 if {![dict exists $lib_tags $corner]} {
@@ -266,6 +268,10 @@ if {[llength $all_latencies] > 0} {
   puts [format "FIGURE clock_insertion_%s_ps %.1f" $corner [lindex $sorted end]]
   if {$skew > $skew_limit_ps} {
     lappend faults [format "skew %.1f ps over the limit of %.1f ps" $skew $skew_limit_ps]
+  }
+  if {$corner eq $insertion_corner && [lindex $sorted end] > $insertion_limit_ps} {
+    lappend faults [format "insertion delay %.1f ps over the limit of %.1f ps" \
+      [lindex $sorted end] $insertion_limit_ps]
   }
 }
 puts [format "FIGURE clock_slew_%s_ps %.1f" $corner $slew_worst]
