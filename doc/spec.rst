@@ -1105,10 +1105,15 @@ corner, about two hold cells on each of the 900 data inputs.
 Construction
 ------------
 
-The tree builder takes BUFx12 cells, a slew aim of 45 ps at the slow corner
-on estimated wires (which gives about 35 ps at the typical corner on the
-routed wires), a skew limit of 30 ps for its own balancing and leaf clusters
-of at most 16 sinks within 30 um. The placement fences are lifted while it
+The tree builder takes BUFx12 and BUFx16f cells, a slew aim of 45 ps at the
+slow corner on estimated wires (which gives about 35 ps at the typical
+corner on the routed wires), a skew limit of 30 ps for its own balancing and
+leaf clusters of at most 16 sinks within 30 um. A clock gate pin loads its
+leaf four to twelve times as much as a flop (2.2 fF, or 5.9 fF on the
+larger gates, against 0.5 fF), so leaves of clock gates need the larger
+cell. Once the tree is built, a clock gate farther than 30 um from its leaf
+buffer is moved to 20 um from it, which keeps its clock pin slew within the
+limit and brings its branch up to 15 ps earlier. The placement fences are lifted while it
 runs and put back afterwards, with each new tree cell joining the fence it
 stands in. A builder that must keep out of the fences drives the fenced
 leaves from outside, as far as 90 um away. Clock nets route on M4 to M7 and
