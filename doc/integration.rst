@@ -39,9 +39,9 @@ Pins
 Every signal pin lies on the edge that faces its neighbour. The spans and
 layers that the LEF must hold are given in the Zaurak-TPF Interface,
 Section 1 (Table 6), and the hand-off check holds the LEF to them. Table 1
-gives the pins of each edge in the LEF of run 28.
+gives the pins of each edge in the LEF of run 34.
 
-.. table:: Table 1. Pins by edge (run 28)
+.. table:: Table 1. Pins by edge (run 34)
 
    =====  ==========================================  =====  ======  ====================================
    Edge   Ports                                       Pins   Layers  Neighbour
@@ -91,16 +91,16 @@ the APB outcomes under each reset.
 
 The clock reaches the registers through the block's own tree. Table 3 gives
 the mean clock arrival at the registers after the clock pin, measured on
-run 28 with its extracted parasitics. The port budgets of Section 5 count
+run 34 with its extracted parasitics. The port budgets of Section 5 count
 from this arrival.
 
-.. table:: Table 3. Mean clock arrival at the registers (run 28)
+.. table:: Table 3. Mean clock arrival at the registers (run 34)
 
    ======  ===========  ===========  ===========  =========
    Clock   SS           TT           FF           Registers
    ======  ===========  ===========  ===========  =========
-   clk     445.9 ps     312.1 ps     237.8 ps     18,150
-   pclk    143.7 ps     99.8 ps      75.2 ps      86
+   clk     447.0 ps     320.9 ps     249.1 ps     18,150
+   pclk    105.6 ps     77.7 ps      61.9 ps      86
    ======  ===========  ===========  ===========  =========
 
 L2 controller
@@ -149,31 +149,31 @@ for every group.
 
 No path runs combinationally from an input to an output of the block, and
 ``axi_rready`` and ``pf_valid`` come from flops. Table 5 gives how much of
-each inside budget the Liberty view of run 28 uses at the slow corner, for
+each inside budget the Liberty view of run 34 uses at the slow corner, for
 the worst port of each group. Each figure is the view's setup time or
 clock-to-output delay, read at 10 ps slews and a 10 fF load and moved to the
 mean clock arrival of Table 3. Ports tied to a constant or not read (71, the
 same as the sign-off configuration allows) have no arc and are left out.
 
-.. table:: Table 5. Inside budgets used by the timing view (run 28, SS)
+.. table:: Table 5. Inside budgets used by the timing view (run 34, SS)
 
    ============  ======================  ========  ========
    Group         Worst port              Used      Budget
    ============  ======================  ========  ========
-   Trigger in    ``trig_valid``          382.7 ps  542 ps
-   Trigger out   ``trig_ready``          284.0 ps  542 ps
-   Prefetch in   ``pf_ready``            440.3 ps  542 ps
-   Prefetch out  ``pf_addr[7]``          295.4 ps  542 ps
-   AXI4 in       ``axi_arready``         376.6 ps  447 ps
-   AXI4 out      ``axi_wdata[112]``      307.0 ps  447 ps
-   Fill in       ``fill_in_data[340]``   341.9 ps  492 ps
-   Fill out      ``fill_out_data[403]``  219.6 ps  492 ps
-   APB in        ``apb_penable``         375.6 ps  5.97 ns
-   APB out       ``apb_prdata[6]``       277.9 ps  5.97 ns
+   Trigger in    ``trig_addr[26]``       336.2 ps  542 ps
+   Trigger out   ``trig_ready``          279.7 ps  542 ps
+   Prefetch in   ``pf_ready``            423.2 ps  542 ps
+   Prefetch out  ``pf_valid``            258.7 ps  542 ps
+   AXI4 in       ``axi_awready``         365.0 ps  447 ps
+   AXI4 out      ``axi_wdata[61]``       300.9 ps  447 ps
+   Fill in       ``fill_in_data[45]``    393.1 ps  492 ps
+   Fill out      ``fill_out_data[320]``  223.5 ps  492 ps
+   APB in        ``apb_penable``         340.1 ps  5.97 ns
+   APB out       ``apb_prdata[6]``       320.5 ps  5.97 ns
    ============  ======================  ========  ========
 
 At the fast corner the same view holds every port to a minimum delay of 0
-from the mean arrival with at least 22 ps to spare (``axi_rid[1]``).
+from the mean arrival with at least 22.9 ps to spare (``apb_pwdata[13]``).
 The figures include the 5% on-chip variation of the block's constraints.
 
 Fill bus
@@ -245,8 +245,8 @@ scaled to 1.25 times full load, since static drop is linear in current.
 The block's limit at full load is 2.4% (3% at 1.25 times), which both rails
 meet. The package, the bumps and the top's grid together may therefore drop
 no more than 0.60% on VDD and 1.06% on VSS at 1.25 times full load. These
-are the figures of run 24. The final layout of run 28 has not been through
-the drop analysis.
+are the figures of run 24. The drop of the final layout of run 34 has not
+been measured yet.
 
 Power
 =====
@@ -275,9 +275,9 @@ Every flop is a scan flop, in 32 chains on ``scan_in[31:0]`` and
 ``clk`` and ``pclk`` at 10 ns (100 MHz), every clock gate is open and
 every SRAM is disabled. ``scan_en`` must be held low in functional mode.
 The chains are stitched after placement, so their order is delivered with
-the netlist. Table 9 gives the chains of run 28.
+the netlist. Table 9 gives the chains of run 34.
 
-.. table:: Table 9. Scan chains (run 28)
+.. table:: Table 9. Scan chains (run 34)
 
    ==========  =====  ====================
    Chains      Clock  Length (flops)
@@ -310,30 +310,36 @@ figures and the run that measured each.
    ================================  ==============================================================
    Limit                             Figure
    ================================  ==============================================================
-   Partial-load standard-cell power  44.58% of full load against 40% in the sign-off power runs of
-                                     run 28 (16.07 of 36.05 mW, idle 1.65%). The Zaurak-TPF
+   Partial-load standard-cell power  44.56% of full load against 40% in the sign-off power runs of
+                                     run 34 (16.95 of 38.04 mW, idle 1.75%). The Zaurak-TPF
                                      Power, Section 2, gives the units that draw it
    Lone active stream                With one, two and three active streams a stream waits up to
                                      83, 49 and 25 cycles between prefetches at a read latency of
                                      100 cycles, and 183, 151 and 127 at 200, against 1, 2 and 3
                                      cycles (``make stream-rate`` at commit 91b9aa6). A 32-entry
                                      chunk per memory round trip cannot carry that rate
-   Clock slew at the typical corner  104.8 ps against 60 ps on 56 clock pins (run 28), all behind
-                                     13 leaf buffers whose long leaf wires reach clock gate pins
-                                     (the tag macro gates and the issue and match gates)
-   Clock skew                        63.8 ps at SS (61.8 ps at TT, 63.4 ps at FF) across the
+   Clock slew at the typical corner  76.6 ps against 60 ps on 7 clock pins (run 34, 56 pins and
+                                     104.8 ps in run 28), in the issue unit and stream engine 5,
+                                     whose clock gates, moved towards their leaf buffers, drive
+                                     their flops over longer wires
+   Clock skew                        116.7 ps at SS (93.2 ps at TT, 81.2 ps at FF) across the
                                      register and macro clock pins against the specification's
-                                     50 ps (run 28). The tag macros (486.9 ps at SS) and the row
-                                     cache's leaves are the latest
-   Region utilization                The west strip's fenced logic region fills 65.5% of its free
-                                     area against 65% (run 28)
+                                     50 ps (run 34). The row cache's leaves (548.4 ps at SS,
+                                     within the specification's 550 ps insertion delay) and the
+                                     tag macros (531.5 ps) are the latest
+   Region utilization                The west strip's fenced logic region fills 66.2% of its free
+                                     area against 65% (run 34)
    Macro models                      The SRAM and register file views are typical-only, so their
                                      timing at SS and FF and every power figure with macros is an
                                      estimate
    ================================  ==============================================================
 
-Two limits open at run 25 are closed. The DRC markers at the macros' M4
-pin edges (332 in run 24) came from the macros' LEF shapes in the GDS. With
-the macros written as empty cells the sign-off deck found no marker on the
-layout of run 25. The routed design of run 28 meets setup and hold before
-the ECO stage, at +27.1 ps and +4.8 ps.
+One of the two limits open at run 25 is closed. The DRC markers at the
+macros' M4 pin edges (332 in run 24) came from the macros' LEF shapes in the
+GDS. With the macros written as empty cells the sign-off deck found no
+marker on the layout of run 25. The other, timing of the routed design
+before the ECO stage, was met in run 28 (+27.1 ps setup, +4.8 ps hold) but
+not in run 34, whose routed design meets setup at +19.5 ps and misses hold
+by 3.9 ps on one scan shift path. The ECO stage repairs that path, and the
+final layout of run 34 has +24.3 ps of setup slack and +10.3 ps of hold
+slack.

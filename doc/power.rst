@@ -70,18 +70,18 @@ which the standard cells take |workload_cells_96|, partial load is
 
 The targets are checked (``make power-ratio``) on the sign-off power runs
 instead, which simulate the same three workloads over the same windows.
-Table 5 gives their standard-cell figures on the layout of run 28. They
-differ from the power reports of run 28 by up to 0.74 mW (full load), and
+Table 5 gives their standard-cell figures on the layout of run 34. They
+differ from the power reports of run 34 by up to 0.74 mW (full load), and
 the cause of the difference has not been traced.
 
-.. table:: Table 5. Standard-cell power in the sign-off power runs (run 28)
+.. table:: Table 5. Standard-cell power in the sign-off power runs (run 34)
 
    ==============  ==============  ======  ======
    Workload        Standard cells  Limit   Ratio
    ==============  ==============  ======  ======
-   Full load       36.05 mW                100%
-   Partial         16.07 mW        40%     44.58%
-   Idle            0.60 mW         15%     1.65%
+   Full load       38.04 mW                100%
+   Partial         16.95 mW        40%     44.56%
+   Idle            0.66 mW         15%     1.75%
    ==============  ==============  ======  ======
 
 Method and estimates
