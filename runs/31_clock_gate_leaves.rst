@@ -108,3 +108,75 @@ took 1,008 um2 of the north band's free area, and the logic that had
 stood there raised the match and issue regions further, so it was stopped
 after global routing. The register block stays in the west strip, and the
 west strip's region stays open at 65.5% to 66.0%.
+
+4. Run 34
+=========
+
+Run 34 is the layout of commit bdc6476, built from an empty build folder
+by ``make signoff``: leaves of BUFx12 and BUFx16f, and every clock gate
+farther than 30 um from its leaf buffer moved to 20 um from it (38
+gates). It is the database of the whole sign-off run 37.
+
+=============================  ==================  ==================
+Figure                         Run 28              Run 34
+=============================  ==================  ==================
+Clock tree stage, setup/hold   +13.5 / +10.0       +9.7 / +9.8
+Global route, setup/hold       -70.3 / -5.3        -171.6 / -6.3
+Global route, overflow edges   1,104               799
+Routed, setup / hold ps        +27.1 / +4.8        +19.5 / -3.9
+Final, setup / hold ps         +26.5 / +10.0       +24.3 / +10.3
+Final instances                100,629             102,556
+Cell area, utilization         14,474 um2, 67.47%  14,618 um2, 67.80%
+Gate clock pins over 60, TT    56                  0 (worst 43.3 ps)
+All clock pins over 60, TT     56                  7
+Worst clock pin slew, TT       104.8               76.6
+Skew, SS / TT / FF ps          63.8/61.8/63.4      116.7/93.2/81.2
+Insertion delay, SS ps         486.9               548.4
+West strip logic region        65.5%               66.2%
+=============================  ==================  ==================
+
+Every gate clock pin now meets 60 ps, but the seven pins over the limit
+are flops behind two register-level gates that moved away from them
+(``clockgate$_259`` of the issue unit's spacing counter, 33 to 36 um from
+its four flops, and ``clockgate$_171`` of stream 5's request gap counter).
+The moved gates' branches come early and the skew rose to 116.7 ps. The
+routed design misses hold by 3.9 ps on one scan shift path in the row
+cache across 43 ps of skew, and the ECO stage repairs it.
+
+5. Runs 36, 38 and 39
+=====================
+
+Three runs from run 34's placement tried to remove the rest while the
+whole sign-off of run 34 ran. None is on the main line.
+
+===================================  ================  ================  ================
+Figure                               Run 36            Run 38            Run 39
+===================================  ================  ================  ================
+Change on run 34                     only gates that   run 36, and each  run 38, and a
+                                     drive no flops    macro gate at     buffer at flops
+                                     move (19)         its macro pin     over 30 um from
+                                                                         their gate (46)
+Global route, setup ps / edges       -438.8 / 625      -231.9 / 454      -453.4 / 1,583
+Routed, setup / hold ps              -17.4 / +1.2      +4.1 / +0.7       stopped
+Final, setup / hold ps               +1.2 / +10.3      +4.2 / +10.2      stopped
+Clock pins over 60 ps, TT            2                 2                 stopped
+Worst clock pin slew, TT             63.4              127.3             stopped
+Skew, SS / TT / FF ps                108.4/82.7/74.4   86.8/65.4/61.1    stopped
+Insertion delay, SS ps               542.0             581.9             stopped
+===================================  ================  ================  ================
+
+Run 36 left two tag macro clock pins at 63.4 ps: a macro clock pin loads
+25 fF, and the tag gates are fenced with the row cache, 12 to 18 um below
+the tag macros. Run 38 put each macro gate beside its macro's clock pin,
+which cleared those pins and brought the skew to 86.8 ps, but one
+register-level gate (``clockgate$_986``) then drove eleven flops of
+``ev_data`` without a tree, two of them 43 um away at 127.3 ps, and the
+insertion delay rose to 581.9 ps. The buffers of run 39 at such flops
+made the tree stage's hold repair add 4,946 cells and the global route
+missed setup by 453 ps, so it was stopped.
+
+The tree builder leaves a gate of a few flops without a tree whatever
+their span, and its slew aim holds at register pins only. What is left
+is a gate placement that keeps each gate both near its leaf and near its
+flops, for which the gates of more than 30 um of flop span need a tree
+of their own built with the rest, not buffers added afterwards.

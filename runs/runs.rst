@@ -41,6 +41,14 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 28   final, GDS       26.5       0          10.0       1,104      0        14,474    17:19         28_routed_before_eco
 29   sign-off of 28   lost       lost       lost       1,104      lost     14,474    17:19         28_routed_before_eco
 30   detailed route   -8.5       -8.5       0.4        3,143      0        14,511    17:19         28_routed_before_eco
+31   final, GDS       9.1        0          10.2       667        0        14,711    20:26         31_clock_gate_leaves
+32   final, GDS       1.4        0          10.2       508        0        14,644    20:26         31_clock_gate_leaves
+33   global route     -180.5     -586       1.2        1,734      not run  14,620    20:51         31_clock_gate_leaves
+34   final, GDS       24.3       0          10.3       799        0        14,618    21:37         31_clock_gate_leaves
+35   final, GDS       5.1        0          10.2       643        0        14,587    21:48         35_unit_gates_channel_density
+36   final, GDS       1.2        0          10.3       625        0        14,649    22:25         31_clock_gate_leaves
+38   final, GDS       4.2        0          10.2       454        0        14,681    22:49         31_clock_gate_leaves
+39   global route     -453.4     -24,752    -33.2      1,583      not run  15,088    23:07         31_clock_gate_leaves
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
