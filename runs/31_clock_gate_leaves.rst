@@ -143,6 +143,25 @@ The moved gates' branches come early and the skew rose to 116.7 ps. The
 routed design misses hold by 3.9 ps on one scan shift path in the row
 cache across 43 ps of skew, and the ECO stage repairs it.
 
+The 102,556 instances of run 34's final database, counted by
+``scripts/instance_count.py`` from their names (fillers and decaps
+apart), against run 28's:
+
+==================================  =======  =======
+Origin                      Run 28  Run      34
+==================================  =======  =======
+Synthesized (18,236 flops)          66,501   66,530
+Hold buffers                        6,225    7,422
+Setup repair, rebuffering           10,331   10,359
+Setup repair, logic rebuilt         1,508    1,551
+Slew and load repair                3,822    4,122
+Port buffers                        2,064    2,065
+Clock tree                          1,301    1,630
+Taps and row ends                   8,217    8,217
+Tie cells                           660      660
+Total                               100,629  102,556
+==================================  =======  =======
+
 5. Runs 36, 38 and 39
 =====================
 
