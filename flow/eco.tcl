@@ -31,6 +31,7 @@ set eco_rounds 6
 # New buffers are sized on global routes, and the detailed router's
 # wires come out longer, so slew is repaired with a margin in percent
 set eco_slew_margin 20
+set eco_slew_buffer BUFx4_ASAP7_75t_R
 set block [ord::get_db_block]
 set slow [sta::find_corner slow]
 set fast [sta::find_corner fast]
@@ -61,6 +62,47 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   global_route -start_incremental
   repair_design_with_scan -slew_margin $eco_slew_margin
+
+  # Repair buffers no routed net for its length. A load still over its
+  # slew limit gets a buffer half way along from its driver. Run 34 kept
+  # one scan enable buffer 80 um from its driver at 330 ps through six
+  # rounds, and a buffer beside such a load left it as slow.
+  set slew_report [file join $report_dir 6_eco.slew.rpt]
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -violators > $slew_report
+  set_case_analysis 0 [get_ports scan_en]
+  set handle [open $slew_report]
+  set slow_loads {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend slow_loads $name
+    }
+  }
+  close $handle
+  set near_buffers 0
+  foreach name [lsort -unique $slow_loads] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet $name]
+    }
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set load_inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    lassign [$load_inst getLocation] load_x load_y
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set dbu [$block getDefUnits]
+    insert_buffer -buffer_cell $eco_slew_buffer -load_pins $pin \
+      -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
+      -buffer_name load_half -net_name load_half
+    incr near_buffers
+  }
+  puts "ECO round $round: $near_buffers loads over slew buffered half way"
   if {[sta::worst_slack -corner $slow -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
   }
