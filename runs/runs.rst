@@ -47,8 +47,11 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 34   final, GDS       24.3       0          10.3       799        0        14,618    21:37         31_clock_gate_leaves
 35   final, GDS       5.1        0          10.2       643        0        14,587    21:48         35_unit_gates_channel_density
 36   final, GDS       1.2        0          10.3       625        0        14,649    22:25         31_clock_gate_leaves
+37   sign-off of 34   32.6       0          9.4        799        0        14,618    21:37         37_signoff_run34
 38   final, GDS       4.2        0          10.2       454        0        14,681    22:49         31_clock_gate_leaves
 39   global route     -453.4     -24,752    -33.2      1,583      not run  15,088    23:07         31_clock_gate_leaves
+40   final, GDS       16.7       0          10.2       799        0        14,612    23:47         40_eco_long_nets
+41   sign-off of 40   32.3       0          9.5        799        not run  14,612    23:47         40_eco_long_nets
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -75,6 +78,11 @@ Runs 19, 21 and 24 are sign-off runs on the final databases of runs 16,
 setup figure is the slow corner's and their hold figure the worst over
 the corners and modes; the DRC column of runs 19 and 24 counts the markers of the
 sign-off deck, not the router's.
+
+Run 37 is the whole sign-off run on run 34's final database, made by
+``make signoff`` from a clean checkout, and run 41 ran the sign-off's
+slack and electrical checks alone on run 40; its constraint audit and
+clocks check were stopped before they reported.
 
 Run 29, the whole sign-off run on run 28's final database, was cut off
 when its machine was shut down, during the constraint audit. By then 19
