@@ -10,8 +10,8 @@ so the lock check found no lock folder to compare and reported N/A; the
 lock check of CI on the same commit compares it.
 
 The run did not finish. The constraint audit, which traces each of the
-2,067 ports alone in each mode on one thread, had traced @@AUDIT_FUNC@@ ports in the
-functional mode and @@AUDIT_SHIFT@@ in shift mode after @@AUDIT_MIN@@ minutes, at about 20 a
+2,067 ports alone in each mode on one thread, had traced 836 ports in the
+functional mode and 777 in shift mode after 88 minutes, at 20 to 45 a
 minute, when the run had to be stopped. The checks that wait for it
 (clocks, sdc, constrained, exceptions, goals, record and faults) did not
 report, no verdict line was printed, and ``runs/signoff.csv`` still holds
