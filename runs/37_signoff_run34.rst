@@ -9,32 +9,32 @@ with ``-j 4 --record``. The clone stood outside the project's usual place,
 so the lock check found no lock folder to compare and reported N/A; the
 lock check of CI on the same commit compares it.
 
-The run did not finish. The constraint audit, which traces each of the
-2,067 ports alone in each mode on one thread, had traced 836 ports in the
-functional mode and 777 in shift mode after 88 minutes, at 20 to 45 a
-minute, when the run had to be stopped. The checks that wait for it
-(clocks, sdc, constrained, exceptions, goals, record and faults) did not
-report, no verdict line was printed, and ``runs/signoff.csv`` still holds
-the figures of run 24.
+The run took 13,070 s, most of it in the constraint audit, which traces
+each of the 2,067 ports alone in each mode on one thread. The command's
+figures are in ``runs/signoff.csv``.
 
 1. Verdicts
 ===========
 
-Twenty-one checks passed, electrical failed, four had nothing to judge, and
-the rest had not reported when the run was stopped:
+The verdict was ``SIGNOFF FAIL``: 25 checks passed, electrical failed,
+clocks stayed open on its pending row, and seven had nothing to judge.
 
 .. code-block:: text
 
    PASS  size, placement, design, structure, grid, lvs, equiv, crossings,
          coverage, rtl, bench, parasitics, slack, corners, power, routing,
-         macros, ir, gatesim, drc, mutants
-   N/A   frozen, rebuilt, lock (no lock folder beside the clone), antenna
+         macros, ir, gatesim, drc, mutants, exceptions, constrained, sdc,
+         goals
+   N/A   lock (no lock folder beside the clone), frozen, antenna, rebuilt,
+         levels, faults, record
    FAIL  electrical   9 of 13 items passed
          fail slew/func/SS: 1 pins over; worst load_slew36599/A 0.3305 ns (at most 0.32)
          fail slew/func/TT: 1 pins over; worst load_slew36599/A 0.3216 ns (at most 0.32)
          fail slew/shift/SS: 1 pins over; worst load_slew36599/A 0.3305 ns (at most 0.32)
          fail slew/shift/TT: 1 pins over; worst load_slew36599/A 0.3216 ns (at most 0.32)
-   not reported: clocks, sdc, constrained, exceptions, goals, record, faults, levels
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 72.349 ps (at most 60), u_issue.spacing_q[6]$_SDFFE_PP0P_/CLK; 7 of 18236 pins over
+         fail slew/shift/TT: 72.349 ps (at most 60), u_issue.spacing_q[6]$_SDFFE_PP0P_/CLK; 7 of 18236 pins over
 
 The figures that the run gave are listed below.
 
@@ -44,16 +44,19 @@ Figure                         Run 37
 Setup slack                    +32.6 ps (func, SS)
 Hold slack                     +9.4 ps (func, FF)
 Slew and capacitance           1 pin over, both modes
+Clock pin slew at TT           72.3 ps, 7 pins over
+Port skew, clk                 29.8 ps against 47.6 ps
+Clock skew, registers          111.2 ps
 Static IR drop at full load    VDD 1.42%, VSS 1.14%
-Mutants, all and control       30 of 32 and 20 of 20 caught
+Power, full load               105.00 mW (66.96 mW macros)
+Coverage, lines and branches   99.86% and 99.82%
+Mutants, all and control       100% and 100% of those judged
 DRC markers beyond stock       none (deck on 92 of 459 windows)
 =============================  ===============================
 
 Of the 32 mutants of the first draw one was equivalent and one set
-aside by rule, and the bench caught the other 30. Coverage passed with
-one branch left uncovered (``tpf_rowcache``, line 649); the run wrote no
-percentage before it was stopped. The slack figures are the worst of the timer's path lists of each mode
-and corner in the run's folder, since the run wrote no report.
+aside by rule, and the bench caught the other 30 and all 20 control
+mutants.
 
 2. Open items and their causes
 ==============================
