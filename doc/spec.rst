@@ -666,22 +666,55 @@ Clock gating
 Clock gates stand at four levels. The block gate ``u_block_gate`` sits at the
 root beside the ``clk`` pin. Each unit has its own gate on the block clock.
 Each stream engine and each lookahead queue has one more. Every macro has its
-own gate inside its wrapper. Synthesis adds register-level gates below these.
+own gate inside its wrapper. The issue arbiter's filter valid bits, in groups
+of 32, and each event counter also have a gate of their own in the RTL.
+Synthesis adds register-level gates below these.
 
 The block gate opens while any unit is busy, a trigger is in the input
 register, an APB request has been seen, an AXI transaction is outstanding or
-a stream is active. Every unit and stream gate enable is a function of the
-registered state of the current cycle, so the edge after a trigger's
-acceptance already reaches every unit it needs.
+a stream is active. Each unit keeps a busy flag in a flop on the block clock,
+set a cycle ahead from its own state and from the flops of other units that
+can give it work, and the block gate opens on these flags. A unit gate opens
+only for work that is present in the current cycle. A fill buffer that waits
+for its row, or a read or write that waits for its response, keeps the block
+gate open but no unit gate.
 
 Every block, unit, stream and queue gate enable is an OR of flop outputs,
 because after clock tree synthesis these gates see the clock well ahead of
-the registers. Each unit keeps a busy flag in a flop, set a cycle ahead from
-its own state and from the flops of other units that can give it work. A
-lookahead queue's gate sits on the block clock beside the match unit's gate
-and opens while its stream is active, and register-level gates below it
-select the entries that change. The issue arbiter and the AXI master also
-open while any stream is active, since a grant or a chunk read needs one.
+the registers. Every such enable is a function of the registered state of
+the current cycle, so the edge after a trigger's acceptance already reaches
+every unit it needs. Work that can arrive in a cycle without a flop that
+announces it runs on the block clock instead. These registers are the AXI
+master's read address channel, read data register, write response flags,
+transfer counts and row landing count, the issue arbiter's grant stage and
+event pulses, and the row cache's row requests, landing slots, tag mask,
+merge stages of cycles 4 to 6, cycle-4 flags and event pulses. A lookahead
+queue's gate sits on the block clock beside the match unit's gate and opens
+while its stream is active, and register-level gates below it select the
+entries that change.
+
+Table 10 gives the terms of each unit gate enable besides the reset, the
+sweep and, for the issue arbiter and the AXI master, the early reset.
+
+.. table:: Table 10. Unit gate enables
+
+   ================  ===================================================================================
+   Unit              The gate opens for
+   ================  ===================================================================================
+   ``tpf_trigger``   Its busy flag, and while ``ready`` is low
+   ``tpf_rowcache``  A trigger in cycle 1, 2 or 3, a row in a landing slot, a fill load or fill start
+                     pulse, an eviction request, an eviction write response (``eb_valid``) and a
+                     queued row update
+   ``tpf_match``     A trigger in the match stage, a candidate set in cycle 4, a fill load or fill start
+                     pulse, and its busy flag (a held fill start or a start event)
+   ``tpf_logapp``    Its busy flag, a trigger in cycle 1 and a log write response
+   ``tpf_issue``     An address in the read or check stage, the output queue or the write buffer, a
+                     trigger to count, a bank clear and a FILTER_AGE write
+   ``tpf_axi``       A read beat in the input register, a refill entry or chunk write, a log or
+                     eviction write request, and a beat in the AW, W or write skid register
+   ``tpf_regs``      A synchronized APB request, and the cycle after a request, an acknowledge, the
+                     disarmed state or a sweep cycle
+   ================  ===================================================================================
 
 Every block, unit, stream and queue gate enable is forced high while the
 synchronized reset or the sweep is active, and every gate is open while
@@ -689,7 +722,9 @@ synchronized reset or the sweep is active, and every gate is open while
 the AXI master also open in the cycle before the reset, in which the port
 registers clear. The macro gates follow their access enables in reset and
 in the sweep, since the macros hold no reset state (the tag macros are
-accessed in the sweep).
+accessed in the sweep). A filter valid group gate opens in reset, for a
+bank clear and for a write into the group, and a counter gate opens in
+reset and for the counter's own event.
 
 Two gates take their enable from a port. The trigger input register's gate,
 on the raw clock, opens for a handshake and in reset, and the register holds
@@ -769,7 +804,7 @@ streams replay. The run fails on a row miss from 80 cycles before the window
 to its end (ROW_MISSES read over APB at both points) and on a row read or an
 eviction in the window. It prints these figures:
 
-.. table:: Table 10. Workload figures
+.. table:: Table 11. Workload figures
 
    ==========================================  =============================================================  ===========
    Figure line                                 Meaning                                                        Target
@@ -837,12 +872,12 @@ the origin at the south-west corner.
 Regions
 -------
 
-Table 11 places the regions along the data flow. At RTL freeze the cells of
+Table 12 places the regions along the data flow. At RTL freeze the cells of
 no region may fill more than 65% of its free area (area less macros and
 halos) once the placed cell area is raised by 15% for clock tree, repair and
 hold buffering.
 
-.. table:: Table 11. Regions
+.. table:: Table 12. Regions
 
    ===============  =================================  ===========================================================
    Region           Place                              Contents
@@ -878,9 +913,9 @@ per pair) comes down the same way.
 Pins
 ----
 
-Table 12 gives the pin edges.
+Table 13 gives the pin edges.
 
-.. table:: Table 12. Pin edges
+.. table:: Table 13. Pin edges
 
    ======================================================  ==============================  =======================
    Ports                                                   Edge                            Layer
@@ -930,9 +965,9 @@ Derived sizes and margins
 Macro area and outline
 ----------------------
 
-Table 13 derives the macro area from the LEF sizes.
+Table 14 derives the macro area from the LEF sizes.
 
-.. table:: Table 13. Macro area
+.. table:: Table 14. Macro area
 
    ==================  =====  ==============  ===========
    Macro               Count  Size (um)       Area (um2)
@@ -993,10 +1028,10 @@ Port budgets
 ------------
 
 Budgets are input and output delays against the mean clock arrival at the
-registers, in the functional mode. Table 14 gives the share left inside the
+registers, in the functional mode. Table 15 gives the share left inside the
 block after the 30 ps setup uncertainty.
 
-.. table:: Table 14. Port budgets
+.. table:: Table 15. Port budgets
 
    ===============  ==========  ================  ==========================================
    Group            External    Inside the block  Path inside

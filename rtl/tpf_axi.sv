@@ -83,7 +83,6 @@ module tpf_axi
   output logic                             lb_valid,
 
   // Chunk reads and landing
-  input  logic [STREAMS-1:0]               active,
   input  logic [STREAMS-1:0]               lr_req,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [STREAMS-1:0][ADDR_W-1:0]   lr_addr,
@@ -218,8 +217,10 @@ module tpf_axi
   assign ar_free = !ar_valid_q || ar_fire;
 
   // The port valid clears from the early reset, so it is low in every
-  // cycle of the reset without a gate after the flop.
-  always_ff @(posedge unit_clk) begin
+  // cycle of the reset without a gate after the flop. The read address
+  // channel runs on the block clock, because a chunk request comes from
+  // logic of the stream engines and no flop announces it.
+  always_ff @(posedge clk) begin
     if (rst_early || rst) begin
       ar_valid_q <= 1'b0;
     end else if (ar_free) begin
@@ -227,7 +228,7 @@ module tpf_axi
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       ar_last_q       <= '0;
       ar_id_q         <= '0;
@@ -258,7 +259,7 @@ module tpf_axi
 
   // Addresses are qualified by the valid bits. arready reaches only
   // the load enable, and the select comes from a register.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (ar_free && (ar_skid_valid_q || ar_accept)) begin
       ar_addr_q <= ar_skid_valid_q ? ar_skid_addr_q : ar_pick_addr;
     end
@@ -328,8 +329,9 @@ module tpf_axi
   end
 
   // rready clears from the early reset alone, so that it is low in
-  // exactly the cycles of the reset.
-  always_ff @(posedge unit_clk) begin
+  // exactly the cycles of the reset. A beat can arrive in any cycle with
+  // a read outstanding, so the input register runs on the block clock.
+  always_ff @(posedge clk) begin
     if (rst_early) begin
       r_ready_q <= 1'b0;
     end else begin
@@ -337,7 +339,7 @@ module tpf_axi
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       r_valid_q <= 1'b0;
       r_id_q    <= '0;
@@ -356,7 +358,7 @@ module tpf_axi
   end
 
   // Data is qualified by r_valid_q
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (r_fire) begin
       r_data_q <= axi_rdata;
     end
@@ -372,7 +374,7 @@ module tpf_axi
   assign landing_next      = landing_q + 2'(rl_valid) - 2'(rl_free);
   assign landing_full_next = landing_next == 2'(LANDING_N);
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       landing_q <= '0;
     end else begin
@@ -612,8 +614,10 @@ module tpf_axi
   assign axi_bready = b_ready_q;
   assign b_fire     = axi_bvalid && axi_bready;
 
-  // bready is low in exactly the cycles of the reset
-  always_ff @(posedge unit_clk) begin
+  // bready is low in exactly the cycles of the reset. Responses arrive
+  // in any cycle with a write outstanding, so these flops run on the
+  // block clock.
+  always_ff @(posedge clk) begin
     if (rst_early) begin
       b_ready_q <= 1'b0;
     end else begin
@@ -621,7 +625,7 @@ module tpf_axi
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       eb_valid_q <= 1'b0;
       lb_valid_q <= 1'b0;
@@ -647,7 +651,7 @@ module tpf_axi
   logic               read_done_q;
   logic               write_done_q;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       read_pending_q  <= '0;
       write_pending_q <= '0;
@@ -672,9 +676,8 @@ module tpf_axi
   // ----------------------------------------------------------------
   // Busy and unit gate enable
   // ----------------------------------------------------------------
-  // Busy is registered a cycle ahead from the state and the requests.
-  // A chunk read needs an active stream, so the active bits open the
-  // gate for it.
+  // Busy keeps the block gate open while a transfer is outstanding. It
+  // is registered a cycle ahead from the state and the requests.
   logic busy_now;
 
   assign busy_now = read_pending_q != '0
@@ -695,7 +698,7 @@ module tpf_axi
                  || read_done_q
                  || write_done_q;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b1;
     end else begin
@@ -703,11 +706,17 @@ module tpf_axi
     end
   end
 
-  assign unit_enable = busy
-                    || rr_req
+  // The unit clock serves the refill buffers and the write channels
+  // alone: a held beat, a refill entry, a write request or a write
+  // register with a beat in it
+  assign unit_enable = r_valid_q
+                    || |refill_valid
+                    || |lw_valid
                     || ev_req
                     || log_req
-                    || |active
+                    || aw_valid_q
+                    || w_valid_q
+                    || wk_valid_q
                     || rst
                     || rst_early
                     || sweep;

@@ -117,7 +117,9 @@ module tpf_issue
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  // The grant stage runs on the block clock: a stream's request is
+  // logic of its engine, and no flop announces it a cycle ahead.
+  always_ff @(posedge clk) begin
     if (rst) begin
       ready_count_q <= '0;
     end else begin
@@ -125,7 +127,7 @@ module tpf_issue
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < STREAMS; i++) begin
       if (rst || !active[i]) begin
         spacing_q[i] <= '0;
@@ -403,21 +405,12 @@ module tpf_issue
   logic ev_filtered_q;
   logic ev_filter_drop_q;
 
-  always_ff @(posedge unit_clk) begin
+  // Grant stage and events, on the block clock
+  always_ff @(posedge clk) begin
     if (rst) begin
       last_q           <= '0;
       read_valid_q     <= 1'b0;
       read_stream_q    <= '0;
-      check_valid_q    <= 1'b0;
-      check_stream_q   <= '0;
-      check_bank_q     <= 1'b0;
-      check_stored_q   <= 1'b0;
-      queue_tag_q      <= '0;
-      buffer_valid_q   <= '0;
-      filter_valid_q   <= '0;
-      age_count_q      <= 16'd1;
-      age_bank_q       <= 1'b0;
-      age_clear_q      <= 1'b0;
       ev_prefetch_q    <= 1'b0;
       ev_filtered_q    <= 1'b0;
       ev_filter_drop_q <= 1'b0;
@@ -425,11 +418,34 @@ module tpf_issue
       if (grant_valid) begin
         last_q <= pick_id;
       end
+      read_valid_q     <= grant_valid;
+      read_stream_q    <= 4'(pick_id);
+      ev_prefetch_q    <= depart;
+      ev_filtered_q    <= filtered;
+      ev_filter_drop_q <= buffer_drop;
+    end
+  end
 
-      // Read stage
-      read_valid_q  <= grant_valid;
-      read_stream_q <= 4'(pick_id);
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      read_addr_q <= pick_addr;
+      read_bank_q <= pick_bank;
+      read_sig_q  <= line_sig(pick_addr);
+    end
+  end
 
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      check_valid_q    <= 1'b0;
+      check_stream_q   <= '0;
+      check_bank_q     <= 1'b0;
+      check_stored_q   <= 1'b0;
+      queue_tag_q      <= '0;
+      buffer_valid_q   <= '0;
+      age_count_q      <= 16'd1;
+      age_bank_q       <= 1'b0;
+      age_clear_q      <= 1'b0;
+    end else begin
       // Check stage
       check_valid_q  <= read_valid_q;
       check_stream_q <= read_stream_q;
@@ -440,8 +456,8 @@ module tpf_issue
       queue_tag_q    <= queue_tag_next;
       buffer_valid_q <= buffer_valid_next;
 
-      // Valid bits, a write after the bank clear. A write of FILTER_AGE
-      // restarts the count, and a trigger in that cycle is not counted.
+      // A write of FILTER_AGE restarts the count, and a trigger in that
+      // cycle is not counted.
       if (filter_age_restart) begin
         age_count_q <= 16'd1;
       end else if (trig_pulse && filter_age != 16'd0) begin
@@ -450,15 +466,52 @@ module tpf_issue
       age_clear_q <= age_end;
       if (age_clear_q) begin
         age_bank_q <= !age_bank_q;
-        filter_valid_q[age_bank_q] <= '0;
       end
-      if (write_enable) begin
-        filter_valid_q[write_bank][write_index] <= 1'b1;
+    end
+  end
+
+  // Valid bits, a write after the bank clear. Each group of 32 bits has
+  // its own gate, which opens when its bank is cleared or one of its
+  // bits is written, so a cycle of the unit clock reaches 16 gates
+  // rather than 512 flops.
+  localparam int GROUP_W = 32;
+  localparam int GROUPS  = 256 / GROUP_W;
+
+  logic [GROUP_W-1:0] valid_bit;
+
+  always_comb begin
+    valid_bit = '0;
+    valid_bit[write_index[4:0]] = 1'b1;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_valid
+    logic valid_clear;
+
+    assign valid_clear = age_clear_q && age_bank_q == 1'(b);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic               group_write;
+      logic               group_clk;
+      logic [GROUP_W-1:0] group_q;
+
+      assign group_write = write_enable && write_bank == 1'(b) && write_index[7:5] == 3'(g);
+
+      tpf_clkgate u_gate (
+        .CLK  (unit_clk),
+        .EN   (rst || valid_clear || group_write),
+        .SE   (scan_en),
+        .GCLK (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        if (rst) begin
+          group_q <= '0;
+        end else begin
+          group_q <= (valid_clear ? '0 : group_q) | (group_write ? valid_bit : '0);
+        end
       end
 
-      ev_prefetch_q    <= depart;
-      ev_filtered_q    <= filtered;
-      ev_filter_drop_q <= buffer_drop;
+      assign filter_valid_q[b][g*GROUP_W +: GROUP_W] = group_q;
     end
   end
 
@@ -474,11 +527,6 @@ module tpf_issue
 
   // Addresses and tags are qualified by the valid bits
   always_ff @(posedge unit_clk) begin
-    if (grant_valid) begin
-      read_addr_q <= pick_addr;
-      read_bank_q <= pick_bank;
-      read_sig_q  <= line_sig(pick_addr);
-    end
     if (read_valid_q) begin
       check_addr_q <= read_addr_q;
     end
@@ -495,8 +543,10 @@ module tpf_issue
   // ----------------------------------------------------------------
   // Busy and unit gate enable
   // ----------------------------------------------------------------
-  // Busy is registered a cycle ahead. A grant needs an active stream,
-  // so the active bits open the gate for it.
+  // Busy, registered a cycle ahead, keeps the block gate open. The unit
+  // gate opens only for an address in the read or check stage, the
+  // output queue or the write buffer, a trigger to count or a bank to
+  // clear. The queue and the buffer are packed from entry 0.
   logic busy_now;
 
   assign busy_now = read_valid_q
@@ -508,7 +558,7 @@ module tpf_issue
                  || ev_filter_drop_q
                  || age_clear_q;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b1;
     end else begin
@@ -516,8 +566,11 @@ module tpf_issue
     end
   end
 
-  assign unit_enable = busy
-                    || |active
+  assign unit_enable = read_valid_q
+                    || check_valid_q
+                    || queue_valid_q[0]
+                    || buffer_valid_q[0]
+                    || age_clear_q
                     || trig_pulse
                     || filter_age_restart
                     || rst

@@ -221,8 +221,10 @@ module tpf_regs #(
   // ----------------------------------------------------------------
   // Busy is registered a cycle ahead from the handshake state, the
   // event pulses and the reset. The request synchronizer wakes the
-  // block itself.
+  // block itself. The unit gate serves the handshake and the
+  // configuration alone, since the counters have gates of their own.
   logic busy_held;
+  logic access_held;
   logic event_any;
 
   assign event_any = ev_trigger
@@ -241,15 +243,17 @@ module tpf_regs #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy_held <= 1'b1;
+      busy_held   <= 1'b1;
+      access_held <= 1'b1;
     end else begin
-      busy_held <= ack | ~armed | event_any | req_sync | sweep;
+      busy_held   <= ack | ~armed | event_any | req_sync | sweep;
+      access_held <= ack | ~armed | req_sync | sweep;
     end
   end
 
   assign busy = busy_held | req_sync;
 
-  assign unit_enable = busy_held || req_sync || rst || sweep;
+  assign unit_enable = access_held || req_sync || rst || sweep;
 
   tpf_clkgate u_unit_gate (
     .CLK  (clk),
@@ -391,18 +395,46 @@ module tpf_regs #(
   // ----------------------------------------------------------------
   // Event counters
   // ----------------------------------------------------------------
-  always_ff @(posedge unit_clk) begin
-    if (rst) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        counter[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (step[i] != '0) begin
-          counter[i] <= counter[i] + 32'(step[i]);
-        end
+  // Each counter has its own gate on the block clock, which opens for
+  // its own events, so an event clocks one counter.
+  logic [COUNTERS-1:0] counting;
+
+  always_comb begin
+    counting[TRIGGERS]     = trigger_held;
+    counting[PREFETCHES]   = prefetch_held;
+    counting[FILTERED]     = filtered_held;
+    counting[STARTS]       = start_held;
+    counting[RETIRES]      = |retire_held;
+    counting[ROW_HITS]     = hit_held;
+    counting[ROW_MISSES]   = miss_held;
+    counting[UPDATE_DROPS] = update_drop_held;
+    counting[FILL_DROPS]   = fill_drop_held;
+    counting[LOG_DROPS]    = log_drop_held;
+    counting[FILTER_DROPS] = filter_drop_held;
+    counting[AXI_ERRORS]   = |axi_error_held;
+    counting[START_DROPS]  = |start_drop_held;
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count_q;
+
+    tpf_clkgate u_gate (
+      .CLK  (clk),
+      .EN   (rst || counting[i]),
+      .SE   (scan_en),
+      .GCLK (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (rst) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 32'(step[i]);
       end
     end
+
+    assign counter[i] = count_q;
   end
 
 endmodule

@@ -108,12 +108,13 @@ module tpf_rowcache
   // ================================================================
 
   logic unit_clk;
+  logic unit_enable;
   logic sweep_active;
   logic [7:0] sweep_set;
 
   tpf_clkgate u_unit_gate (
     .CLK  (clk),
-    .EN   (busy | t1_valid | rst | sweep_active),
+    .EN   (unit_enable),
     .SE   (scan_en),
     .GCLK (unit_clk)
   );
@@ -134,10 +135,10 @@ module tpf_rowcache
 
   // Tag mask, registered because the index size would otherwise decode
   // in series with every index compare. A new size takes effect one
-  // cycle after it is written.
+  // cycle after it is written, so the mask runs on the block clock.
   logic [15:0] index_mask;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 16; b++) begin
       index_mask[b] <= (5'(b + 8) < index_size);
     end
@@ -720,21 +721,13 @@ module tpf_rowcache
       if (allocate_2 && fill_pick == 3'(i)) begin
         fill_sig[i]          <= stage2_sig;
         fill_way[i]          <= victim_way;
-        fill_requested[i]    <= 1'b0;
         fill_update_valid[i] <= 1'b0;
-        fill_update_found[i] <= 1'b0;
         fill_wait[i]         <= evict_match_2;
       end else begin
-        if (request_go && request_pick == 3'(i)) begin
-          fill_requested[i] <= 1'b1;
-        end
         if (update_merge && previous_fb == 3'(i)) begin
           fill_update_valid[i] <= 1'b1;
           fill_update_sig[i]   <= stage3_sig;
           fill_update_ptr[i]   <= stage3_ptr;
-        end
-        if (stage6_merge && stage6_merge_fb == 3'(i)) begin
-          fill_update_found[i] <= m_found;
         end
         for (int e = 0; e < EVICT_N; e++) begin
           if (eb_valid && evict_head == 2'(e)) begin
@@ -841,7 +834,20 @@ module tpf_rowcache
 
   assign request_go = ~rr_req & ~request_load & (|request_ready);
 
-  always_ff @(posedge unit_clk) begin
+  // Requests, landing slots and their order run on the block clock: a
+  // request can follow a grant or a write response with no other work
+  // in the unit, and a row beat can land in any cycle.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FILLBUF_N; i++) begin
+      if (allocate_2 && fill_pick == 3'(i)) begin
+        fill_requested[i] <= 1'b0;
+      end else if (request_go && request_pick == 3'(i)) begin
+        fill_requested[i] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       rr_req       <= 1'b0;
       request_load <= 1'b0;
@@ -861,7 +867,7 @@ module tpf_rowcache
 
   assign rr_low = {1'b0, index_base[4+BASE_LOW_W:5]} + {1'b0, fill_index[request_last]};
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (request_load) begin
       rr_line <= {rr_low[BASE_LOW_W] ? base_high_up : base_high, rr_low[BASE_LOW_W-1:0]};
     end
@@ -871,7 +877,7 @@ module tpf_rowcache
 
   // At most one read per fill buffer is outstanding, so the order queue
   // never holds more than its eight entries.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       order_head <= '0;
       order_tail <= '0;
@@ -896,7 +902,7 @@ module tpf_rowcache
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (request_go) begin
       order_fb[order_tail] <= request_pick;
     end
@@ -1057,8 +1063,9 @@ module tpf_rowcache
   // ----------------------------------------------------------------
   // A fill of the buffer waits through cycle 6 of the merging trigger,
   // when the match unit's outcome of that trigger's match stage arrives.
-  // It can then be written in cycle 7 at the earliest.
-  always_ff @(posedge unit_clk) begin
+  // It can then be written in cycle 7 at the earliest. The stages and
+  // the outcome below run on the block clock and open no unit gate.
+  always_ff @(posedge clk) begin
     if (rst) begin
       stage4_merge <= 1'b0;
       stage5_merge <= 1'b0;
@@ -1070,10 +1077,22 @@ module tpf_rowcache
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     stage4_merge_fb <= previous_fb;
     stage5_merge_fb <= stage4_merge_fb;
     stage6_merge_fb <= stage5_merge_fb;
+  end
+
+  // Outcome of the merging trigger's match stage, qualified by
+  // fill_update_valid
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FILLBUF_N; i++) begin
+      if (allocate_2 && fill_pick == 3'(i)) begin
+        fill_update_found[i] <= 1'b0;
+      end else if (stage6_merge && stage6_merge_fb == 3'(i)) begin
+        fill_update_found[i] <= m_found;
+      end
+    end
   end
 
   // ================================================================
@@ -1084,7 +1103,9 @@ module tpf_rowcache
   logic stage4_hit;
   logic owner_4;
 
-  always_ff @(posedge unit_clk) begin
+  // Cycle-4 flags and the event pulses run on the block clock, so that
+  // cycle 4 needs no unit clock to clear them.
+  always_ff @(posedge clk) begin
     if (rst) begin
       stage4_valid <= 1'b0;
       stage4_hit   <= 1'b0;
@@ -1112,7 +1133,7 @@ module tpf_rowcache
   // Events and busy
   // ================================================================
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       ev_hit         <= 1'b0;
       ev_miss        <= 1'b0;
@@ -1127,9 +1148,10 @@ module tpf_rowcache
     end
   end
 
-  // Busy is registered a cycle ahead. Event pulses need no term, since
-  // a stage valid follows each of them, and every input that changes
-  // the state comes with one of the terms below or with t1_valid.
+  // Busy keeps the block gate open and is registered a cycle ahead.
+  // Event pulses need no term, since a stage valid follows each of
+  // them, and every input that changes the state comes with one of the
+  // terms below or with t1_valid.
   logic busy_now;
 
   assign busy_now = sweep_active
@@ -1150,13 +1172,29 @@ module tpf_rowcache
                   | (|slot_valid)
                   | (|queue_valid);
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b1;
     end else begin
       busy <= busy_now | t1_valid;
     end
   end
+
+  // The unit gate opens for work in this cycle: a lookup in cycles 1 to
+  // 3, a landed row, a fill load or start to clear, an eviction to hand
+  // over or retire, and a queued update. A fill buffer that waits for
+  // its row keeps it closed.
+  assign unit_enable = rst
+                     | sweep_active
+                     | t1_valid
+                     | stage2_valid
+                     | stage3_valid
+                     | (|slot_valid)
+                     | fl_valid
+                     | fs_valid
+                     | ev_req
+                     | eb_valid
+                     | (|queue_valid);
 
   // ================================================================
   // Macros

@@ -520,7 +520,6 @@ module zaurak_tpf #(
     .log_last     (log_last),
     .log_ack      (log_ack),
     .lb_valid     (log_done),
-    .active       (stream_active),
     .lr_req       (line_read_req),
     .lr_addr      (line_read_addr),
     .lr_gnt       (line_read_gnt),
