@@ -17,6 +17,37 @@ set_placement_padding -instances $unit_cells(match) -left $match_pad -right $mat
 puts "Padding: [llength $unit_cells(match)] match cells at $match_pad sites a side"
 
 # ==================================================================
+# Pair channel density
+# ==================================================================
+# A partial blockage over each channel between facing row-data macros
+# caps the cells that global placement packs between their pins.
+# Legalization takes any blockage as a full one, so they are removed
+# after the last global placement.
+set block [ord::get_db_block]
+set row_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set box [$inst getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_boxes [lsort -integer -index 0 $row_boxes]
+set dbu [$block getDbUnitsPerMicron]
+set channel_count 0
+set channel_blockages {}
+for {set i 0} {$i < [llength $row_boxes] - 1} {incr i} {
+  lassign [lindex $row_boxes $i] x0 y0 left_edge y1
+  lassign [lindex $row_boxes [expr {$i + 1}]] right_edge
+  if {$right_edge - $left_edge > 10 * $dbu} {
+    set blockage [odb::dbBlockage_create $block $left_edge $y0 $right_edge $y1]
+    $blockage setMaxDensity $pair_channel_density
+    lappend channel_blockages $blockage
+    incr channel_count
+  }
+}
+puts "Pair channels capped at $pair_channel_density%: $channel_count"
+
+# ==================================================================
 # First placement and scan stitching
 # ==================================================================
 # Chains are stitched by location, so they need a placement first.
@@ -37,6 +68,10 @@ adopt_into_fences
 # and routability aims off.
 global_placement -timing_driven -routability_driven -density $place_density \
   -random_seed $place_seed
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
 estimate_parasitics -placement
 report_stage 3_place_global
 

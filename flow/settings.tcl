@@ -229,6 +229,10 @@ set place_seed          1
 # there, so none is added while the north band is this full.
 set match_pad_sites     0
 
+# Highest share of a pair channel's sites that global placement may
+# fill, in percent
+set pair_channel_density 40
+
 # ==================================================================
 # Clock tree
 # ==================================================================
