@@ -32,6 +32,10 @@ set eco_rounds 6
 # wires come out longer, so slew is repaired with a margin in percent
 set eco_slew_margin 20
 set eco_slew_buffer BUFx4_ASAP7_75t_R
+# A routed wire longer than this many times its pins' span, plus the
+# slack in um, counts as a detour
+set eco_detour_ratio 3.0
+set eco_detour_slack 20.0
 set block [ord::get_db_block]
 set slow [sta::find_corner slow]
 set fast [sta::find_corner fast]
@@ -80,6 +84,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   close $handle
   set near_buffers 0
+  set detoured {}
   foreach name [lsort -unique $slow_loads] {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $pin] != 1} {
@@ -97,12 +102,28 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [$load_inst getLocation] load_x load_y
     lassign [$driver_inst getLocation] driver_x driver_y
     set dbu [$block getDefUnits]
+
+    # A wire far longer than its pins' span is a detour of the router,
+    # which a buffer between the pins only repeats. Run 42 grew a chain
+    # of four such buffers across a chunk macro, the last wire 317 um
+    # long for 9 um of span, so the net is routed again instead.
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set wire [$net getWire]
+    set box [$net getTermBBox]
+    set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+    if {$wire ne "NULL" && [$wire getLength] / double($dbu) > $eco_detour_ratio * $span + $eco_detour_slack} {
+      set iterm [$block findITerm [get_full_name $pin]]
+      $iterm disconnect
+      $iterm connect $net
+      lappend detoured $net
+      continue
+    }
     insert_buffer -buffer_cell $eco_slew_buffer -load_pins $pin \
       -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
       -buffer_name load_half -net_name load_half
     incr near_buffers
   }
-  puts "ECO round $round: $near_buffers loads over slew buffered half way"
+  puts "ECO round $round: $near_buffers loads over slew buffered half way, [llength $detoured] detoured nets routed again"
   if {[sta::worst_slack -corner $slow -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
   }
@@ -142,7 +163,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
   }
-  set touched [lsort -unique $touched]
+  set touched [lsort -unique [concat $touched $detoured]]
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
