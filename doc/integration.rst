@@ -39,9 +39,9 @@ Pins
 Every signal pin lies on the edge that faces its neighbour. The spans and
 layers that the LEF must hold are given in the Zaurak-TPF Interface,
 Section 1 (Table 6), and the hand-off check holds the LEF to them. Table 1
-gives the pins of each edge in the LEF of run 34.
+gives the pins of each edge in the LEF of run 45 (commit 95028ff).
 
-.. table:: Table 1. Pins by edge (run 34)
+.. table:: Table 1. Pins by edge (run 45)
 
    =====  ==========================================  =====  ======  ====================================
    Edge   Ports                                       Pins   Layers  Neighbour
@@ -91,16 +91,16 @@ the APB outcomes under each reset.
 
 The clock reaches the registers through the block's own tree. Table 3 gives
 the mean clock arrival at the registers after the clock pin, measured on
-run 34 with its extracted parasitics. The port budgets of Section 5 count
-from this arrival.
+the final layout of run 45 (commit 95028ff) with its extracted parasitics.
+The port budgets of Section 5 count from this arrival.
 
-.. table:: Table 3. Mean clock arrival at the registers (run 34)
+.. table:: Table 3. Mean clock arrival at the registers (run 45)
 
    ======  ===========  ===========  ===========  =========
    Clock   SS           TT           FF           Registers
    ======  ===========  ===========  ===========  =========
-   clk     447.0 ps     320.9 ps     249.1 ps     18,150
-   pclk    105.6 ps     77.7 ps      61.9 ps      86
+   clk     455.0 ps     325.0 ps     251.3 ps     18,151
+   pclk    126.3 ps     92.1 ps      72.5 ps      86
    ======  ===========  ===========  ===========  =========
 
 L2 controller
@@ -149,31 +149,31 @@ for every group.
 
 No path runs combinationally from an input to an output of the block, and
 ``axi_rready`` and ``pf_valid`` come from flops. Table 5 gives how much of
-each inside budget the Liberty view of run 34 uses at the slow corner, for
+each inside budget the Liberty view of run 45 uses at the slow corner, for
 the worst port of each group. Each figure is the view's setup time or
 clock-to-output delay, read at 10 ps slews and a 10 fF load and moved to the
 mean clock arrival of Table 3. Ports tied to a constant or not read (71, the
 same as the sign-off configuration allows) have no arc and are left out.
 
-.. table:: Table 5. Inside budgets used by the timing view (run 34, SS)
+.. table:: Table 5. Inside budgets used by the timing view (run 45, SS)
 
    ============  ======================  ========  ========
    Group         Worst port              Used      Budget
    ============  ======================  ========  ========
-   Trigger in    ``trig_addr[26]``       336.2 ps  542 ps
-   Trigger out   ``trig_ready``          279.7 ps  542 ps
-   Prefetch in   ``pf_ready``            423.2 ps  542 ps
-   Prefetch out  ``pf_valid``            258.7 ps  542 ps
-   AXI4 in       ``axi_awready``         365.0 ps  447 ps
-   AXI4 out      ``axi_wdata[61]``       300.9 ps  447 ps
-   Fill in       ``fill_in_data[45]``    393.1 ps  492 ps
-   Fill out      ``fill_out_data[320]``  223.5 ps  492 ps
-   APB in        ``apb_penable``         340.1 ps  5.97 ns
-   APB out       ``apb_prdata[6]``       320.5 ps  5.97 ns
+   Trigger in    ``trig_addr[13]``       352.2 ps  542 ps
+   Trigger out   ``trig_ready``          307.6 ps  542 ps
+   Prefetch in   ``pf_ready``            427.0 ps  542 ps
+   Prefetch out  ``pf_valid``            224.7 ps  542 ps
+   AXI4 in       ``axi_rdata[23]``       375.3 ps  447 ps
+   AXI4 out      ``axi_wdata[142]``      322.3 ps  447 ps
+   Fill in       ``fill_in_data[529]``   345.1 ps  492 ps
+   Fill out      ``fill_out_data[497]``  310.7 ps  492 ps
+   APB in        ``apb_psel``            323.2 ps  5.97 ns
+   APB out       ``apb_prdata[19]``      366.1 ps  5.97 ns
    ============  ======================  ========  ========
 
 At the fast corner the same view holds every port to a minimum delay of 0
-from the mean arrival with at least 22.9 ps to spare (``apb_pwdata[13]``).
+from the mean arrival with at least 21.7 ps to spare (``apb_paddr[8]``).
 The figures include the 5% on-chip variation of the block's constraints.
 
 Fill bus
@@ -245,8 +245,8 @@ scaled to 1.25 times full load, since static drop is linear in current.
 The block's limit at full load is 2.4% (3% at 1.25 times), which both rails
 meet. The package, the bumps and the top's grid together may therefore drop
 no more than 0.60% on VDD and 1.06% on VSS at 1.25 times full load. These
-are the figures of run 24. The drop of the final layout of run 34 has not
-been measured yet.
+are the figures of run 24. The drop of the final layout of run 45 has not
+been reported yet.
 
 Power
 =====
@@ -275,16 +275,16 @@ Every flop is a scan flop, in 32 chains on ``scan_in[31:0]`` and
 ``clk`` and ``pclk`` at 10 ns (100 MHz), every clock gate is open and
 every SRAM is disabled. ``scan_en`` must be held low in functional mode.
 The chains are stitched after placement, so their order is delivered with
-the netlist. Table 9 gives the chains of run 34.
+the netlist. Table 9 gives the chains of run 45.
 
-.. table:: Table 9. Scan chains (run 34)
+.. table:: Table 9. Scan chains (run 45)
 
-   ==========  =====  ====================
+   ==========  =====  =========================
    Chains      Clock  Length (flops)
-   ==========  =====  ====================
-   0 to 30     clk    584 to 587, 18,150 in all
+   ==========  =====  =========================
+   0 to 30     clk    585 to 586, 18,151 in all
    31          pclk   86
-   ==========  =====  ====================
+   ==========  =====  =========================
 
 Each scan flop drives the next from its QN output, so a chain of odd
 length delivers the shifted pattern inverted.
@@ -310,36 +310,38 @@ figures and the run that measured each.
    ================================  ==============================================================
    Limit                             Figure
    ================================  ==============================================================
-   Partial-load standard-cell power  44.56% of full load against 40% in the sign-off power runs of
-                                     run 34 (16.95 of 38.04 mW, idle 1.75%). The Zaurak-TPF
-                                     Power, Section 2, gives the units that draw it
    Lone active stream                With one, two and three active streams a stream waits up to
                                      83, 49 and 25 cycles between prefetches at a read latency of
                                      100 cycles, and 183, 151 and 127 at 200, against 1, 2 and 3
-                                     cycles (``make stream-rate`` at commit 91b9aa6). A 32-entry
-                                     chunk per memory round trip cannot carry that rate
-   Clock slew at the typical corner  76.6 ps against 60 ps on 7 clock pins (run 34, 56 pins and
-                                     104.8 ps in run 28), in the issue unit and stream engine 5,
-                                     whose clock gates, moved towards their leaf buffers, drive
-                                     their flops over longer wires
-   Clock skew                        116.7 ps at SS (93.2 ps at TT, 81.2 ps at FF) across the
+                                     cycles (``make stream-rate`` at commit 95028ff, the same as
+                                     at 91b9aa6). A 32-entry chunk per memory round trip cannot
+                                     carry that rate
+   Clock slew at the typical corner  82.4 ps against 60 ps on 8 clock pins (run 45, 7 pins and
+                                     76.6 ps in run 34), all in the row cache. The worst is the
+                                     clock pin of the way 0 tag gate
+                                     (``u_rowcache.g_way[0].u_tag.u_gate``)
+   Clock skew                        76.4 ps at SS (64.0 ps at TT, 64.3 ps at FF) across the
                                      register and macro clock pins against the specification's
-                                     50 ps (run 34). The row cache's leaves (548.4 ps at SS,
-                                     within the specification's 550 ps insertion delay) and the
-                                     tag macros (531.5 ps) are the latest
-   Region utilization                The west strip's fenced logic region fills 66.2% of its free
-                                     area against 65% (run 34)
+                                     50 ps (run 45). The tag macros are the latest (527.2 ps at
+                                     SS, within the specification's 550 ps insertion delay) and
+                                     a flop of stream engine 6 the earliest (450.8 ps)
+   Region utilization                The west strip's fenced logic region fills 66.4% of its free
+                                     area against 65% (run 45)
+   Timing before the ECO stage       The routed design of run 45 misses setup by 39.2 ps at SS,
+                                     worst from the reset synchronizer to a tag macro's address
+                                     input, and hold by 0.01 ps at FF on one scan shift path. The
+                                     ECO stage repairs both, and the final layout has +4.1 ps of
+                                     setup slack and +10.1 ps of hold slack
    Macro models                      The SRAM and register file views are typical-only, so their
                                      timing at SS and FF and every power figure with macros is an
                                      estimate
    ================================  ==============================================================
 
-One of the two limits open at run 25 is closed. The DRC markers at the
-macros' M4 pin edges (332 in run 24) came from the macros' LEF shapes in the
-GDS. With the macros written as empty cells the sign-off deck found no
-marker on the layout of run 25. The other, timing of the routed design
-before the ECO stage, was met in run 28 (+27.1 ps setup, +4.8 ps hold) but
-not in run 34, whose routed design meets setup at +19.5 ps and misses hold
-by 3.9 ps on one scan shift path. The ECO stage repairs that path, and the
-final layout of run 34 has +24.3 ps of setup slack and +10.3 ps of hold
-slack.
+Two limits of earlier runs are closed. The DRC markers at the macros' M4
+pin edges (332 in run 24) came from the macros' LEF shapes in the GDS.
+With the macros written as empty cells the sign-off deck found no marker
+on the layout of run 25. Partial-load standard-cell power, 44.56% of full
+load in run 34, is 38.95% against 40% in the sign-off power runs of run 45
+(13.44 of 34.50 mW, idle 1.73%). Timing before the ECO stage was met in
+run 28 (+27.1 ps setup, +4.8 ps hold), but not in run 34 (hold -3.9 ps)
+or run 45, so it is listed in Table 10.
