@@ -261,3 +261,70 @@ specification alone. Table 2 gives the findings, listed as C1 to C10.
        counted in the initial skip are those before the landing, and the
        stream counts its own pulses from two cycles after the start.
      - test=row_hazards.
+
+Review of chunk lending
+=======================
+
+A change of the stream engines, in which an engine lends its chunk to a
+neighbouring stream within aligned groups of one, two, four or eight
+engines, was reviewed by a reviewer who got only the requirements and the
+changed specification. Table 3 gives its findings, L1 to L8, each with
+the fix made in that specification. The change costs more cells than the
+fixed outline carries and is not part of this design, so no test of this
+design covers these cases.
+
+.. list-table:: Table 3. Findings on chunk lending
+   :header-rows: 1
+   :widths: 8 38 10 44
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+   * - L1
+     - A trigger start reclaims engine 4 from a lone stream, and a fill
+       start in the next cycle sees the same state and takes engine 4
+       again.
+     - High
+     - A presented start counts as done for the second choice, and a
+       pending mark on its block is dropped.
+   * - L2
+     - A growth mark made at the edge of a reclaim joins a buddy that no
+       longer borders the group, so the group reads another stream's
+       chunks.
+     - High
+     - No mark at an edge where a reclaim or restart takes effect, and a
+       mark is cleared when one follows.
+   * - L3
+     - The span of an outstanding read was undefined at a restart, so an
+       old line could land in a new stream's slot or a new line be
+       dropped.
+     - High
+     - Outstanding from the read grant to the last entry out of the
+       refill buffer, requests not granted withdrawn, discards per entry,
+       the block select carried with each read.
+   * - L4
+     - Starts two cycles apart took engines 0 and 1, buddies that can
+       never grow, at 0.26 per cycle against 0.5.
+     - Medium
+     - Buddy allocation, the lowest engine of the largest wholly free
+       aligned block.
+   * - L5
+     - "Active" had become "ready", and several cases miss the rate.
+     - Medium
+     - "Active" restored, each miss listed with its figure.
+   * - L6
+     - The registered choice was said to use the match cycle's state but
+       used the cycle before.
+     - Low
+     - The state used is stated, with the one-cycle lag of a retirement.
+   * - L7
+     - A start on a chunk with reads outstanding was said to read at
+       once.
+     - Low
+     - The first read waits for a place among the four outstanding.
+   * - L8
+     - The head read was a one-cycle loop across the match cluster, about
+       880 ps of 952.
+     - Low
+     - The read is decided a cycle ahead and registered at the chunk.

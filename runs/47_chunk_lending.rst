@@ -69,64 +69,11 @@ the rate only up to T = 28N - 10. These stay limits of the attempt.
 =========
 
 A reviewer who got only the requirements and the changed specification
-worked cases through it and found eight faults. Each was fixed in the
-specification before the RTL was finished. Table 2 gives them.
-
-.. list-table:: Table 2. Review findings on chunk lending
-   :header-rows: 1
-   :widths: 8 38 10 44
-
-   * - Finding
-     - Failing case
-     - Severity
-     - Fix
-   * - L1
-     - A trigger start reclaims engine 4 from a lone stream, and a fill
-       start in the next cycle sees the same state and takes engine 4
-       again.
-     - High
-     - A presented start counts as done for the second choice, and a
-       pending mark on its block is dropped.
-   * - L2
-     - A growth mark made at the edge of a reclaim joins a buddy that no
-       longer borders the group, so the group reads another stream's
-       chunks.
-     - High
-     - No mark at an edge where a reclaim or restart takes effect, and a
-       mark is cleared when one follows.
-   * - L3
-     - The span of an outstanding read was undefined at a restart, so an
-       old line could land in a new stream's slot or a new line be
-       dropped.
-     - High
-     - Outstanding from the read grant to the last entry out of the
-       refill buffer, requests not granted withdrawn, discards per entry,
-       the block select carried with each read.
-   * - L4
-     - Starts two cycles apart took engines 0 and 1, buddies that can
-       never grow, at 0.26 per cycle against 0.5.
-     - Medium
-     - Buddy allocation, the lowest engine of the largest wholly free
-       aligned block.
-   * - L5
-     - "Active" had become "ready", and several cases miss the rate.
-     - Medium
-     - "Active" restored, each miss listed with its figure.
-   * - L6
-     - The registered choice was said to use the match cycle's state but
-       used the cycle before.
-     - Low
-     - The state used is stated, with the one-cycle lag of a retirement.
-   * - L7
-     - A start on a chunk with reads outstanding was said to read at
-       once.
-     - Low
-     - The first read waits for a place among the four outstanding.
-   * - L8
-     - The head read was a one-cycle loop across the match cluster, about
-       880 ps of 952.
-     - Low
-     - The read is decided a cycle ahead and registered at the chunk.
+worked cases through it and found eight faults, three of them high (two
+starts on one engine, a growth that joins a block no longer beside its
+group, and reads outstanding across a restart left undefined). Each was
+fixed in the specification before the RTL was finished. The findings
+stand in the Zaurak-TPF Design Review, section 3.
 
 3. Bench and synthesis
 ======================
@@ -134,10 +81,10 @@ specification before the RTL was finished. Table 2 gives them.
 The testbench was brought to the new rules from the specification alone
 and gained five runs (lone_growth, reclaim, group_events, retire_grown and
 start_drops). All fifteen sign-off bench runs pass on the final RTL of
-the attempt. Table 3 gives the longest gap per stream from ``make
+the attempt. Table 2 gives the longest gap per stream from ``make
 stream-rate``.
 
-.. table:: Table 3. Longest gap per stream, cycles
+.. table:: Table 2. Longest gap per stream, cycles
 
    ===  =================  ==========================  =================  =============================
    N    Run 45, T = 100    Run 47, T = 100             Run 45, T = 200    Run 47, T = 200
