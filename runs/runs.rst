@@ -52,6 +52,12 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 39   global route     -453.4     -24,752    -33.2      1,583      not run  15,088    23:07         31_clock_gate_leaves
 40   final, GDS       16.7       0          10.2       799        0        14,612    23:47         40_eco_long_nets
 41   sign-off of 40   32.3       0          9.5        799        not run  14,612    23:47         40_eco_long_nets
+42   final, GDS       5.8        0          9.6        643        0        14,593    01:59         45_unit_gates_main_line
+43   final, GDS       -0.6       -0.6       10.5       76         0        14,431    01:59         43_region_log_macros
+44   final, GDS       4.1        0          10.1       643        0        14,594    01:59         45_unit_gates_main_line
+45   final, GDS       4.1        0          10.1       643        0        14,594    02:34         45_unit_gates_main_line
+46   sign-off of 45   stopped    stopped    stopped    643        stopped  14,594    02:34         45_unit_gates_main_line
+47   final, GDS       9.6        0          10.1       3,545      0        15,789    02:51         47_chunk_lending
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -82,7 +88,9 @@ sign-off deck, not the router's.
 Run 37 is the whole sign-off run on run 34's final database, made by
 ``make signoff`` from a clean checkout, and run 41 ran the sign-off's
 slack and electrical checks alone on run 40; its constraint audit and
-clocks check were stopped before they reported.
+clocks check were stopped before they reported. Run 46, the whole
+sign-off run on run 45 made by ``make signoff`` from a clean checkout,
+was stopped in its constraint audit before any check reported.
 
 Run 29, the whole sign-off run on run 28's final database, was cut off
 when its machine was shut down, during the constraint audit. By then 19
