@@ -156,3 +156,31 @@ flow-gate-fault:
 	  grep -E "^FAIL" $(BUILD_DIR)/gate_fault/gate.log; \
 	  echo "flow-gate-fault: the gate failed as it must"; \
 	fi
+
+# ==================================================================
+# Parasitic estimates against extraction
+# ==================================================================
+# The routed stage's wire by layer from its DEF, its estimates at
+# placement and global routing, a fit of the extracted SPEF per layer,
+# and its timing on each source and on the fitted values.
+RC_STAGE  ?= 5_route
+RC_DIR    := $(BUILD_DIR)/rc_correlation
+RC_SPEF   := $(BUILD_DIR)/$(RC_STAGE).spef
+RC_ENV     = $(GATE_ENV) RC_STAGE=$(RC_STAGE) RC_DIR=$(RC_DIR)
+
+.PHONY: rc-correlation
+
+rc-correlation:
+	rm -rf $(RC_DIR)
+	$(PYTHON) scripts/rc_correlation.py lengths $(BUILD_DIR)/$(RC_STAGE).def $(RC_DIR)
+	$(RC_ENV) RC_STEP=estimates $(PNR) scripts/rc_correlation.tcl > $(RC_DIR)/estimates.log 2>&1 \
+	  || { tail -n 20 $(RC_DIR)/estimates.log; exit 1; }
+	$(PYTHON) scripts/rc_correlation.py fit $(RC_DIR) --extracted $(RC_SPEF) \
+	  --layer-rc $(PLATFORM_DIR)/setRC.tcl > $(RC_DIR)/fit.txt || { cat $(RC_DIR)/fit.txt; exit 1; }
+	@cat $(RC_DIR)/fit.txt
+	$(RC_ENV) RC_STEP=timing $(PNR) scripts/rc_correlation.tcl > $(RC_DIR)/timing.log 2>&1 \
+	  || { tail -n 20 $(RC_DIR)/timing.log; exit 1; }
+	$(PYTHON) scripts/rc_correlation.py report $(RC_DIR) --extracted $(RC_SPEF) > $(RC_DIR)/report.txt \
+	  || { cat $(RC_DIR)/report.txt; exit 1; }
+	@cat $(RC_DIR)/report.txt
+
