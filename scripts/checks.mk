@@ -167,8 +167,9 @@ RC_STAGE  ?= 5_route
 RC_DIR    := $(BUILD_DIR)/rc_correlation
 RC_SPEF   := $(BUILD_DIR)/$(RC_STAGE).spef
 RC_ENV     = $(GATE_ENV) RC_STAGE=$(RC_STAGE) RC_DIR=$(RC_DIR)
+RC_CASES  := $(CASES)/rc_correlation
 
-.PHONY: rc-correlation
+.PHONY: rc-correlation rc-correlation-fault
 
 rc-correlation:
 	rm -rf $(RC_DIR)
@@ -184,3 +185,20 @@ rc-correlation:
 	  || { cat $(RC_DIR)/report.txt; exit 1; }
 	@cat $(RC_DIR)/report.txt
 
+# A DEF cut off inside its NETS section, and a SPEF that lacks one of
+# the routed nets; each must stop the script with its own message
+rc-correlation-fault:
+	@rm -rf $(BUILD_DIR)/rc_fault
+	@if $(PYTHON) scripts/rc_correlation.py lengths $(RC_CASES)/truncated.def $(BUILD_DIR)/rc_fault/truncated \
+	    > $(BUILD_DIR)/rc_fault.log 2>&1 || ! grep -q "truncated file" $(BUILD_DIR)/rc_fault.log; then \
+	  cat $(BUILD_DIR)/rc_fault.log; echo "rc-correlation-fault: a truncated DEF was not refused"; exit 1; \
+	fi
+	@grep "^RC CORRELATION FAIL" $(BUILD_DIR)/rc_fault.log
+	$(PYTHON) scripts/rc_correlation.py lengths $(RC_CASES)/routed.def $(BUILD_DIR)/rc_fault/missing
+	@if $(PYTHON) scripts/rc_correlation.py fit $(BUILD_DIR)/rc_fault/missing --extracted $(RC_CASES)/missing_net.spef \
+	    --layer-rc $(PLATFORM_DIR)/setRC.tcl > $(BUILD_DIR)/rc_fault.log 2>&1 \
+	    || ! grep -q "have no \*D_NET" $(BUILD_DIR)/rc_fault.log; then \
+	  cat $(BUILD_DIR)/rc_fault.log; echo "rc-correlation-fault: a SPEF without a routed net was not refused"; exit 1; \
+	fi
+	@grep "^RC CORRELATION FAIL" $(BUILD_DIR)/rc_fault.log
+	@echo "rc-correlation-fault: both bad inputs failed as they must"
