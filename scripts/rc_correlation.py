@@ -544,7 +544,8 @@ def report(out_dir, extracted_file):
     for source in sources:
         errors = [float(slacks[source]) - float(slacks["extracted"]) for slacks in endpoints.values()]
         print(f"  {source:22} WNS {float(values[f'wns_{source}']):9.2f}  TNS {float(values[f'tns_{source}']):10.2f}"
-              f"  mean {sum(errors) / len(errors):7.2f}  rms {math.sqrt(sum(e * e for e in errors) / len(errors)):6.2f}")
+              f"  mean {sum(errors) / len(errors):7.2f}  rms {math.sqrt(sum(e * e for e in errors) / len(errors)):6.2f}"
+              f"  at {values[f'worst_{source}']}")
 
     print()
     print("Nets of the worst path, its capture clock and long nets of one layer "

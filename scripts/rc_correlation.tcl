@@ -219,6 +219,8 @@ proc record {source} {
   puts $out "source\t$source"
   puts $out [format "value\twns_%s\t%.2f" $source [sta::worst_slack -max]]
   puts $out [format "value\ttns_%s\t%.2f" $source [sta::total_negative_slack -max]]
+  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  puts $out "value\tworst_$source\t[get_full_name [get_property $worst endpoint]]"
   foreach endpoint $endpoints {
     puts $out [format "endpoint\t%s\t%s\t%.2f" [get_full_name $endpoint] $source [get_property $endpoint slack_max]]
   }
