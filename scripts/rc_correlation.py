@@ -225,7 +225,7 @@ def read_spef(path):
 # Platform values per layer
 # ==================================================================
 def read_layer_rc(path):
-    """Values in kohm and fF per um, the Liberty units of the session"""
+    """Values in kohm and fF per um, the Liberty units of the timer"""
     layers, cuts, wires = {}, {}, {}
     number_pattern = r"(-?[0-9.]+(?:[eE][-+]?\d+)?)"
     for number, line in enumerate(source_file(path).read_text().splitlines(), 1):
