@@ -74,6 +74,11 @@ gives each stage on the SPEF from detailed routing on. The timing
 after the clock tree was met or nearly met in every run from 02 on
 (run 08: setup 10.4 ps, hold 9.7 ps).
 
+The wire estimates of run 45 at placement and global routing are set
+against its extracted SPEF, layer by layer and on its worst paths, in
+the record Run 45: parasitic estimates against extraction
+(``45_parasitic_correlation``).
+
 Runs 03 to 16 used a scratch copy of the scan stitch, since the
 project's copy stopped on the new netlists ("chain has no flop that
 may end it"). Their chains are not the project's. Run 18 used the
