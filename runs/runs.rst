@@ -58,6 +58,8 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 45   final, GDS       4.1        0          10.1       643        0        14,594    02:34         45_unit_gates_main_line
 46   sign-off of 45   stopped    stopped    stopped    643        stopped  14,594    02:34         45_unit_gates_main_line
 47   final, GDS       9.6        0          10.1       3,545      0        15,789    02:51         47_chunk_lending
+51   final, GDS       37.2       0          10.4       289        0        14,469    02:34         51_tag_macro_gates
+52   final, GDS       20.3       0          10.3       284        0        14,625    08:34         51_tag_macro_gates
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
