@@ -19,7 +19,8 @@ Runs 51 and 52 started from run 45's placement (commit 950d1a1, whose
 flow is 95028ff's) and rebuilt the stages from the clock tree on. Run 51
 (branch tag-gates, commit 49035ae) takes every macro clock gate out of
 its fence and places it beside its macro's clock pin before the tree is
-built, as run 38 did on run 34's flow. Run 52 (branch tag-gates-2) adds a
+built, as run 38 did on run 34's flow. Run 52 (branch tag-gates-2,
+commit ad12418) adds a
 rule to the move of far gates after the tree: a gate stops on the line
 to its leaf where the longer of its two wires, to the leaf and to its
 farthest load, is shortest, instead of going to 20 um from the leaf
