@@ -327,7 +327,45 @@ sees a third with the platform's values and half with the values above.
 Setup at the tag macros' address inputs can be judged only on extracted
 parasitics, where the ECO stage repairs it (run 45 ends at +4.1 ps).
 
-7. Bad inputs
+7. Run 53: global route repair on the fitted values
+===================================================
+
+Run 53 (branch gr-layer-rc, commit ffccdec) rebuilt run 45's layout
+with the global route stage's ``set_layer_rc`` values of section 6, set
+after the stage loads its database and in force only there. The
+placement and clock tree stages gave run 45's figures. The table gives
+the stages from global routing on.
+
+===============================  ==================  ==================
+Figure                           Run 45              Run 53
+===============================  ==================  ==================
+Global route, setup / hold ps    -98.7 / -7.1        -157.0 / -9.2
+Global route, overflow edges     643                 305
+Global route, instances          98,848              99,568
+Routed, setup / hold ps          -39.2 / -0.0        -2.7 / +3.6
+Routed, pins over slew limit     30                  87
+ECO rounds                       4                   6 (limit)
+Final, setup / hold ps           +4.1 / +10.1        +0.6 / +10.3
+Final instances                  100,681             101,192
+Cell area, utilization           14,594 um2, 67.74%  14,607 um2, 67.77%
+West strip logic / north part    66.4% / 64.9%       66.9% / 65.3%
+Clock pins over 60 ps, TT        8 (82.4 ps)         8 (81.6 ps)
+Skew, SS / TT / FF ps            76.4 / 64.0 / 64.3  83.2 / 72.8 / 73.2
+Insertion delay, SS ps           527.2               541.8
+===============================  ==================  ==================
+
+On the fitted values the routed design misses setup by 2.7 ps before the
+ECO stage, against 39.2 ps, and global routing halves its overflow. The
+global route stage now reads its own result 157 ps short, which the
+extraction does not bear out, since the estimate still sees only part of
+the tag macros' early clock. The lower capacitance per um of the guides
+left 87 pins over their slew limit after routing, and the ECO stage took
+all six of its rounds to clear them, with setup down to -47.6 ps in its
+fourth round. The final database is no better than run 45's, its clock keeps
+the same eight slow tag pins with more skew, and the west strip moves
+further over 65%, so run 53 is not on the main line.
+
+8. Bad inputs
 =============
 
 ``make rc-correlation-fault`` gives the parser a DEF that ends inside its
@@ -346,15 +384,16 @@ non-zero exit and its own message, as the target requires:
 A line that the DEF, SPEF or platform parser cannot read stops it the
 same way.
 
-8. Not checked
+9. Not checked
 ==============
 
 Only setup at the slow corner was compared. Hold and the fast corner
 were not. The estimates were made on the routed netlist, which has the
 global route stage's 98,848 instances, and not on the placement stage's
-own netlist. The candidate values were tried only
-as estimates of this database. No layout was built with them, so their
-effect on repair is not known. The guide ratio of each layer folds into
+own netlist. The candidate values were tried as
+estimates of this database, and only the global route values were built
+into a layout (run 53). The power and sign-off checks did not run on
+run 53, and its skew rise was not traced. The guide ratio of each layer folds into
 one figure the longer guides and the wire that detailed routing moves to
 another layer. Which nets of the tag macros' gated clock are estimated
 as signal wire at placement was not traced, nor were the 197 buffer

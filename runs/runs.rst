@@ -60,6 +60,7 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 47   final, GDS       9.6        0          10.1       3,545      0        15,789    02:51         47_chunk_lending
 51   final, GDS       37.2       0          10.4       289        0        14,469    02:34         51_tag_macro_gates
 52   final, GDS       20.3       0          10.3       284        0        14,625    08:34         51_tag_macro_gates
+53   final, GDS       0.6        0          10.3       305        0        14,607    08:55         45_parasitic_correlation
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
