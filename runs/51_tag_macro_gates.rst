@@ -33,23 +33,23 @@ The table gives the stages and the project's own checks on the final
 databases, against run 45. Setup is the slow corner's and hold the fast
 corner's, from detailed routing on on the extracted SPEF.
 
-===============================  ==================  ==================  ==================
-Figure                           Run 45              Run 51              Run 52
-===============================  ==================  ==================  ==================
-Gates placed at macro pins       none                34                  34
-Gates moved towards their leaf   27                  43                  39
-Clock tree, setup / hold ps      +11.3 / +10.0       +1.8 / +10.0        +0.4 / +10.0
-Global route, setup / hold ps    -98.7 / -7.1        -106.4 / +2.8       -104.5 / +7.5
-Global route, overflow edges     643                 289                 284
-Routed, setup / hold ps          -39.2 / -0.0        +36.7 / +8.0        +19.2 / +5.8
-Final, setup / hold ps           +4.1 / +10.1        +37.2 / +10.4       +20.3 / +10.3
-Final instances                  100,681             100,501             101,347
-Clock pins over 60 ps, TT        8                   6                   3
-Worst clock pin slew, TT ps      82.4                84.7                62.8
-Skew, SS / TT / FF ps            76.4 / 64.0 / 64.3  101.8 / 69.2 / 50.1 99.9 / 66.1 / 46.9
-Insertion delay, SS ps           527.2               542.1               545.0
-West strip logic region          66.4%               66.9%               67.2%
-===============================  ==================  ==================  ==================
+===============================  ====================  ====================  ====================
+Figure                           Run 45                Run 51                Run 52
+===============================  ====================  ====================  ====================
+Gates placed at macro pins       none                  34                    34
+Gates moved towards their leaf   27                    43                    39
+Clock tree, setup / hold ps      +11.3 / +10.0         +1.8 / +10.0          +0.4 / +10.0
+Global route, setup / hold ps    -98.7 / -7.1          -106.4 / +2.8         -104.5 / +7.5
+Global route, overflow edges     643                   289                   284
+Routed, setup / hold ps          -39.2 / -0.0          +36.7 / +8.0          +19.2 / +5.8
+Final, setup / hold ps           +4.1 / +10.1          +37.2 / +10.4         +20.3 / +10.3
+Final instances                  100,681               100,501               101,347
+Clock pins over 60 ps, TT        8                     6                     3
+Worst clock pin slew, TT ps      82.4                  84.7                  62.8
+Skew, SS / TT / FF ps            76.4 / 64.0 / 64.3    101.8 / 69.2 / 50.1   99.9 / 66.1 / 46.9
+Insertion delay, SS ps           527.2                 542.1                 545.0
+West strip logic region          66.4%                 66.9%                 67.2%
+===============================  ====================  ====================  ====================
 
 With the gates beside their pins every tag macro pin and gate pin meets
 60 ps, and the routed design meets setup and hold before the ECO stage.
