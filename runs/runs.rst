@@ -58,6 +58,9 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 45   final, GDS       4.1        0          10.1       643        0        14,594    02:34         45_unit_gates_main_line
 46   sign-off of 45   stopped    stopped    stopped    643        stopped  14,594    02:34         45_unit_gates_main_line
 47   final, GDS       9.6        0          10.1       3,545      0        15,789    02:51         47_chunk_lending
+48   final, GDS       4.1        0          10.1       643        0        14,594    08:01         48_release_signoff
+49   sign-off of 48   cut off    cut off    cut off    643        0        14,594    08:01         48_release_signoff
+50   release of 48    cut off    cut off    cut off    643        0        14,594    08:01         48_release_signoff
 51   final, GDS       37.2       0          10.4       289        0        14,469    02:34         51_tag_macro_gates
 52   final, GDS       20.3       0          10.3       284        0        14,625    08:34         51_tag_macro_gates
 53   final, GDS       0.6        0          10.3       305        0        14,607    08:55         45_parasitic_correlation
@@ -99,6 +102,12 @@ slack and electrical checks alone on run 40; its constraint audit and
 clocks check were stopped before they reported. Run 46, the whole
 sign-off run on run 45 made by ``make signoff`` from a clean checkout,
 was stopped in its constraint audit before any check reported.
+
+Run 48 is a clean rebuild of run 45 by ``make signoff``, whose final DEF
+equals run 45's. Its whole sign-off (run 49) and the release run on the
+same database (run 50) were cut off in the constraint audit when their
+machine was shut down. Their DRC column counts the deck's markers beyond
+the stock rules in the checks that had reported.
 
 Run 29, the whole sign-off run on run 28's final database, was cut off
 when its machine was shut down, during the constraint audit. By then 19
