@@ -202,3 +202,34 @@ rc-correlation-fault:
 	fi
 	@grep "^RC CORRELATION FAIL" $(BUILD_DIR)/rc_fault.log
 	@echo "rc-correlation-fault: both bad inputs failed as they must"
+
+# ==================================================================
+# DRC on the windows that sign-off draws never reach
+# ==================================================================
+# The kit's deck on each window of the die's grid of 27 by 17, clipped
+# with a halo of 1 um. A marker in a rule outside the stock list fails.
+DRC_GDS      ?= $(BUILD_DIR)/7_final.gds
+DRC_WINDOWS  ?= (0,10) (5,5) (5,6) (6,0) (14,2) (14,4) (14,6) (15,2) (15,3) (19,4) (23,5) (24,5) (26,15)
+DRC_DECK     ?= $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_STOCK    ?= scripts/drc_stock_rules.txt
+DRC_THREADS  ?= 4
+DRC_DIR      := $(BUILD_DIR)/drc_windows
+DRC_CHECK     = $(KLAYOUT_PY) scripts/drc_windows --deck $(DRC_DECK) --stock $(DRC_STOCK) --threads $(DRC_THREADS)
+
+.PHONY: drc-windows drc-windows-fault
+
+drc-windows:
+	$(DRC_CHECK) --top $(DESIGN) --work $(DRC_DIR) $(DRC_GDS) '$(DRC_WINDOWS)'
+
+# A small GDS with M2 spacing and M3 width faults in window (3,2), and
+# the same GDS asked for a window off the die
+drc-windows-fault:
+	@mkdir -p $(DRC_DIR)_fault
+	$(KLAYOUT_PY) $(CASES)/drc_windows/m2_spacing.py $(DRC_DIR)_fault/m2_spacing.gds
+	$(DRC_CHECK) --top $(DESIGN) --work $(DRC_DIR)_fault --expect-fail $(DRC_DIR)_fault/m2_spacing.gds '(3,2)'
+	@if $(DRC_CHECK) --top $(DESIGN) --work $(DRC_DIR)_fault $(DRC_DIR)_fault/m2_spacing.gds '(27,2)' \
+	    > $(DRC_DIR)_fault/off_die.log 2>&1; then \
+	  echo "drc-windows-fault: a window off the die passed"; exit 1; \
+	fi
+	@grep "^DRC WINDOWS FAIL" $(DRC_DIR)_fault/off_die.log
+	@echo "drc-windows-fault: both bad inputs failed as they must"
