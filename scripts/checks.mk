@@ -221,15 +221,19 @@ DRC_CHECK     = $(KLAYOUT_PY) scripts/drc_windows --deck $(DRC_DECK) --stock $(D
 drc-windows:
 	$(DRC_CHECK) --top $(DESIGN) --work $(DRC_DIR) $(DRC_GDS) '$(DRC_WINDOWS)'
 
-# A small GDS with M2 spacing and M3 width faults in window (3,2), and
-# the same GDS asked for a window off the die
+# A small GDS with M2 spacing and M3 width faults in window (3,2), the
+# same GDS asked for a window off the die, and a deck run that exits
+# with an error
 drc-windows-fault:
 	@mkdir -p $(DRC_DIR)_fault
 	$(KLAYOUT_PY) $(CASES)/drc_windows/m2_spacing.py $(DRC_DIR)_fault/m2_spacing.gds
 	$(DRC_CHECK) --top $(DESIGN) --work $(DRC_DIR)_fault --expect-fail $(DRC_DIR)_fault/m2_spacing.gds '(3,2)'
-	@if $(DRC_CHECK) --top $(DESIGN) --work $(DRC_DIR)_fault $(DRC_DIR)_fault/m2_spacing.gds '(27,2)' \
-	    > $(DRC_DIR)_fault/off_die.log 2>&1; then \
-	  echo "drc-windows-fault: a window off the die passed"; exit 1; \
-	fi
-	@grep "^DRC WINDOWS FAIL" $(DRC_DIR)_fault/off_die.log
-	@echo "drc-windows-fault: both bad inputs failed as they must"
+	@for case in "off_die (27,2)" "no_deck (3,2) --klayout false"; do \
+	  set -- $$case; name=$$1; shift; \
+	  if $(DRC_CHECK) --top $(DESIGN) --work $(DRC_DIR)_fault $(DRC_DIR)_fault/m2_spacing.gds "$$@" \
+	      > $(DRC_DIR)_fault/$$name.log 2>&1; then \
+	    echo "drc-windows-fault: case $$name passed"; exit 1; \
+	  fi; \
+	  grep "^DRC WINDOWS FAIL" $(DRC_DIR)_fault/$$name.log; \
+	done
+	@echo "drc-windows-fault: every bad input failed as it must"
