@@ -302,8 +302,10 @@ learning and prefetching on and the log at 4 GiB.
 Known limits
 ============
 
-The block is not signed off. Table 10 gives the known limits with their
-figures and the run that measured each.
+The block is not signed off. Every check of the sign-off command passed
+its items on the final layout (run 55), and the targets in Table 10 stay
+open. Table 10 gives them with their figures and the run that measured
+each.
 
 .. table:: Table 10. Known limits
 
@@ -316,10 +318,11 @@ figures and the run that measured each.
                                      cycles (``make stream-rate`` at commit 95028ff, the same as
                                      at 91b9aa6). A 32-entry chunk per memory round trip cannot
                                      carry that rate
-   Clock slew at the typical corner  82.4 ps against 60 ps on 8 clock pins (run 45, 7 pins and
-                                     76.6 ps in run 34), all in the row cache. The worst is the
-                                     clock pin of the way 0 tag gate
-                                     (``u_rowcache.g_way[0].u_tag.u_gate``)
+   Clock slew at the typical corner  82.4 ps against 60 ps on 8 clock gate and macro clock pins
+                                     (run 45, 7 pins and 76.6 ps in run 34), all in the row
+                                     cache. The worst is the clock pin of the way 0 tag gate
+                                     (``u_rowcache.g_way[0].u_tag.u_gate``). Every register
+                                     clock pin is at 48.3 ps or less (run 55)
    Clock skew                        76.4 ps at SS (64.0 ps at TT, 64.3 ps at FF) across the
                                      register and macro clock pins against the specification's
                                      50 ps (run 45). The tag macros are the latest (527.2 ps at

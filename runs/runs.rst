@@ -64,6 +64,8 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 51   final, GDS       37.2       0          10.4       289        0        14,469    02:34         51_tag_macro_gates
 52   final, GDS       20.3       0          10.3       284        0        14,625    08:34         51_tag_macro_gates
 53   final, GDS       0.6        0          10.3       305        0        14,607    08:55         45_parasitic_correlation
+54   final, GDS       4.1        0          10.1       643        0        14,594    14:39         54_whole_signoff
+55   sign-off of 54   15.6       0          8.5        643        0        14,594    14:39         54_whole_signoff
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -108,6 +110,10 @@ equals run 45's. Its whole sign-off (run 49) and the release run on the
 same database (run 50) were cut off in the constraint audit when their
 machine was shut down. Their DRC column counts the deck's markers beyond
 the stock rules in the checks that had reported.
+
+Run 54 is the next clean rebuild of run 45 by ``make signoff``, with the
+same final DEF, and run 55 its whole sign-off run, which ran to its
+verdict (``SIGNOFF FAIL`` on a pending row of the clocks check alone).
 
 Run 29, the whole sign-off run on run 28's final database, was cut off
 when its machine was shut down, during the constraint audit. By then 19
