@@ -14,8 +14,8 @@ the constraint audit, which started 43 minutes into the run and traced
 each of the 2,067 ports alone in each mode, in two passes that ended
 about 2 h 3 min and 3 h 30 min into the run. No other whole sign-off ran
 beside it. Draws of the DRC deck alone and the project's own checks on
-a copy of the database ran beside it at a lower priority. The picture of run 45's final layout
-shows this layout too.
+a copy of the database ran beside it at a lower priority. The picture
+of run 45's final layout shows this layout too.
 
 .. image:: 45_final.png
    :width: 480
@@ -23,8 +23,9 @@ shows this layout too.
 1. Verdict
 ==========
 
-The verdict was ``SIGNOFF FAIL``. Every check passed its items, and the
-clocks check failed only on the pending list: its row
+The verdict was ``SIGNOFF FAIL``. The clocks check passed every item
+that it measured and failed only on the pending list, and every other
+check passed or had nothing to judge. The row
 ``zaurak_tpf:clocks`` stood for clock pin slew, which the check measures
 at the 18,237 register clock pins, and none of them is over the limit.
 
