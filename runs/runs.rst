@@ -66,6 +66,11 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 53   final, GDS       0.6        0          10.3       305        0        14,607    08:55         45_parasitic_correlation
 54   final, GDS       4.1        0          10.1       643        0        14,594    14:39         54_whole_signoff
 55   sign-off of 54   15.6       0          8.5        643        0        14,594    14:39         54_whole_signoff
+59   final, GDS       6.0        0          10.2       643        0        14,589    20:16         59_clock_skew_trials
+60   final, GDS       3.6        0          9.6        640        0        14,604    20:16         59_clock_skew_trials
+61   clock tree       10.8       0          10.0       not run    not run  14,109    20:16         59_clock_skew_trials
+62   final, GDS       3.7        0          10.4       590        0        14,434    20:16         59_clock_skew_trials
+63   final, GDS       27.6       0          10.1       858        0        14,546    20:16         59_clock_skew_trials
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
