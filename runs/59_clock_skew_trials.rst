@@ -1,5 +1,5 @@
 ==============================================================
-Runs 59 to 63: clock skew trials on the routed and built tree
+Runs 59 to 64: clock skew trials on the routed and built tree
 ==============================================================
 
 The clock report of run 45 (and of run 56, which repeats it) gives a
@@ -10,7 +10,8 @@ the extracted clock wire near three times as resistive per routed um as
 the estimate that the tree was built on, so the skew was taken to come
 from routing. Runs 59 and 60 test that on run 56's routed database, and
 runs 61 and 62 test the builder's skew limit. Run 63 places the far
-macro clock gates beside their macros' clock pins. Each run started from a
+macro clock gates beside their macros' clock pins, and run 64 also
+sizes up the clock gates that drive slow edges. Each run started from a
 copy of run 56's database, in a clone of commit f9bbeed with one change,
 and only the stages after the change ran again.
 
@@ -37,6 +38,10 @@ Run  Change
      pin on the macro's edge before the tree is built (8 gates: the
      four tag gates and the low data gates of ways 0 and 1 and the high
      ones of ways 2 and 3), then every later stage
+64   Run 63, and after the move of far gates each clock gate whose
+     loads see more than the 45 ps slew aim on estimated wires at the
+     clock tree stage takes the next size up (ICGx1 to ICGx2, ICGx3,
+     ICGx4, ICGx5 and ICGx8DC), up to six passes: 26 size steps
 ===  ===================================================================
 
 Run 60 moved the clock wire as intended. Its routed clock nets hold
@@ -53,7 +58,7 @@ the slow corner's and hold the fast corner's.
 
 .. list-table:: Clock trials against run 56
    :header-rows: 1
-   :widths: 30 12 12 12 10 12 12
+   :widths: 26 11 11 11 9 11 11 11
 
    * - Figure
      - Run 56
@@ -62,12 +67,14 @@ the slow corner's and hold the fast corner's.
      - Run 61
      - Run 62
      - Run 63
+     - Run 64
    * - Builder's skew (CTS-0901), ps
      - 34.9
      - 34.9
      - 34.9
      - 64.6
      - 46.6
+     - 23.4
      - 23.4
    * - Register spread by the timer (CTS-0928), ps
      - 111.7
@@ -76,6 +83,7 @@ the slow corner's and hold the fast corner's.
      - 127.2
      - 115.9
      - 92.9
+     - 92.9
    * - Clock tree stage, skew SS ps
      - 105.3
      - 105.3
@@ -83,6 +91,7 @@ the slow corner's and hold the fast corner's.
      - 115.9
      - 84.8
      - 66.9
+     - 57.4
    * - Clock tree stage, insertion SS ps
      - 588.9
      - 588.9
@@ -90,6 +99,7 @@ the slow corner's and hold the fast corner's.
      - 526.1
      - 507.8
      - 523.8
+     - 512.4
    * - Routed, setup / hold ps
      - -39.2 / -0.0
      - -39.2 / -0.0
@@ -97,11 +107,13 @@ the slow corner's and hold the fast corner's.
      - not run
      - -18.1 / +5.7
      - +27.7 / -8.0
+     - -30.5 / +5.5
    * - ECO repair rounds
      - 4
      - 5
      - 3
      - not run
+     - 3
      - 3
      - 3
    * - Final, setup / hold ps
@@ -111,6 +123,7 @@ the slow corner's and hold the fast corner's.
      - not run
      - +3.7 / +10.4
      - +27.6 / +10.1
+     - +1.0 / +10.1
    * - Final skew SS ps
      - 76.4
      - 76.9
@@ -118,6 +131,7 @@ the slow corner's and hold the fast corner's.
      - not run
      - 119.9
      - 78.0
+     - 87.4
    * - Final skew TT ps
      - 64.0
      - 64.8
@@ -125,6 +139,7 @@ the slow corner's and hold the fast corner's.
      - not run
      - 85.1
      - 56.0
+     - 60.3
    * - Final skew FF ps
      - 64.3
      - 63.9
@@ -132,6 +147,7 @@ the slow corner's and hold the fast corner's.
      - not run
      - 70.4
      - 45.6
+     - 46.6
    * - Final clock pins over 60 ps, TT
      - 8
      - 8
@@ -139,6 +155,7 @@ the slow corner's and hold the fast corner's.
      - not run
      - 35
      - 6
+     - 0
    * - Worst clock pin slew, TT ps
      - 82.4
      - 82.1
@@ -146,6 +163,7 @@ the slow corner's and hold the fast corner's.
      - not run
      - 78.1
      - 82.8
+     - 45.1
    * - Final instances
      - 100,681
      - 100,580
@@ -153,6 +171,7 @@ the slow corner's and hold the fast corner's.
      - not run
      - 100,486
      - 100,199
+     - 99,522
 
 Run 59's clock repair changed 118 clock cells in its first round and
 nothing in its second, and the router's own figure moved from 96.9 to
@@ -215,15 +234,28 @@ request gap flops behind an ICGx1 that the move of far gates after the
 tree took towards its leaf, as in run 51. Hold before the ECO stage fell
 to -8.0 ps, which the ECO stage repairs (+10.1 ps).
 
-None of these runs is on the main line. The cause of the tree's spread
-lies between the builder's model and the timer, which the builder's
-options tried so far do not close. Run 63's gate placement is the one
-change that improved the clock and the routed setup at once, and a next
-tree should keep it, with a rule for the register-level gates that
-drive distant flops directly (an ICG of a larger size, or no move away
-from its loads).
+Run 64 meets the clock pin slew target at every pin: 45.1 ps at the
+typical corner at most, against 82.4 ps in run 56, and it meets hold
+before the ECO stage (+5.5 ps). Its larger gates bring their branches
+earlier, though, and the skew at the slow corner rose to 87.4 ps,
+between the issue unit's tag flops at 417.3 ps and the row cache's
+eviction data flops at 504.8 ps, the latter again behind a
+register-level gate with a subtree of its own. Setup before the ECO
+stage fell back to -30.5 ps and the final design meets it by +1.0 ps
+in the flow's timing. The west strip's logic region stays at 66.3%
+(66.4% in run 56) by the floorplan check on run 64's final DEF.
 
-.. image:: 63_final.png
+None of these runs is on the main line, and none meets the skew
+target at the slow corner. The cause of the tree's spread lies between
+the builder's model and the timer: the gates that drive a subtree of
+their own come out late and those that drive their flops directly come
+out early, which the builder's options tried so far do not close. Run
+64 closes the clock pin slew and the hold before the ECO stage at the
+cost of 11 ps of skew at the slow corner, and run 63 closes the setup
+before the ECO stage. A next tree should keep run 63's gate placement
+and run 64's gate sizes and balance the gated subtrees by the timer.
+
+.. image:: 64_final.png
    :width: 480
 
 4. Not checked
@@ -233,13 +265,14 @@ Only the layout stages and the project's clock report ran on these
 databases. The sign-off command, the power runs, scan, reset and views
 checks did not run on them, and their instance counts were not split by
 origin. Run 61 stopped after the clock tree stage, since its tree was
-worse there. The picture is run 63's final layout.
+worse there. The floorplan check also ran on run 64. The picture is
+run 64's final layout.
 
-5. Run 63's change
-==================
+5. Changes of runs 63 and 64
+============================
 
-Run 63's change is not in the flow. It adds the block below to the
-clock tree stage ahead of ``set_wire_rc -clock``, with
+The changes of runs 63 and 64 are not in the flow. Run 63 adds the
+block below to the clock tree stage ahead of ``set_wire_rc -clock``, with
 ``cts_macro_gate_reach`` set to 45 in the settings.
 
 .. code-block:: tcl
@@ -306,3 +339,46 @@ clock tree stage ahead of ``set_wire_rc -clock``, with
    puts "cts: $macro_gates_moved macro clock gates moved beside their macro's clock pin"
    detailed_placement
 
+Run 64 adds the block below after the move of far gates.
+
+.. code-block:: tcl
+
+   # ==================================================================
+   # Clock gates that drive slow edges
+   # ==================================================================
+   # The tree builder buffers no net behind a gate that drives registers
+   # directly, so a register-level gate with far flops gave them up to
+   # 83 ps of slew at the typical corner. Such a gate takes the next size
+   # up until its loads meet the slew aim or it reaches the largest size.
+   set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
+   set gates_sized 0
+   for {set pass 1} {$pass <= [llength $gate_sizes]} {incr pass} {
+     estimate_parasitics -placement
+     set sized 0
+     foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+       set master [get_property $gate ref_name]
+       regexp {^(ICG[^_]+)_(.*)$} $master -> size flavor
+       set step [lsearch -exact $gate_sizes $size]
+       if {$step < 0 || $step == [llength $gate_sizes] - 1} {
+         continue
+       }
+       set output [get_pins -of_objects $gate -filter "direction == output"]
+       set worst 0.0
+       foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+         set slew [get_property $load slew_max]
+         if {[string is double -strict $slew] && $slew > $worst} {
+           set worst $slew
+         }
+       }
+       if {$worst > $cts_max_slew} {
+         replace_cell $gate [lindex $gate_sizes [expr {$step + 1}]]_$flavor
+         incr sized
+       }
+     }
+     incr gates_sized $sized
+     if {$sized == 0} {
+       break
+     }
+   }
+   puts "cts: $gates_sized clock gate size steps for slew"
+   detailed_placement

@@ -71,6 +71,7 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 61   clock tree       10.8       0          10.0       not run    not run  14,109    20:16         59_clock_skew_trials
 62   final, GDS       3.7        0          10.4       590        0        14,434    20:16         59_clock_skew_trials
 63   final, GDS       27.6       0          10.1       858        0        14,546    20:16         59_clock_skew_trials
+64   final, GDS       1.0        0          10.1       726        0        14,417    20:16         59_clock_skew_trials
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
