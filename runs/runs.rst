@@ -66,6 +66,9 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 53   final, GDS       0.6        0          10.3       305        0        14,607    08:55         45_parasitic_correlation
 54   final, GDS       4.1        0          10.1       643        0        14,594    14:39         54_whole_signoff
 55   sign-off of 54   15.6       0          8.5        643        0        14,594    14:39         54_whole_signoff
+56   final, GDS       4.1        0          10.1       643        0        14,594    20:16         56_release_signoff
+57   sign-off of 56   cut off    cut off    cut off    643        0        14,594    20:16         56_release_signoff
+58   release of 56    cut off    cut off    cut off    643        0        14,594    20:16         56_release_signoff
 59   final, GDS       6.0        0          10.2       643        0        14,589    20:16         59_clock_skew_trials
 60   final, GDS       3.6        0          9.6        640        0        14,604    20:16         59_clock_skew_trials
 61   clock tree       10.8       0          10.0       not run    not run  14,109    20:16         59_clock_skew_trials
@@ -120,6 +123,11 @@ the stock rules in the checks that had reported.
 Run 54 is the next clean rebuild of run 45 by ``make signoff``, with the
 same final DEF, and run 55 its whole sign-off run, which ran to its
 verdict (``SIGNOFF FAIL`` on a pending row of the clocks check alone).
+Run 56 is the next ``make signoff`` from a clean clone, again with run
+45's final DEF, and runs 57 and 58 its whole sign-off run and the
+release run on a second clone, which ran side by side and were cut off
+in the constraint audit. Runs 59 to 64 are clock trials on copies of
+run 56's database.
 
 Run 29, the whole sign-off run on run 28's final database, was cut off
 when its machine was shut down, during the constraint audit. By then 19
