@@ -75,6 +75,11 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 62   final, GDS       3.7        0          10.4       590        0        14,434    20:16         59_clock_skew_trials
 63   final, GDS       27.6       0          10.1       858        0        14,546    20:16         59_clock_skew_trials
 64   final, GDS       1.0        0          10.1       726        0        14,417    20:16         59_clock_skew_trials
+67   ECO, stopped     not read   not read   not read   643        not run  not read  20:16         67_clock_balance_eco
+68   final, GDS       1.7        0          10.0       643        0        14,606    20:16         67_clock_balance_eco
+69   final, GDS       0.7        0          10.2       643        0        14,604    20:16         67_clock_balance_eco
+70   final, GDS       3.0        0          10.2       858        0        15,174    20:16         67_clock_balance_eco
+71   final, GDS       -0.6       -2         10.1       300        0        14,704    20:16         67_clock_balance_eco
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -127,7 +132,9 @@ Run 56 is the next ``make signoff`` from a clean clone, again with run
 45's final DEF, and runs 57 and 58 its whole sign-off run and the
 release run on a second clone, which ran side by side and were cut off
 in the constraint audit. Runs 59 to 64 are clock trials on copies of
-run 56's database.
+run 56's database, and runs 67 to 71 balance the routed clock tree in
+the ECO stage on copies of it. Run 67 stopped in the ECO stage's
+legalization, and its figures were not read.
 
 Run 29, the whole sign-off run on run 28's final database, was cut off
 when its machine was shut down, during the constraint audit. By then 19
