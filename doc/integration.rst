@@ -340,6 +340,13 @@ each.
                                      estimate
    ================================  ==============================================================
 
+The figures of Table 10 are those of run 45's layout. The flow now
+balances the routed clock tree in the ECO stage, and on its layout (run
+69) the clock report meets both clock limits at every corner: skew of
+44.7, 38.9 and 43.6 ps at SS, TT and FF, and 52.1 ps of clock pin slew at
+TT at most. That layout has not yet had a whole sign-off run, and the
+west strip's north part fills 65.1% of its free area there.
+
 Two limits of earlier runs are closed. The DRC markers at the macros' M4
 pin edges (332 in run 24) came from the macros' LEF shapes in the GDS.
 With the macros written as empty cells the sign-off deck found no marker

@@ -1153,3 +1153,15 @@ runs and put back afterwards, with each new tree cell joining the fence it
 stands in. A builder that must keep out of the fences drives the fenced
 leaves from outside, as far as 90 um away. Clock nets route on M4 to M7 and
 are estimated on M5.
+
+The builder balances the tree in its own model, which the routed wires do
+not follow. Register-level gates that drive their flops directly come
+about one buffer level early, and macro gates far from their macro come
+late. The ECO stage therefore balances the routed tree on its extracted
+wires at the slow corner before its repair rounds. In each of its first
+two rounds, every leaf net whose sinks all arrive more than 45 ps before
+the latest flop, and which has room for 10 ps more, takes a BUFx12 beside
+its driver. In the first round, a macro clock pin that arrives after every
+flop has its gate moved beside the pin when the gate stands over 45 um
+from it, or beside the leaf buffer that drives the pin when the gate
+stands over 10 um from that buffer.

@@ -11,6 +11,167 @@ read_extracted [file join $build_dir 6_eco_before.spef]
 report_stage 6_eco_before
 
 # ==================================================================
+# Clock balance on extracted wires
+# ==================================================================
+# The tree builder balances its own model of the tree, which the
+# extracted wires do not follow: the register clock pins of run 56
+# spread over 76 ps at the slow corner, while 99% of them lie within
+# 41 ps. The ends are a few leaf nets behind register-level gates that
+# drive their flops one buffer level short, which come early, and the
+# tag and log staging macros, whose gates stand far from their clock
+# pins or from the leaf buffers beside them, which come late. Each leaf
+# net whose sinks all come before the window below the latest flop
+# takes a buffer beside its driver. On the first call a macro pin later
+# than every flop has its far gate moved beside the pin, or beside the
+# leaf buffer that drives the pin. Returns the nets whose wires are to
+# be routed again.
+proc clock_balance {move_gates} {
+  global block balance_window balance_step balance_buffer balance_gate_reach balance_leaf_reach
+  set dbu [$block getDefUnits]
+  set touched {}
+
+  # Latest flop, and the arrivals of each leaf net
+  set sink_pins [all_registers -clock clk -clock_pins]
+  set latest 0.0
+  foreach pin $sink_pins {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  set window_start [expr {$latest - $balance_window}]
+  set late_macro_pins {}
+  foreach pin $sink_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest} {
+      lappend late_macro_pins [get_full_name $pin]
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![info exists leaf_latest($net)] || $arrival > $leaf_latest($net)} {
+      set leaf_latest($net) $arrival
+    }
+    if {![info exists leaf_earliest($net)] || $arrival < $leaf_earliest($net)} {
+      set leaf_earliest($net) $arrival
+    }
+  }
+  puts [format "clock balance: latest flop %.1f ps, window from %.1f ps, late macro pins: %s" \
+    $latest $window_start $late_macro_pins]
+
+  # Early leaf nets
+  set delayed 0
+  foreach net [lsort [array names leaf_latest]] {
+    if {$leaf_earliest($net) >= $window_start || $leaf_latest($net) + $balance_step > $latest} {
+      continue
+    }
+    set db_net [$block findNet $net]
+    set driver ""
+    foreach other [$db_net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set buffer [insert_buffer -buffer_cell $balance_buffer -net [get_nets $net] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_balance -net_name clock_balance]
+    puts [format "clock balance: %s from %.1f to %.1f ps gets %s" $net \
+      $leaf_earliest($net) $leaf_latest($net) [get_full_name $buffer]]
+    lappend touched $db_net
+    incr delayed
+  }
+
+  # Late macro pins
+  if {!$move_gates} {
+    set late_macro_pins {}
+  }
+  set gates_moved 0
+  foreach name $late_macro_pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set macro [$iterm getInst]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_master [[$driver getMaster] getName]
+
+    # A gate far from the leaf buffer beside its macro joins the buffer.
+    # Run 68 took the buffer out instead, and the gate then drove the
+    # buffer's wire at 112 ps of slew.
+    if {[string match BUF* $driver_master]} {
+      set upper [[$driver findITerm A] getNet]
+      set gate ""
+      foreach other [$upper getITerms] {
+        if {[$other isOutputSignal]} {
+          set gate [$other getInst]
+        }
+      }
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      lassign [$gate getLocation] gate_x gate_y
+      if {abs($gate_x - $x) + abs($gate_y - $y) <= $balance_leaf_reach * $dbu} {
+        continue
+      }
+      set group [$gate getGroup]
+      if {$group ne "NULL"} {
+        $group removeInst $gate
+      }
+      $gate setLocation $x $y
+      puts "clock balance: gate [$gate getName] of $name moved from $gate_x $gate_y to its leaf at $x $y"
+      incr gates_moved
+      continue
+    }
+    if {![string match ICG* $driver_master]} {
+      continue
+    }
+
+    # A gate far from its macro's pin goes beside the pin, on the side
+    # of the macro that holds it
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$driver getLocation] gate_x gate_y
+    if {abs($gate_x - $pin_x) + abs($gate_y - $pin_y) <= $balance_gate_reach * $dbu} {
+      continue
+    }
+    set box [$macro getBBox]
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    set sides [list \
+      [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - 2 * $height}]] \
+      [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $height}]] \
+      [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - 2 * $width}] $pin_y] \
+      [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $width}] $pin_y]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] gap x y
+    set group [$driver getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $driver
+    }
+    $driver setLocation $x $y
+    puts "clock balance: gate [$driver getName] of $name moved from $gate_x $gate_y to $x $y"
+    incr gates_moved
+  }
+  puts "clock balance: $delayed leaf nets delayed, $gates_moved macro gates moved"
+  return $touched
+}
+
+# ==================================================================
 # Repair rounds
 # ==================================================================
 # A threshold swap keeps the footprint and the pins, so a master is
@@ -19,6 +180,7 @@ proc footprint {inst} {
   regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} base
   return $base
 }
+
 
 # Each round repairs on the extracted wires of the last route, with
 # each corner timed on its own reading. Slew repair comes first, then
@@ -36,6 +198,16 @@ set eco_slew_buffer BUFx4_ASAP7_75t_R
 # slack in um, counts as a detour
 set eco_detour_ratio 3.0
 set eco_detour_slack 20.0
+# Clock balance in the first rounds: the window in ps below the latest
+# flop as timed here, with the 5% derate (45 ps without it), the least
+# delay that a buffer adds, the cell, and the reach in um of a macro's
+# gate from its clock pin and from the leaf buffer beside the macro
+set balance_rounds     2
+set balance_window     47.0
+set balance_step       10.0
+set balance_buffer     BUFx12_ASAP7_75t_R
+set balance_gate_reach 45
+set balance_leaf_reach 10
 set block [ord::get_db_block]
 set slow [sta::find_corner slow]
 set fast [sta::find_corner fast]
@@ -65,6 +237,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   global_route -start_incremental
+  set balanced {}
+  if {$round <= $balance_rounds} {
+    set balanced [clock_balance [expr {$round == 1}]]
+  }
   repair_design_with_scan -slew_margin $eco_slew_margin
 
   # Repair buffers no routed net for its length. A load still over its
@@ -158,12 +334,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         lappend touched $net
       }
     }
   }
-  set touched [lsort -unique [concat $touched $detoured]]
+  set touched [lsort -unique [concat $touched $detoured $balanced]]
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
