@@ -75,6 +75,8 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 62   final, GDS       3.7        0          10.4       590        0        14,434    20:16         59_clock_skew_trials
 63   final, GDS       27.6       0          10.1       858        0        14,546    20:16         59_clock_skew_trials
 64   final, GDS       1.0        0          10.1       726        0        14,417    20:16         59_clock_skew_trials
+65   final, GDS       4.1        0          10.1       643        0        14,594    02:21         65_release_run
+66   release of 65    15.6       0          8.5        643        0        14,594    02:21         65_release_run
 67   ECO, stopped     not read   not read   not read   643        not run  not read  20:16         67_clock_balance_eco
 68   final, GDS       1.7        0          10.0       643        0        14,606    20:16         67_clock_balance_eco
 69   final, GDS       0.7        0          10.2       643        0        14,604    20:16         67_clock_balance_eco
@@ -131,7 +133,11 @@ verdict (``SIGNOFF FAIL`` on a pending row of the clocks check alone).
 Run 56 is the next ``make signoff`` from a clean clone, again with run
 45's final DEF, and runs 57 and 58 its whole sign-off run and the
 release run on a second clone, which ran side by side and were cut off
-in the constraint audit. Runs 59 to 64 are clock trials on copies of
+in the constraint audit. Run 65 is the next clean rebuild, of commit
+88bd36d, with the same final DEF, and run 66 the release run on it, made
+without a second sign-off beside it, which was cut off in the constraint
+audit's second pass; its slack columns come from its timing reports.
+Runs 59 to 64 are clock trials on copies of
 run 56's database, and runs 67 to 71 balance the routed clock tree in
 the ECO stage on copies of it. Run 67 stopped in the ECO stage's
 legalization, and its figures were not read.
