@@ -278,8 +278,8 @@ effect. A write completes with ``apb_prdata`` = 0.
    0x030   DISTANCE         [4:0]    d              RW      16           Unconfirmed addresses a stream may hold, clamped
                                                                          to 4..16. Acts from the cycle after the write
    0x034   RETIRE           [15:0]   cycles         RW      256          Cycles without a confirm before a stream
-                                                                         retires, clamped to 16 or more. Acts from the
-                                                                         cycle after the write
+                                                                         retires, clamped to 16 or more. A stream loads
+                                                                         it at its start and at each confirm
    0x038   FILTER_AGE       [15:0]   triggers       RW      512          Accepted triggers between two bank clears, 0:
                                                                          never. A write restarts the trigger count
    0x040   TRIGGERS         [31:0]   count          RO      0            Trigger handshakes

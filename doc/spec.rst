@@ -466,8 +466,9 @@ head is valid and its skip counter is zero.
 Retirement
 ----------
 
-An idle timer counts the cycles since the start or the last ``confirm``. When
-it reaches RETIRE the stream retires: its LQ and chunk are cleared, RETIRES
+An idle timer is loaded with RETIRE at the start and at each ``confirm``, and
+counts down. A write of RETIRE therefore reaches a running stream at its next
+``confirm``. When the timer reaches zero the stream retires: its LQ and chunk are cleared, RETIRES
 counts one, and it becomes draining, or free when no read is outstanding. A
 ``confirm`` in the cycle the timer expires wins. An address already granted is
 sent as a prefetch with the stream's old tag even if the stream retires
