@@ -82,6 +82,8 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 69   final, GDS       0.7        0          10.2       643        0        14,604    20:16         67_clock_balance_eco
 70   final, GDS       3.0        0          10.2       858        0        15,174    20:16         67_clock_balance_eco
 71   final, GDS       -0.6       -2         10.1       300        0        14,704    20:16         67_clock_balance_eco
+72   final, GDS       0.7        0          10.2       643        0        14,604    08:25         72_whole_signoff
+73   sign-off of 72   7.7        0          9.1        643        0        14,604    08:25         72_whole_signoff
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -133,7 +135,7 @@ verdict (``SIGNOFF FAIL`` on a pending row of the clocks check alone).
 Run 56 is the next ``make signoff`` from a clean clone, again with run
 45's final DEF, and runs 57 and 58 its whole sign-off run and the
 release run on a second clone, which ran side by side and were cut off
-in the constraint audit. Run 65 is the next clean rebuild, of commit
+in the constraint audit. Run 72 is ``make signoff`` in a clean clone of commit fb78398, whose final DEF equals run 69's, and run 73 its whole sign-off run, cut off after its constraint audit had traced every port. Run 65 is the next clean rebuild, of commit
 88bd36d, with the same final DEF, and run 66 the release run on it, made
 without a second sign-off beside it, which was cut off in the constraint
 audit's second pass; its slack columns come from its timing reports.

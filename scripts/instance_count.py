@@ -16,7 +16,7 @@ STEPS = [
     ("setup repair, clones", re.compile(r"clone\d+$")),
     ("slew and load repair", re.compile(r"(load_slew|split|wire|max_length)\d+$")),
     ("port buffers", re.compile(r"(input|output)\d+$")),
-    ("clock tree", re.compile(r"(clkbuf|clkload|clkinv|delaybuf)_?.*")),
+    ("clock tree", re.compile(r"(clkbuf|clkload|clkinv|delaybuf|clock_balance)_?.*")),
     ("taps and row ends", re.compile(r"(TAP|PHY)_.*")),
 ]
 
