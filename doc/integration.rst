@@ -80,7 +80,7 @@ Table 2 lists what the block needs from the chip's clock and reset network.
    ``presetn``   The APB bridge's reset, held low for at least three ``pclk`` cycles.
    ============  ===============================================================================
 
-Either reset may be applied alone. After ``rst_n`` rises the block takes two
+Either reset may be applied alone. After ``rst_n`` rises the block takes three
 ``clk`` edges to leave reset and then 256 cycles to sweep its tags, and
 ``trig_ready`` and every AXI valid stay low until the sweep ends. Nothing is
 outstanding on the AXI link when the sweep ends, because the mesh stop's

@@ -178,7 +178,7 @@ Table 7 gives every transaction the block issues.
    Chunk read   AR    2      LOG_BASE + 64 L                   4 per stream
                 1+s
    Eviction     AW 0  1      INDEX_BASE + 32 r                 4 (eviction table)
-   Log line     AW 1  2      LOG_BASE + 64 L                   16 (two staging buffers)
+   Log line     AW 1  2      LOG_BASE + 64 L                   15, counted with the evictions
    ===========  ====  =====  ================================  =========================================
 
 r is a row index (Specification, Section 5) and L a log line (Specification,
@@ -225,16 +225,18 @@ cycles before in every cycle. Whenever ``fill_out_ctrl[0]`` is 1,
 APB access
 ==========
 
-The APB slave follows APB3 and never completes an access without wait states,
-except an access that fails at once. The pclk side captures ``apb_paddr``,
+The APB slave follows APB3. Every access takes at least one wait state, and
+one that fails at once exactly one, unless it first waits for the pclk side to
+leave its reset (Table 11). The pclk side captures ``apb_paddr``,
 ``apb_pwrite`` and ``apb_pwdata`` in the first cycle of an access that it
 sees. If the synchronized ready status of the clock domain is high it raises
 a request to the clock domain. The clock domain performs the access on a
 request that it has seen rise after its own reset, then raises an
 acknowledge with the read data and the error flag. The pclk side ends the
 access with ``apb_pready``, drops the request and waits for the acknowledge
-to fall before it raises the next one. The number of wait states is not
-fixed and verification must not rely on it.
+to fall before it raises the next one. The number of wait states of an access
+that the clock domain performs is not fixed and verification must not rely on
+it.
 
 An access ends at once with ``apb_pslverr`` = 1 and no effect when the ready
 status is low at its start, or when it falls while the access waits. The
@@ -265,8 +267,9 @@ effect. A write completes with ``apb_prdata`` = 0.
                                                                          running streams go on until they retire
    0x008   STATUS           [0]      ready          RO      1            Clock domain out of reset and sweep. Reads 1,
                                                                          since no access completes otherwise
-   \                        [25:16]  active         RO      0            Bit 16 + s is set while engine s holds a stream.
-                                                                         Bits at and above 16 + STREAMS read 0
+   \                        [25:16]  active         RO      0            Bit 16 + s is set while engine s is active, clear
+                                                                         while it drains or is free. Bits at and above
+                                                                         16 + STREAMS read 0
    0x00C   PARAM            [3:0]    streams        RO      STREAMS      Number of stream engines
    0x010   INDEX_BASE_LO    [31:5]   base           RW      0            Index table base, byte address bits [31:5]
    0x014   INDEX_BASE_HI    [19:0]   base           RW      0            Index table base, byte address bits [51:32]
@@ -310,8 +313,8 @@ prefetches follow is not specified.
 
 Table 9 gives the outcome of an access by the state of the block. It holds
 for every register and for every unmapped offset. The clock domain is in
-reset from the fall of ``rst_n`` until two ``clk`` edges after its rise,
-and the sweep takes the next 256 cycles.
+reset from the third ``clk`` edge after ``rst_n`` falls until the third edge
+after it rises, and the sweep takes the next 256 cycles.
 
 .. table:: Table 9. Access outcome by state
 
@@ -355,12 +358,14 @@ Zaurak-TPF Temporal Prefetcher Specification.
                                        the row-update rule, or replaces it when the fetched trigger signature
                                        differs from the owner. A second update for the same buffer is dropped
                                        and counted in UPDATE_DROPS.
-   Fill landing with candidates        If the next trigger B has passed its match stage, the fetched successors
-                                       are compared with sig(B) and a match starts a stream. If not, they are
-                                       loaded into the missing trigger's candidate set, where B meets them in
-                                       its own match stage (Section 7.3).
-   Fill landing before next trigger    The landed row also enters the row register, and the next trigger's
-                                       update proceeds as for a hit.
+   Fill landing with candidates        If the buffer holds the next trigger B's update and B's match stage found
+                                       no stream hit and no matching candidate, the fetched successors are
+                                       compared with sig(B) and a match starts a stream. If the buffer holds no
+                                       update, they are loaded into the newest candidate set tagged with the
+                                       buffer while the match unit still holds it (Section 7.3).
+   Fill landing and row register       If the newest trigger that has passed its cycle 3 missed on the buffer
+                                       or was pending on it, the landed row also enters the row register, and
+                                       the next trigger's update proceeds as for a hit.
    Row bypass                          A lookup of P's row (same set and way, P a hit) takes P's updated row
                                        at E3, whether that update was written or queued.
    Queue bypass                        A lookup or a victim read of a set and way with a queued update takes
@@ -392,7 +397,9 @@ Zaurak-TPF Temporal Prefetcher Specification.
                                        register, and a second one is counted in START_DROPS.
    Stream allocation                   The lowest free engine. A draining engine, and an engine started in the
                                        previous cycle, is not free. No free engine: counted in START_DROPS.
-   Retirement and confirm              A confirm in the cycle the idle timer expires wins.
+   Retirement and confirm              A confirm loads the idle timer at its E5. A confirm whose E5 comes
+                                       RETIRE cycles after the previous one (or after the start) still wins,
+                                       and otherwise the stream retires one edge later (Section 9.4).
    Retirement and a granted address    An address already granted is still sent with the old tag.
    Retirement and reads in flight      Their beats are discarded and the engine stays draining until the last
                                        one returns.
@@ -424,7 +431,8 @@ Table 11 gives the outcome of an APB access under each reset alone.
                                           side, two ``pclk`` edges after the sweep ends, and completes normally
                                           after that.
    ``presetn`` alone, no access           The clock domain, its registers and its traffic are unaffected.
-                                          ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 in reset.
+                                          ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the
+                                          third ``pclk`` edge after ``presetn`` falls.
    ``presetn`` alone, during an access    If the clock domain has taken the request it completes the access with
                                           the access's own address and data, so a write is done once or not at
                                           all and never with another access's data.

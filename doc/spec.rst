@@ -78,7 +78,8 @@ the work of each cycle for a trigger T. P is the trigger accepted before T.
           two data macros (captured at E2). On an allocating miss the victim's tag word is written with
           {valid, tag(T)}, a fill buffer and, for a valid victim, an eviction entry are taken at E2.
    3      Row out of the two macros, way mux, row registered at E3. P's row, held in the row register since
-          P's cycle 3, is updated with successor (sig(T), ptr(T)) and written into P's way at E3.
+          P's cycle 3 or a later fill landing (Section 7.3), is updated with successor (sig(T), ptr(T)) and
+          written into P's way at E3.
    4      T's candidate set registered at E4 (only if T hit and the row's trigger signature equals sig(T)).
           T's address and signature registered into the match stage at E4.
    5      Match of T against the candidate sets of the two previous triggers and every stream's next four
@@ -296,8 +297,9 @@ miss is handled in this order:
    dropped and counted in UPDATE_DROPS.
 2. Victim choice: the first invalid way, else the way at or after a 2-bit
    round-robin victim counter (one counter for all sets, advanced by one for
-   each allocating miss). A way with an occupied fill buffer and the way held
-   in the row register for P's update are never chosen.
+   each allocating miss whose victim is valid). A way with an occupied fill
+   buffer and the way held in the row register for P's update are never
+   chosen.
 3. No allocation: when no fill buffer is free, when every way of the set is
    excluded, or when the victim is valid and no eviction entry is free, the
    miss allocates nothing, writes no tag and evicts nothing. It is counted
@@ -330,14 +332,17 @@ trigger after it.
    p_next - ptr(B) - 1, held to 0 to 31, where p_next is the position that
    the next logged trigger would get. The skip is 0 when B's own entry was
    dropped, since ptr(B) is then p_next.
-2. Otherwise, if the newest candidate set tagged with this buffer's id is
-   still held by the match unit (the new set, set A or set B), the fetched
-   candidates are loaded into it at edge F and are seen from cycle F + 1.
+2. If the buffer holds no update, the fetched candidates are loaded at edge
+   F into the newest candidate set tagged with this buffer's id, when the
+   match unit still holds that set (the new set, set A or set B), and are
+   seen from cycle F + 1.
 3. The row written is the fetched row updated with B's successor (the update
    rule of the index-row format, with owner sig(X)), or the fetched row
    unchanged when no update is held.
-4. If X is still the newest trigger, the written row is also loaded into the
-   row register, so that B's update at its cycle 3 proceeds as for a hit.
+4. If the newest trigger that has passed its cycle 3 missed on this buffer
+   or was pending on it, the written row is also loaded into the row
+   register, so that the next trigger's update at its cycle 3 proceeds as
+   for a hit.
 5. The buffer is freed at F.
 
 A fill start after a stream hit of B would replay the history that the
@@ -466,11 +471,13 @@ head is valid and its skip counter is zero.
 Retirement
 ----------
 
-An idle timer is loaded with RETIRE at the start and at each ``confirm``, and
-counts down. A write of RETIRE therefore reaches a running stream at its next
-``confirm``. When the timer reaches zero the stream retires: its LQ and chunk are cleared, RETIRES
-counts one, and it becomes draining, or free when no read is outstanding. A
-``confirm`` in the cycle the timer expires wins. An address already granted is
+An idle timer is loaded with RETIRE at the start and at the E5 of each
+``confirm``, and counts down. A write of RETIRE therefore reaches a running
+stream at its next ``confirm``. When the timer reaches zero the stream
+retires: its LQ and chunk are cleared, RETIRES counts one, and it becomes
+draining, or free when no read is outstanding. A ``confirm`` whose E5 comes
+RETIRE cycles after the previous one (or after the start) still wins, and
+otherwise the stream retires one edge later. An address already granted is
 sent as a prefetch with the stream's old tag even if the stream retires
 meanwhile.
 
@@ -646,7 +653,8 @@ Table 9 gives what each port does while the logic behind it is in reset.
    ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``  rst and sweep  0
    ``axi_rready``, ``axi_bready``                    rst            0
    AXI address, data and ID outputs                  rst and sweep  Undefined (qualified by the valids)
-   ``apb_pready``, ``apb_pslverr``, ``apb_prdata``   prst           0
+   ``apb_pready``, ``apb_pslverr``, ``apb_prdata``   prst           0 from the third ``pclk`` edge after
+                                                                    ``presetn`` falls
    ``fill_out_ctrl``, ``fill_out_data``              any            Pass through, two cycles late
    ``scan_out``                                      any            Chain outputs, no function in func mode
    ================================================  =============  ==============================================
@@ -1019,11 +1027,13 @@ carries one prefetch per cycle. The testbench run test=workload gives a
 longest gap of 8 cycles and 1,000 prefetches per 1,000 cycles.
 
 The AR channel carries 8 / 64 = 0.125 chunk reads per cycle and the R channel
-0.25 chunk beats per cycle. At full load every trigger misses, but with eight
-fill buffers held about 105 cycles each only about one miss in six allocates
-(eight of the 52 triggers in 104 cycles), and the eviction table limits
-write-backs to four in flight. The other misses count in FILL_DROPS. Log
-writes take 2 beats every 16 cycles.
+0.25 chunk beats per cycle. In the first cycles of the full load, before
+the rows are on chip, every trigger misses, but with eight fill buffers held
+about 105 cycles each only about one miss in six allocates (eight of the 52
+triggers in 104 cycles), and the eviction table limits write-backs to four
+in flight. The other misses count in FILL_DROPS. Once the rows are on chip
+every trigger reads its row in the row cache (Section 15.2). Log writes take
+2 beats every 16 cycles.
 
 Port budgets
 ------------
