@@ -257,6 +257,8 @@ module tpf_rowcache
   logic             stage2_valid;
   logic             stage2_pending;
   logic [2:0]       stage2_pending_fb;
+  logic             stage2_keep;
+  logic [1:0]       stage2_keep_way;
   logic [SIG_W-1:0] stage2_sig;
   logic [PTR_W-1:0] stage2_ptr;
 
@@ -318,13 +320,16 @@ module tpf_rowcache
 
   assign hit_2 = |way_hit;
 
-  // Ways held for a fill in flight
+  // Ways held for a fill in flight or for the previous trigger's update
   always_comb begin
     way_reserved = '0;
     for (int i = 0; i < FILLBUF_N; i++) begin
       if (fill_valid[i] && fill_row_set[i] == set_2) begin
         way_reserved[fill_way[i]] = 1'b1;
       end
+    end
+    if (stage2_keep) begin
+      way_reserved[stage2_keep_way] = 1'b1;
     end
   end
 
@@ -596,6 +601,30 @@ module tpf_rowcache
       row_reg <= row_in;
     end else if (conversion) begin
       row_reg <= fill_row;
+    end
+  end
+
+  // Way held in the row register in the cycle-1 lookup's cycle 2, from
+  // the context as it stands after this edge. A conversion leaves the
+  // set as it is, because a buffer's row lies in the set of every
+  // trigger that refers to the buffer.
+  logic       keep_1;
+  logic [1:0] keep_way_1;
+
+  always_comb begin
+    if (stage3_valid) begin
+      keep_1     = stage3_hit & (set_3 == set_1);
+      keep_way_1 = stage3_way;
+    end else begin
+      keep_1     = previous_valid & (previous_hit | conversion) & (previous_set == set_1);
+      keep_way_1 = conversion ? fill_target_way : previous_way;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (lookup_1) begin
+      stage2_keep     <= keep_1;
+      stage2_keep_way <= keep_way_1;
     end
   end
 
