@@ -254,6 +254,19 @@ module tpf_rowcache
   // ----------------------------------------------------------------
   // Stage 2 registers
   // ----------------------------------------------------------------
+  logic             stage2_unlearned;
+  logic             stage3_unlearned;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage2_unlearned <= 1'b0;
+      stage3_unlearned <= 1'b0;
+    end else begin
+      stage2_unlearned <= t1_valid & ~learn;
+      stage3_unlearned <= stage2_unlearned;
+    end
+  end
+
   logic             stage2_valid;
   logic             stage2_pending;
   logic [2:0]       stage2_pending_fb;
@@ -574,11 +587,15 @@ module tpf_rowcache
                     & ~previous_hit
                     & (previous_fb == fill_fb);
 
+  // An unlearned trigger updates no row, so it ends the context of the
+  // trigger before it at its own cycle 3.
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       previous_valid <= 1'b0;
     end else if (stage3_valid) begin
       previous_valid <= stage3_hit | stage3_buffered;
+    end else if (stage3_unlearned) begin
+      previous_valid <= 1'b0;
     end
   end
 
@@ -616,7 +633,7 @@ module tpf_rowcache
       keep_1     = stage3_hit & (set_3 == set_1);
       keep_way_1 = stage3_way;
     end else begin
-      keep_1     = previous_valid & (previous_hit | conversion) & (previous_set == set_1);
+      keep_1     = previous_valid & ~stage3_unlearned & (previous_hit | conversion) & (previous_set == set_1);
       keep_way_1 = conversion ? fill_target_way : previous_way;
     end
   end
@@ -1185,6 +1202,7 @@ module tpf_rowcache
 
   assign busy_now = sweep_active
                   | stage2_valid
+                  | stage2_unlearned
                   | stage3_valid
                   | stage4_valid
                   | stage4_merge
@@ -1218,6 +1236,7 @@ module tpf_rowcache
                      | t1_valid
                      | stage2_valid
                      | stage3_valid
+                     | stage3_unlearned
                      | (|slot_valid)
                      | fl_valid
                      | fs_valid
