@@ -65,6 +65,7 @@ module tpf_rowcache
   localparam int         QUEUE  = 2;
   localparam int         HALF_W = ROW_W / 2;
   localparam logic [3:0] NO_FB  = 4'hF;
+  localparam int         URGENT = 8;
 
   // Row index as row_index() of the package gives it, with the tag mask
   // taken from a local register
@@ -197,6 +198,11 @@ module tpf_rowcache
   // lookup found its buffer
   logic                             fill_select;
   logic                             fill_go;
+  logic                             fill_referred;
+  logic [3:0]                       landing_age;
+  logic                             landing_urgent;
+  logic [FILLBUF_N-1:0]             landing_forced;
+  logic                             own_landing;
   logic [2:0]                       fill_fb;
   logic [7:0]                       fill_set;
   logic [1:0]                       fill_target_way;
@@ -248,7 +254,7 @@ module tpf_rowcache
     end
   end
 
-  assign pending_1  = |duplicate_1;
+  assign pending_1  = |(duplicate_1 & ~landing_forced);
   assign tag_read_1 = lookup_1 & ~pending_1;
 
   // ----------------------------------------------------------------
@@ -599,12 +605,14 @@ module tpf_rowcache
     end
   end
 
+  // A pending trigger in cycle 3 whose row is written by a forced
+  // landing takes the written row as a hit.
   always_ff @(posedge unit_clk) begin
     if (stage3_valid) begin
-      previous_hit <= stage3_hit;
+      previous_hit <= stage3_hit | own_landing;
       previous_fb  <= stage3_fb;
       previous_set <= set_3;
-      previous_way <= stage3_way;
+      previous_way <= own_landing ? fill_target_way : stage3_way;
       previous_sig <= stage3_sig;
     end else if (conversion) begin
       previous_hit <= 1'b1;
@@ -616,22 +624,22 @@ module tpf_rowcache
   always_ff @(posedge unit_clk) begin
     if (stage3_valid && stage3_hit) begin
       row_reg <= row_in;
-    end else if (conversion) begin
+    end else if (conversion || own_landing) begin
       row_reg <= fill_row;
     end
   end
 
   // Way held in the row register in the cycle-1 lookup's cycle 2, from
-  // the context as it stands after this edge. A conversion leaves the
-  // set as it is, because a buffer's row lies in the set of every
-  // trigger that refers to the buffer.
+  // the context as it stands after this edge. A conversion or an own
+  // landing leaves the set as it is, because a buffer's row lies in the
+  // set of every trigger that refers to the buffer.
   logic       keep_1;
   logic [1:0] keep_way_1;
 
   always_comb begin
     if (stage3_valid) begin
-      keep_1     = stage3_hit & (set_3 == set_1);
-      keep_way_1 = stage3_way;
+      keep_1     = (stage3_hit | own_landing) & (set_3 == set_1);
+      keep_way_1 = own_landing ? fill_target_way : stage3_way;
     end else begin
       keep_1     = previous_valid & ~stage3_unlearned & (previous_hit | conversion) & (previous_set == set_1);
       keep_way_1 = conversion ? fill_target_way : previous_way;
@@ -1006,16 +1014,48 @@ module tpf_rowcache
   // cycle 2, the data read cycle. The cycle-1 term arrives late, so it
   // only cancels the write: the port stays with the fill for that cycle
   // and a cycle-3 update goes to the queue.
+  //
+  // Triggers can refer to one buffer in every cycle. A landing that has
+  // waited URGENT cycles at the head therefore waits only for cycle 2
+  // and for a merge, which a buffer takes once. A cycle-1 lookup of its
+  // row then reads the tags and hits, and a pending trigger in cycle 3
+  // takes the written row as a hit.
+  assign fill_referred = (stage3_valid & stage3_buffered & (stage3_fb == fill_fb))
+                       | (update_buffer & (previous_fb == fill_fb));
+
   assign fill_select = slot_valid[slot_head]
                      & fill_checked
                      & ~stage2_valid
-                     & ~(stage3_valid & stage3_buffered & (stage3_fb == fill_fb))
-                     & ~(update_buffer & (previous_fb == fill_fb))
+                     & ~(update_merge & (previous_fb == fill_fb))
                      & ~(stage4_merge & (stage4_merge_fb == fill_fb))
                      & ~(stage5_merge & (stage5_merge_fb == fill_fb))
-                     & ~(stage6_merge & (stage6_merge_fb == fill_fb));
+                     & ~(stage6_merge & (stage6_merge_fb == fill_fb))
+                     & (landing_urgent | ~fill_referred);
 
-  assign fill_go = fill_select & ~(lookup_1 & duplicate_1[fill_fb]);
+  assign fill_go = fill_select & ~(~landing_urgent & lookup_1 & duplicate_1[fill_fb]);
+
+  always_comb begin
+    for (int i = 0; i < FILLBUF_N; i++) begin
+      landing_forced[i] = landing_urgent & fill_select & (fill_fb == 3'(i));
+    end
+  end
+
+  assign own_landing = fill_go & stage3_valid & stage3_buffered & (stage3_fb == fill_fb);
+
+  // Landing age
+  always_ff @(posedge clk) begin
+    if (rst || fill_go) begin
+      landing_age    <= '0;
+      landing_urgent <= 1'b0;
+    end else if (slot_valid[slot_head]) begin
+      if (!landing_urgent) begin
+        landing_age <= landing_age + 4'd1;
+      end
+      if (landing_age == 4'(URGENT - 1)) begin
+        landing_urgent <= 1'b1;
+      end
+    end
+  end
 
   assign fill_row = fill_has_update
                   ? update_of(fetched_row, fill_owner_same, fill_slot_same, fill_sig[fill_fb],
@@ -1158,8 +1198,8 @@ module tpf_rowcache
       c4_miss_fb   <= NO_FB;
     end else begin
       stage4_valid <= stage3_valid;
-      stage4_hit   <= stage3_valid & stage3_hit;
-      c4_miss_fb   <= (stage3_valid & stage3_buffered) ? {1'b0, stage3_fb} : NO_FB;
+      stage4_hit   <= stage3_valid & (stage3_hit | own_landing);
+      c4_miss_fb   <= (stage3_valid & stage3_buffered & ~own_landing) ? {1'b0, stage3_fb} : NO_FB;
     end
   end
 
