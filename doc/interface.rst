@@ -371,7 +371,14 @@ Zaurak-TPF Temporal Prefetcher Specification.
    Queue bypass                        A lookup or a victim read of a set and way with a queued update takes
                                        the queued row. A victim read removes the queue entry.
    Two misses on one row               The second finds the occupied fill buffer, is pending and issues no
-                                       read, allocation or tag write. ROW_MISSES counts both.
+                                       read, allocation or tag write. ROW_MISSES counts both. If the first's
+                                       landing is urgent and written at the second's E1, the second hits
+                                       (ROW_HITS).
+   Fill landing and triggers on        Waits for a trigger in cycle 2 and for a merge into its buffer up to
+   its row                             the merging trigger's cycle 6. For its first 8 cycles at the head of the
+                                       row landing it also waits for cycle-1 and cycle-3 triggers on its
+                                       buffer, and after that those triggers hit the written row. Written at
+                                       most 14 cycles after it reaches the head (Section 7.3).
    Eviction and read of one row        The row read waits in its fill buffer until the eviction's write
                                        response returns.
    Victim choice                       Never a way with an occupied fill buffer, never the way held in the row

@@ -97,7 +97,8 @@ its own set is registered one edge before its match stage.
 When CTRL.learn is 0 a trigger is accepted and matched against the streams,
 but it is not logged, no tag or data macro is read for it and no row is
 updated. An update that P's row would have received from T is then dropped
-without a count.
+without a count, and T ends P's update context at its cycle 3, so the next
+learned trigger updates no row.
 
 Metadata formats
 ================
@@ -269,8 +270,8 @@ Lookup
 ------
 
 A lookup of T has one of three outcomes at cycle 2. It is pending when idx(T)
-equals the row index of an occupied fill buffer, whatever the tags say,
-because that way's data has not arrived. Otherwise it is a hit when a valid
+equals the row index of a fill buffer still occupied after E1, whatever the
+tags say, because that way's data has not arrived. Otherwise it is a hit when a valid
 way's tag equals idx(T)[23:8], and a miss when none does. ROW_HITS counts
 hits and ROW_MISSES counts misses and pending lookups.
 
@@ -349,18 +350,35 @@ A fill start after a stream hit of B would replay the history that the
 stream already follows on a second engine, which is why rule 1 needs B's
 match outcome. B's update enters the buffer at B's E3, and the match unit
 hands B's outcome to the row cache in B's cycle 6. A landing is therefore
-not written in a cycle in which any of these holds:
+never written in a cycle in which any of these holds:
 
 * a trigger is in cycle 2, the data read cycle,
-* a trigger in cycle 3 takes the buffer as its own or updates it,
-* the trigger whose update the buffer holds is in cycle 4, 5 or 6,
+* a trigger in cycle 3 merges its update into the buffer,
+* the trigger whose update the buffer holds is in cycle 4, 5 or 6.
+
+For its first 8 cycles at the head of the row landing it is also not written
+in a cycle in which any of these holds:
+
+* a trigger in cycle 3 is pending on the buffer, or its update of the
+  buffer's row is dropped,
 * a lookup in cycle 1 has the buffer's row index.
 
 A landing that holds B's update is thus written in B's cycle 7 or later.
-A landing in B's cycle 1 is written before B's update and takes rule 4. A
-lookup that finds the buffer pending keeps it occupied until its own
-cycle 3, so its candidate set is tagged before the landing frees the
-buffer.
+A landing in B's cycle 1 is written before B's update and takes rule 4.
+While the landing waits, a lookup that finds the buffer pending keeps it
+occupied until its own cycle 3, so its candidate set is tagged before the
+landing frees the buffer.
+
+After 8 cycles at the head the landing is urgent, and triggers on its row
+no longer hold it back. A lookup in cycle 1 at the edge of an urgent
+landing is not pending: it reads the tags and hits the written way
+(ROW_HITS). A pending trigger in cycle 3 at that edge takes the written row
+into the row register as a hit, its candidate set comes from that row at
+E4, and it is not tagged with the buffer. A dropped cycle-3 update stays
+counted in UPDATE_DROPS. A buffer takes at most one merge and cycle-2
+triggers are at least two cycles apart, so a landing is written at most 14
+cycles after it reaches the head of the row landing and at most 29 cycles
+after its beat lands, whatever the triggers do.
 
 Row-data slot rules
 -------------------
