@@ -333,11 +333,11 @@ module tpf_regs #(
     endcase
   end
 
+  // No reset. The pclk side can still take these up to two pclk edges
+  // after a reset has cleared ack, so they must hold the last access's
+  // result. armed keeps them from loading again until req has fallen.
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       ack_rdata <= req_write ? 32'd0 : read_data;
       ack_error <= read_error;
     end
