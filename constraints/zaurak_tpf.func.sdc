@@ -105,11 +105,19 @@ set_output_delay {*}$pclk_at -min 0    $apb_out
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
-# rst_n and presetn are asynchronous at the pins and reach only the
-# first stage of their own reset synchronizer. The wire to that stage
-# is bounded by one clk period so that the synchronizer keeps its
-# resolution time. The input delays above only start these paths.
+# rst_n and presetn are asynchronous at the pins. Each reaches the first
+# stage of its own reset synchronizer, and rst_n also the gates of the
+# three AXI valids. The wire to the synchronizer is bounded by one clk
+# period so that the synchronizer keeps its resolution time. The input
+# delays above only start these paths.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
+# The AXI valids are gated by rst_n after their flops, so that they fall
+# with the pin as AXI asks of ARESETn. One clk period less the AXI output
+# budget bounds the pin to each valid, so the mesh stop sees them low
+# within one clk period of the fall.
+set axi_valids [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $axi_valids
 # Hold has no meaning against an asynchronous reset edge
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

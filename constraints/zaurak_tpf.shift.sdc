@@ -102,11 +102,17 @@ set_output_delay {*}$pclk_at -min 0             $apb_out
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
-# rst_n and presetn are asynchronous at the pins and reach only the
-# first stage of their own reset synchronizer; the bound keeps that
-# wire as short as in the functional mode. The input delays above only
-# start these paths.
+# rst_n and presetn are asynchronous at the pins. Each reaches the first
+# stage of its own reset synchronizer, and rst_n also the gates of the
+# three AXI valids. The bound keeps the synchronizer wire as short as in
+# the functional mode. The input delays above only start these paths.
 set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
+# The AXI valids carry nothing to the mesh stop while shifting. The path
+# from rst_n through their gates is bounded by one shift period against
+# the tester budget, as the functional crossings are.
+set axi_valids [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n] -to $axi_valids
 # Hold has no meaning against an asynchronous reset edge
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -9,6 +9,7 @@ module tpf_axi
   parameter int STREAMS = 8
 ) (
   input  logic                             clk,
+  input  logic                             arst_n,
   input  logic                             rst,
   input  logic                             rst_early,
   input  logic                             sweep,
@@ -206,20 +207,22 @@ module tpf_axi
   assign rr_gnt       = ar_accept && ar_pick[0];
   assign lr_gnt       = ar_accept ? ar_pick[SOURCES-1:1] : '0;
 
-  assign axi_arvalid = ar_valid_q;
+  // Gated by the pin so that it falls with rst_n, as AXI asks of an
+  // asynchronous ARESETn. The flop still clears from the early reset,
+  // and rst_n reaches no flop here, so the handshake below uses it.
+  assign axi_arvalid = ar_valid_q & arst_n;
   assign axi_arid    = ar_id_q;
   assign axi_araddr  = {ar_addr_q, 5'd0};
   assign axi_arlen   = {7'd0, ar_long_q};
   assign axi_arsize  = 3'd5;
   assign axi_arburst = 2'b01;
 
-  assign ar_fire = axi_arvalid && axi_arready;
+  assign ar_fire = ar_valid_q && axi_arready;
   assign ar_free = !ar_valid_q || ar_fire;
 
-  // The port valid clears from the early reset, so it is low in every
-  // cycle of the reset without a gate after the flop. The read address
-  // channel runs on the block clock, because a chunk request comes from
-  // logic of the stream engines and no flop announces it.
+  // The read address channel runs on the block clock, because a chunk
+  // request comes from logic of the stream engines and no flop
+  // announces it.
   always_ff @(posedge clk) begin
     if (rst_early || rst) begin
       ar_valid_q <= 1'b0;
@@ -516,19 +519,20 @@ module tpf_axi
   logic                   in_go;
   logic                   to_skid;
 
-  assign axi_awvalid = aw_valid_q;
+  // Both valids are gated by the pin, as arvalid is
+  assign axi_awvalid = aw_valid_q & arst_n;
   assign axi_awid    = {3'd0, aw_id_q};
   assign axi_awaddr  = {aw_addr_q, 5'd0};
   assign axi_awlen   = {7'd0, aw_id_q};
   assign axi_awsize  = 3'd5;
   assign axi_awburst = 2'b01;
-  assign axi_wvalid  = w_valid_q;
+  assign axi_wvalid  = w_valid_q & arst_n;
   assign axi_wdata   = w_data_q;
   assign axi_wstrb   = '1;
   assign axi_wlast   = w_last_q;
 
-  assign aw_free = !aw_valid_q || (axi_awvalid && axi_awready);
-  assign w_free  = !w_valid_q || (axi_wvalid && axi_wready);
+  assign aw_free = !aw_valid_q || axi_awready;
+  assign w_free  = !w_valid_q || axi_wready;
   assign skid_go = wk_valid_q && w_free && (!wk_first_q || aw_free);
   assign in_go   = w_accept && !wk_valid_q && w_free && (!w_in_first || aw_free);
   assign to_skid = w_accept && !in_go;

@@ -90,8 +90,9 @@ module zaurak_tpf #(
   // Resets
   // ----------------------------------------------------------------
   // The clk side has a third stage. Its port valid and ready flops
-  // clear from rst_early, a cycle ahead of rst, so no port is gated by
-  // rst after its flop and every port handshake is low while rst is high.
+  // clear from rst_early, a cycle ahead of rst, so every port handshake
+  // is low while rst is high. The AXI valids are also gated by rst_n
+  // itself after their flops, so they fall with the pin.
   logic rst;
   logic rst_early;
   logic prst;
@@ -470,6 +471,7 @@ module zaurak_tpf #(
     .STREAMS (STREAMS)
   ) u_axi (
     .clk          (block_clk),
+    .arst_n       (rst_n),
     .rst          (rst),
     .rst_early    (rst_early),
     .sweep        (sweep),
