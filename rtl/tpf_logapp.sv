@@ -25,6 +25,7 @@ module tpf_logapp
   output logic [PTR_W-1:0]  log_pos,
   output logic [20:0]       committed_line,
   output logic [5:0]        open_lines,
+  output logic [20:0]       write_line,
 
   // Line writes to the AXI master
   output logic              log_req,
@@ -33,6 +34,7 @@ module tpf_logapp
   output logic              log_last,
   input  logic              log_ack,
   input  logic              lb_valid,
+  input  logic              write_hold,
 
   // Events and state
   output logic              ev_log_drop,
@@ -105,7 +107,10 @@ module tpf_logapp
   logic [46:0]       fetched;
   logic [7:0][46:0]  line_q;
   logic              line_ready_q;
+  logic              line_ready_next;
   logic              beat_q;
+  logic              beat_next;
+  logic              request_q;
 
   assign drain_buffer = drain_line_q[3];
   assign fetch        = full_q[drain_buffer]
@@ -152,9 +157,27 @@ module tpf_logapp
     end
   end
 
-  assign log_req  = line_ready_q;
-  assign log_last = beat_q;
-  assign log_addr = {line_address_q, 6'd0};
+  // A stream with a read of this line outstanding holds back beat 0,
+  // and with it the AW. The hold is folded into the request flop, so
+  // log_req stays a register output into the write arbiter.
+  always_comb begin
+    line_ready_next = line_ready_q;
+    beat_next       = beat_q;
+    if (fetch_valid_q && fetch_word_q == 3'd7) begin
+      line_ready_next = 1'b1;
+    end
+    if (log_ack) begin
+      beat_next = !beat_q;
+      if (beat_q) begin
+        line_ready_next = 1'b0;
+      end
+    end
+  end
+
+  assign log_req    = request_q;
+  assign log_last   = beat_q;
+  assign log_addr   = {line_address_q, 6'd0};
+  assign write_line = drain_line_q;
 
   always_comb begin
     log_data = '0;
@@ -198,6 +221,7 @@ module tpf_logapp
       fetch_word_q  <= '0;
       line_ready_q  <= 1'b0;
       beat_q        <= 1'b0;
+      request_q     <= 1'b0;
       committed_q   <= '0;
       ev_log_drop_q <= 1'b0;
     end else begin
@@ -217,9 +241,9 @@ module tpf_logapp
         fetch_word_q <= read_word_q;
         read_word_q  <= read_word_q + 3'd1;
       end
-      if (fetch_valid_q && fetch_word_q == 3'd7) begin
-        line_ready_q <= 1'b1;
-      end
+      line_ready_q <= line_ready_next;
+      beat_q       <= beat_next;
+      request_q    <= line_ready_next && (beat_next || !write_hold);
 
       // The buffer takes entries again once its last word is read,
       // without waiting for the write responses
@@ -228,12 +252,8 @@ module tpf_logapp
       end
 
       // Beat hand-off
-      if (log_ack) begin
-        beat_q <= !beat_q;
-        if (beat_q) begin
-          line_ready_q <= 1'b0;
-          drain_line_q <= (drain_line_q + 1'b1) & line_mask;
-        end
+      if (log_ack && beat_q) begin
+        drain_line_q <= (drain_line_q + 1'b1) & line_mask;
       end
 
       // Committed head

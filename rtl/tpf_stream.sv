@@ -25,6 +25,8 @@ module tpf_stream
   input  logic [ADDR_W-1:6]   log_base,
   input  logic [20:0]         committed_line,
   input  logic [5:0]          open_lines,
+  input  logic [20:0]         log_line,
+  output logic                log_hold,
 
   output logic                free,
   output logic                active,
@@ -92,6 +94,8 @@ module tpf_stream
   logic [2:0]           outstanding_left;
   logic                 line_take;
   logic                 line_landed;
+  logic [LINE_BITS-1:0] log_line_behind;
+  logic                 log_line_taken;
 
   logic [5:0]           write_ptr;
   logic [5:0]           read_ptr;
@@ -247,6 +251,32 @@ module tpf_stream
     if (line_high_load) begin
       line_addr <= {log_base[ADDR_W-1:LINE_BITS+6] + (LINE_W-LINE_BITS)'(line_low[LINE_BITS]),
                     line_low[LINE_BITS-1:0]};
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Log write hold
+  // ----------------------------------------------------------------
+  // Lines taken and not yet landed run from line_next - outstanding to
+  // line_next - 1, and the log write of such a line is held. A line
+  // taken in the last two cycles is not seen yet. That is safe because
+  // its grant needed the line closed a cycle before, and an open line
+  // is written out no sooner than 20 cycles after it opens.
+  assign log_line_behind = (line_next - log_line) & line_mask;
+
+  // The outstanding count after this cycle's landing clears the flag
+  // before the stream clock stops. Its own zero test keeps an unloaded
+  // line_next from making the flag unknown.
+  assign log_line_taken = (outstanding_left != 3'd0)
+                        & (log_line_behind[LINE_BITS-1:3] == '0)
+                        & (log_line_behind[2:0] != 3'd0)
+                        & (log_line_behind[2:0] <= outstanding_left);
+
+  always_ff @(posedge stream_clk) begin
+    if (rst) begin
+      log_hold <= 1'b0;
+    end else begin
+      log_hold <= log_line_taken;
     end
   end
 

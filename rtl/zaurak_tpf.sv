@@ -204,6 +204,8 @@ module zaurak_tpf #(
   logic [23:0]  log_pos;
   logic [20:0]  committed_line;
   logic [5:0]   open_lines;
+  logic [20:0]  log_write_line;
+  logic         log_write_hold;
   logic         log_req;
   logic [51:0]  log_addr;
   logic [255:0] log_data;
@@ -226,12 +228,14 @@ module zaurak_tpf #(
     .log_pos        (log_pos),
     .committed_line (committed_line),
     .open_lines     (open_lines),
+    .write_line     (log_write_line),
     .log_req        (log_req),
     .log_addr       (log_addr),
     .log_data       (log_data),
     .log_last       (log_last),
     .log_ack        (log_ack),
     .lb_valid       (log_done),
+    .write_hold     (log_write_hold),
     .ev_log_drop    (ev_log_drop),
     .busy           (logapp_busy)
   );
@@ -390,6 +394,7 @@ module zaurak_tpf #(
   logic [STREAMS-1:0][2:0]   line_entry;
   logic [STREAMS-1:0][45:0]  line_data;
   logic [STREAMS-1:0]        line_last;
+  logic [STREAMS-1:0]        line_write_hold;
 
   for (genvar s = 0; s < STREAMS; s++) begin : u_stream_gen
     tpf_stream #(
@@ -409,6 +414,8 @@ module zaurak_tpf #(
       .log_base       (log_base),
       .committed_line (committed_line),
       .open_lines     (open_lines),
+      .log_line       (log_write_line),
+      .log_hold       (line_write_hold[s]),
       .free           (stream_free[s]),
       .active         (stream_active[s]),
       .retire         (stream_retire[s]),
@@ -425,6 +432,9 @@ module zaurak_tpf #(
       .busy           (stream_busy[s])
     );
   end
+
+  // Each term is a stream flop
+  assign log_write_hold = |line_write_hold;
 
   // ----------------------------------------------------------------
   // Issue arbiter and filter
