@@ -90,8 +90,9 @@ module zaurak_tpf #(
   // Resets
   // ----------------------------------------------------------------
   // The clk side has a third stage. Its port valid and ready flops
-  // clear from rst_early, a cycle ahead of rst, so no port is gated by
-  // rst after its flop and every port handshake is low while rst is high.
+  // clear from rst_early, a cycle ahead of rst, so every port handshake
+  // is low while rst is high. The AXI valids are also gated by rst_n
+  // itself after their flops, so they fall with the pin.
   logic rst;
   logic rst_early;
   logic prst;
@@ -203,6 +204,8 @@ module zaurak_tpf #(
   logic [23:0]  log_pos;
   logic [20:0]  committed_line;
   logic [5:0]   open_lines;
+  logic [20:0]  log_write_line;
+  logic         log_write_hold;
   logic         log_req;
   logic [51:0]  log_addr;
   logic [255:0] log_data;
@@ -225,12 +228,14 @@ module zaurak_tpf #(
     .log_pos        (log_pos),
     .committed_line (committed_line),
     .open_lines     (open_lines),
+    .write_line     (log_write_line),
     .log_req        (log_req),
     .log_addr       (log_addr),
     .log_data       (log_data),
     .log_last       (log_last),
     .log_ack        (log_ack),
     .lb_valid       (log_done),
+    .write_hold     (log_write_hold),
     .ev_log_drop    (ev_log_drop),
     .busy           (logapp_busy)
   );
@@ -389,6 +394,7 @@ module zaurak_tpf #(
   logic [STREAMS-1:0][2:0]   line_entry;
   logic [STREAMS-1:0][45:0]  line_data;
   logic [STREAMS-1:0]        line_last;
+  logic [STREAMS-1:0]        line_write_hold;
 
   for (genvar s = 0; s < STREAMS; s++) begin : u_stream_gen
     tpf_stream #(
@@ -408,6 +414,8 @@ module zaurak_tpf #(
       .log_base       (log_base),
       .committed_line (committed_line),
       .open_lines     (open_lines),
+      .log_line       (log_write_line),
+      .log_hold       (line_write_hold[s]),
       .free           (stream_free[s]),
       .active         (stream_active[s]),
       .retire         (stream_retire[s]),
@@ -424,6 +432,9 @@ module zaurak_tpf #(
       .busy           (stream_busy[s])
     );
   end
+
+  // Each term is a stream flop
+  assign log_write_hold = |line_write_hold;
 
   // ----------------------------------------------------------------
   // Issue arbiter and filter
@@ -470,6 +481,7 @@ module zaurak_tpf #(
     .STREAMS (STREAMS)
   ) u_axi (
     .clk          (block_clk),
+    .arst_n       (rst_n),
     .rst          (rst),
     .rst_early    (rst_early),
     .sweep        (sweep),
