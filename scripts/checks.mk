@@ -135,27 +135,47 @@ check-views-fault:
 # ==================================================================
 # CI gate on a stage database
 # ==================================================================
-GATE_STAGE  ?= 3_place
-GATE_ENV     = FLOW_DIR=flow BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FUNC_SDC)
+GATE_STAGE   ?= 3_place
+ROUTED_STAGE ?= 5_route
+GATE_ENV      = FLOW_DIR=flow BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FUNC_SDC) \
+                SHIFT_SDC_FILE=$(SHIFT_SDC)
+GATE_FAULT   := $(BUILD_DIR)/gate_fault
+GATE_CASES   := $(CASES)/flow_gate
 
 .PHONY: flow-gate flow-gate-fault
 
 flow-gate:
 	$(GATE_ENV) GATE_STAGE=$(GATE_STAGE) $(PNR) scripts/flow_gate.tcl
 
-# A copy of the stage with two macros on one place and a cell without
-# ground; the gate must fail on it
+# The gate on a bad input, which must fail with each of the messages
+# given. $(1) case, $(2) gate variables, $(3) message patterns
+define gate_case
+	@log=$(GATE_FAULT)/$(1).log; \
+	if $(GATE_ENV) $(2) $(PNR) scripts/flow_gate.tcl > $$log 2>&1; then \
+	  echo "flow-gate-fault: case $(1) passed the gate"; exit 1; \
+	fi; \
+	grep -E "^FAIL|^GATE" $$log; \
+	for pattern in $(3); do \
+	  grep -qE "^FAIL .*$$pattern" $$log || { tail -n 5 $$log; echo "flow-gate-fault: case $(1) lacks '$$pattern'"; exit 1; }; \
+	done
+endef
+
+# Three bad inputs: a copy of the stage with two macros on one place and
+# a cell without ground; a pending list whose slack rows give no figure;
+# and one whose figures are better than the routed stage can reach
+database_fails      := 'overlap' 'supply pins are on no net'
+no_figure_fails     := 'row flow_setup_slack gives no' 'row flow_hold_slack gives no'
+better_figure_fails := 'func setup slack .* worse' 'func hold slack .* worse' \
+                       'shift setup slack .* worse' 'shift hold slack .* worse'
+
 flow-gate-fault:
-	@mkdir -p $(BUILD_DIR)/gate_fault/reports
-	GATE_SOURCE=$(BUILD_DIR)/$(GATE_STAGE).odb GATE_TARGET=$(BUILD_DIR)/gate_fault/$(GATE_STAGE).odb \
-	  $(PNR) scripts/flow_gate_fault.tcl
-	@if $(GATE_ENV) BUILD_DIR=$(BUILD_DIR)/gate_fault GATE_STAGE=$(GATE_STAGE) $(PNR) scripts/flow_gate.tcl \
-	    > $(BUILD_DIR)/gate_fault/gate.log 2>&1; then \
-	  echo "flow-gate-fault: the gate passed a faulty database"; exit 1; \
-	else \
-	  grep -E "^FAIL" $(BUILD_DIR)/gate_fault/gate.log; \
-	  echo "flow-gate-fault: the gate failed as it must"; \
-	fi
+	@mkdir -p $(GATE_FAULT)/reports
+	GATE_SOURCE=$(BUILD_DIR)/$(GATE_STAGE).odb GATE_TARGET=$(GATE_FAULT)/$(GATE_STAGE).odb \
+	  $(PNR) scripts/flow_gate_fault.tcl > $(GATE_FAULT)/copy.log 2>&1 || { tail -n 20 $(GATE_FAULT)/copy.log; exit 1; }
+	$(call gate_case,database,BUILD_DIR=$(GATE_FAULT) GATE_STAGE=$(GATE_STAGE),$(database_fails))
+	$(call gate_case,no_figure,GATE_STAGE=$(GATE_STAGE) PENDING=$(GATE_CASES)/pending_no_figure,$(no_figure_fails))
+	$(call gate_case,better_figure,GATE_STAGE=$(ROUTED_STAGE) PENDING=$(GATE_CASES)/pending_better_figure,$(better_figure_fails))
+	@echo "flow-gate-fault: every bad input failed the gate as it must"
 
 # ==================================================================
 # Parasitic estimates against extraction

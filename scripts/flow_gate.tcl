@@ -15,14 +15,26 @@ proc fault {message} {
   incr faults
 }
 
-# Project rows of the pending list, keys without a colon
+# Project rows of the pending list, keys without a colon. The routed
+# slack rows give their figure in ps right after the key, and a routed
+# stage may be no worse than that figure less the margin.
+set slack_rows   {flow_setup_slack flow_hold_slack}
+set slack_margin 2.0
 set open_rows {}
 if {[file exists $pending]} {
   set handle [open $pending]
   foreach line [split [read $handle] "\n"] {
     set key [lindex [split [string trim $line]] 0]
-    if {$key ne "" && ![string match "#*" $key] && [string first ":" $key] < 0} {
-      lappend open_rows $key
+    if {$key eq "" || [string match "#*" $key] || [string first ":" $key] >= 0} {
+      continue
+    }
+    lappend open_rows $key
+    if {$key in $slack_rows} {
+      if {[regexp {^\S+\s+([-+]?[0-9]+(?:\.[0-9]+)?)\s+ps\M} [string trim $line] -> figure]} {
+        set row_figure($key) $figure
+      } else {
+        fault "pending row $key gives no slack figure in ps after its key"
+      }
     }
   }
   close $handle
@@ -149,31 +161,55 @@ if {[string compare $stage 5_route] >= 0} {
 }
 
 # ==================================================================
-# Slack at both corners
+# Slack of both modes at both corners
 # ==================================================================
 # A routed stage is timed on the SPEF that the stage extracted, each
 # corner reading it alone as sign-off does
-if {[string compare $stage 5_route] >= 0} {
+set routed [expr {[string compare $stage 5_route] >= 0}]
+proc read_parasitics {} {
+  global routed build_dir stage corners
+  if {!$routed} {
+    estimate_parasitics -placement
+    return 1
+  }
   set spef [file join $build_dir $stage.spef]
   if {![file exists $spef]} {
     fault "$spef is missing, so the routed slack cannot be read"
-  } else {
-    foreach corner $corners {
-      read_spef -corner $corner $spef
+    return 0
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  return 1
+}
+
+# The shift constraints replace the functional ones in a mode of their
+# own, and the parasitics are read again for it.
+set timed 0
+foreach mode {func shift} {
+  if {$mode eq "shift"} {
+    set_mode shift
+    read_sdc $::env(SHIFT_SDC_FILE)
+  }
+  if {![read_parasitics]} {
+    break
+  }
+  incr timed
+  foreach {check row sign} {setup flow_setup_slack -max hold flow_hold_slack -min} {
+    set slack [sta::worst_slack $sign]
+    puts [format "%s_wns_%s_ps %.1f" $check $mode $slack]
+    if {$routed && [info exists row_figure($row)]} {
+      if {$slack < $row_figure($row) - $slack_margin} {
+        fault [format "%s %s slack %.1f ps is worse than the %.1f ps of row %s by more than %.1f ps" \
+          $mode $check $slack $row_figure($row) $row $slack_margin]
+      }
+    } elseif {$slack < 0 && $row ni $open_rows} {
+      fault [format "%s %s slack %.1f ps, not in the pending list" $mode $check $slack]
     }
   }
-} else {
-  estimate_parasitics -placement
 }
-set setup [sta::worst_slack -max]
-set hold  [sta::worst_slack -min]
-puts [format "setup_wns_ps %.1f" $setup]
-puts [format "hold_wns_ps %.1f" $hold]
-if {$setup < 0 && "flow_setup_slack" ni $open_rows} {
-  fault [format "setup slack %.1f ps, not in the pending list" $setup]
-}
-if {$hold < 0 && "flow_hold_slack" ni $open_rows} {
-  fault [format "hold slack %.1f ps, not in the pending list" $hold]
+if {$timed < 2} {
+  fault "slack was timed in $timed of the two modes"
 }
 
 # ==================================================================
