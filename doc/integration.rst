@@ -76,18 +76,19 @@ Table 2 lists what the block needs from the chip's clock and reset network.
    ``pclk``      The APB clock, 100 MHz, asynchronous to ``clk``. No phase relation is assumed.
    ``rst_n``     Asynchronous assertion, held low for at least three ``clk`` cycles. It resets
                  the AXI link too, so the mesh stop's AXI port must take this same ``rst_n`` as
-                 its ARESETn.
+                 its ARESETn. It also gates the three AXI valids directly.
    ``presetn``   The APB bridge's reset, held low for at least three ``pclk`` cycles.
    ============  ===============================================================================
 
-Either reset may be applied alone. After ``rst_n`` rises the block takes three
-``clk`` edges to leave reset and then 256 cycles to sweep its tags, and
-``trig_ready`` and every AXI valid stay low until the sweep ends. Nothing is
-outstanding on the AXI link when the sweep ends, because the mesh stop's
-port was reset by the same ``rst_n``. An APB access in that time ends at
-once with ``apb_pslverr``. A reset of the pclk domain alone leaves the clock
-domain and its traffic running. The Zaurak-TPF Interface, Section 8, gives
-the APB outcomes under each reset.
+Either reset may be applied alone. ``axi_arvalid``, ``axi_awvalid`` and
+``axi_wvalid`` fall with ``rst_n`` itself, within 477 ps of the pin. After
+``rst_n`` rises the block takes three ``clk`` edges to leave reset and then
+256 cycles to sweep its tags, and the three valids and ``trig_ready`` stay
+low until the sweep ends. Nothing is outstanding on the AXI link when the
+sweep ends, because the mesh stop's port was reset by the same ``rst_n``.
+An APB access in that time ends at once with ``apb_pslverr``. A reset of the
+pclk domain alone leaves the clock domain and its traffic running. The
+Zaurak-TPF Interface, Section 8, gives the APB outcomes under each reset.
 
 The clock reaches the registers through the block's own tree. Table 3 gives
 the mean clock arrival at the registers after the clock pin, measured on
@@ -147,13 +148,16 @@ for every group.
    APB            4 ns              5.97 ns           APB bridge, ``pclk``
    =============  ================  ================  ===========================================
 
-No path runs combinationally from an input to an output of the block, and
+The only path from an input to an output is ``rst_n`` to the three AXI
+valids, through one gate each, bounded at 477 ps inside the block.
 ``axi_rready`` and ``pf_valid`` come from flops. Table 5 gives how much of
 each inside budget the Liberty view of run 45 uses at the slow corner, for
 the worst port of each group. Each figure is the view's setup time or
 clock-to-output delay, read at 10 ps slews and a 10 fF load and moved to the
 mean clock arrival of Table 3. Ports tied to a constant or not read (71, the
 same as the sign-off configuration allows) have no arc and are left out.
+The view of run 45 was made from a netlist without the three gates, so it
+holds no arc from ``rst_n`` to the valids.
 
 .. table:: Table 5. Inside budgets used by the timing view (run 45, SS)
 

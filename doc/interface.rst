@@ -25,7 +25,8 @@ Table 1 gives the clocks, resets and scan ports.
    Port          Dir    Width  Clock  Meaning
    ============  =====  =====  =====  ==========================================================
    ``clk``       in     1             Block clock, 1.05 GHz (952 ps)
-   ``rst_n``     in     1      async  Clock-domain reset, active low, synchronized inside
+   ``rst_n``     in     1      async  Clock-domain reset, active low, synchronized inside. It
+                                      also gates the three AXI valids directly
    ``pclk``      in     1             APB clock, 100 MHz, asynchronous to ``clk``
    ``presetn``   in     1      async  pclk-domain reset, active low, synchronized inside
    ``scan_en``   in     1             1 in shift mode, held at 0 in func mode
@@ -200,14 +201,18 @@ Ordering rules
   held in the block's R input register belongs to a stream whose refill
   buffer is full, or is a row beat (ID 0) and the two-entry row landing is
   full. ``axi_bready`` is high out of reset.
-* Every valid is low while the clock domain is in reset or in the sweep, and
-  nothing is outstanding when the sweep ends, because the slave is reset by
-  ``rst_n`` too.
+* ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` fall combinationally
+  with ``rst_n`` and stay low until the sweep ends. Nothing is outstanding
+  when the sweep ends, because the slave is reset by ``rst_n`` too.
 * A row read of index r is not issued while an eviction to
   INDEX_BASE + 32 r has no write response.
-* A chunk read of line L is not issued while line L is in a staging buffer
-  or its log write has no write response (the committed-head rule of the
-  Specification, Section 11).
+* A chunk read of line L and the log write of line L are never outstanding
+  together (Specification, Section 11). The AW of the log write is not
+  presented from the AR of the read until the read's last beat has been
+  accepted, and the AR of the read is not presented from the AW of the write
+  until its write response has been accepted. A read requested before line L
+  opened can be accepted while L is in a staging buffer, and it then returns
+  the line as the memory held it before the write.
 * Beats of a chunk read whose stream has retired are accepted and discarded.
   ARID 1 + s is not issued for a new stream on engine s until every read of
   the retired one has returned its last beat.
@@ -383,7 +388,10 @@ Zaurak-TPF Temporal Prefetcher Specification.
                                        response returns.
    Victim choice                       Never a way with an occupied fill buffer, never the way held in the row
                                        register. No way left: counted in FILL_DROPS.
-   Log line and chunk read             A chunk read never passes the committed head (Section 11). A stream
+   Log line and chunk read             A chunk read of a line and its log write are never outstanding together.
+                                       No open line is requested (Section 11), and a log write waits while a
+                                       stream has its line granted and not landed. While a write waits, entries
+                                       that find staging full are dropped and counted in LOG_DROPS. A stream
                                        whose lines stay in staging waits and may retire.
    Log entry and busy staging buffer   The entry is dropped and counted in LOG_DROPS, the position does not
                                        advance, and the trigger's pointer is that position.
@@ -415,7 +423,8 @@ Zaurak-TPF Temporal Prefetcher Specification.
    Reads across IDs                    The order is free. Rows and chunks may return in any order against each
                                        other and against other streams.
    Writes and reads of one address     The block relies on no order between AR and AW except the two rules
-                                       above (eviction before row read, committed head before chunk read).
+                                       above (eviction before row read, and a chunk read and the log write of
+                                       one line never outstanding together).
    ==================================  =========================================================================
 
 APB crossing and resets
@@ -431,9 +440,10 @@ Table 11 gives the outcome of an APB access under each reset alone.
    ``rst_n`` alone, access in reset       An access that starts in reset or in the sweep ends at once with
                                           ``apb_pslverr`` = 1 and no effect.
    ``rst_n`` alone, during an access      Ends with ``apb_pslverr`` = 1 once the ready status falls, or normally
-                                          if its acknowledge was seen first. Either way the registers hold their
-                                          reset values after the reset. The clock domain ignores a request that
-                                          is still high when its reset ends.
+                                          if its acknowledge was seen first. A read that ends normally returns
+                                          the value the register held when the clock domain took the access.
+                                          Either way the registers hold their reset values after the reset. The
+                                          clock domain ignores a request that is still high when its reset ends.
    First access after ``rst_n``           Ends with ``apb_pslverr`` = 1 until the ready status reaches the pclk
                                           side, two ``pclk`` edges after the sweep ends, and completes normally
                                           after that.

@@ -466,11 +466,15 @@ beats, to LOG_BASE + 64L) is requested only when all of these hold:
 * a line slot is free, and it is then reserved for the line,
 * fewer than four line reads of the stream are outstanding,
 * eight cycles or more have passed since the stream's previous read handshake,
-* the line is committed (Section 11).
+* the line passes the committed-head rule (Section 11).
 
 Lines are requested in order L, L + 1, ... modulo R. Each line lands from the
 refill buffer one entry per cycle into its slot, and a line slot is free again
 when its eight entries have been read into the head entries or discarded.
+
+A line is outstanding for its stream from the grant of its request until its
+eighth entry has landed in the chunk, also while the engine drains. The log
+write of an outstanding line waits (Section 11).
 
 Head, skip and requests
 -----------------------
@@ -561,25 +565,38 @@ A buffer is written out once all 64 words are in: eight lines, each an AW
 with AWID 1 and AWLEN 1 to LOG_BASE + 64L and two W beats. The words are read
 one per cycle and packed four to a beat. The buffer can take entries again
 in the cycle after the last word of its eighth line has been read out. The
-write responses are not awaited, because the committed-head rule below keeps
-every stream off a line until its response has returned. A partly filled
+write responses are not awaited, because the committed-head rule keeps every
+new line request off a line until its response has returned. A partly filled
 buffer is never written out, so the last entries before an idle period stay
 in staging.
 
 The committed head H is the number of log lines whose write response has
 returned, modulo R. U is the number of lines from H up to and including the
-line that holds the next position, counted without wrapping. The two staging
-buffers, the line being handed to the AXI master and the master's 15
-outstanding write bursts bound U at 32. A stream requests line L only when
-(L - H) mod R is greater than U, so no chunk read passes the committed head,
-and the line after the one that holds the next position waits too.
+line that holds the next position, counted without wrapping, and these U
+lines are open. The two staging buffers, the line being handed to the AXI
+master and the master's 15 outstanding write bursts bound U at 32. A stream
+requests line L only when (L - H) mod R is greater than U, so it requests no
+open line. The line after the one that holds the next position is refused
+too, because the stream decides from values registered a cycle earlier. When
+U is R - 1 or more, every line waits.
 
-That line is held back because the stream decides from values registered a
-cycle earlier and its AR can then wait for arbitration and ``axi_arready``.
-The next position needs nine more logged triggers to reach the line after
-that, and triggers are two cycles apart, so an AR that is accepted within 15
-cycles of the request never reads an open line. When U is R - 1 or more,
-every line waits.
+A chunk read of line L and the log write of line L are never outstanding
+together, which gives the order at the AXI port stated in the Zaurak-TPF
+Interface, Section 3.2. The committed-head rule keeps a new chunk read off a
+line whose log write is outstanding. A read requested before its line opened
+can still be accepted while the line is in staging, so the log write waits
+for it.
+
+Each stream registers a hold flag, set while the appender's next line to
+write lies among the stream's outstanding lines (Section 9.2). These run
+from the stream's next line less its outstanding count to the line before
+its next line. The flags of all streams are ORed into the appender's request
+register, which holds beat 0 and with it the AW of the log write. The hold
+acts from the third cycle after a grant. A grant needs its line closed in the
+cycle before, and a line is written out more than 20 cycles after it opens,
+so no grant is missed. A held write waits only for reads already granted.
+While it waits the AXI master takes evictions, and staging goes on filling
+and drops entries as above (LOG_DROPS).
 
 AXI master
 ==========
@@ -620,9 +637,11 @@ Clocks
 ``clk`` clocks everything but ``tpf_apb``. ``pclk`` (100 MHz) is asynchronous
 to ``clk`` and clocks only ``tpf_apb`` and its half of the synchronizers. An
 APB access crosses by a four-phase request and acknowledge with two-flop
-synchronizers. Address and write data are held while the request is high, and
-read data while the acknowledge is high. The access protocol and the register
-map are given in the Zaurak-TPF Interface, Sections 5 and 6.
+synchronizers. Address and write data are held while the request is high.
+Read data and the error flag are loaded with the acknowledge and held until
+the clock domain takes the next access, also through a reset of the clock
+domain. The access protocol and the register map are given in the Zaurak-TPF
+Interface, Sections 5 and 6.
 
 Resets
 ------
@@ -634,21 +653,33 @@ reset from the third ``clk`` edge after ``rst_n`` falls to the third edge
 after it rises. The pclk side is in reset from the second ``pclk`` edge after
 ``presetn`` falls to the second edge after it rises.
 
-The registers that drive ``trig_ready``, ``pf_valid``, ``axi_awvalid``,
-``axi_wvalid``, ``axi_arvalid``, ``axi_rready`` and ``axi_bready`` are cleared
-from the second stage, one cycle ahead of the rest of the clock domain, and no
-logic follows them. Each of these ports is therefore low in every cycle in
-which the clock domain is in reset, and no port takes a transfer while the
-logic behind it is in reset. ``axi_rready`` and ``axi_bready`` rise in the
-first cycle after the reset.
+The registers that drive ``trig_ready``, ``pf_valid``, ``axi_rready`` and
+``axi_bready``, and the registers behind ``axi_arvalid``, ``axi_awvalid`` and
+``axi_wvalid``, are cleared from the second stage, one cycle ahead of the rest
+of the clock domain. No logic follows the first four. Each AXI valid register
+is followed by one AND gate with ``rst_n``, so the three valids fall with the
+pin, without waiting for a clock edge, and stay low until the sweep ends. Each
+of these ports is low in every cycle in which the clock domain is in reset,
+and no port takes a transfer while the logic behind it is in reset.
+``axi_rready`` and ``axi_bready`` rise in the first cycle after the reset.
 
 Every flop has a synchronous reset, because the ASAP7 scan flops have none,
-except the fill pipe, the pclk-side address and data hold registers, the
-pclk-side synchronizers of the acknowledge and of the ready status, and wide
-data registers qualified by a valid bit that is reset.
+except these:
+
+* the fill pipe,
+* the pclk-side address and data hold registers,
+* the pclk-side synchronizers of the acknowledge and of the ready status,
+* the read data and error registers of the acknowledge (``ack_rdata``,
+  ``ack_error``),
+* wide data registers qualified by a valid bit that is reset.
+
+``ack_rdata`` and ``ack_error`` load only when the clock domain takes an
+access and keep their value through a clock-domain reset, because the pclk
+side can still see the acknowledge for up to two ``pclk`` edges after the
+reset clears it.
 
 A reset of the clock domain alone clears every stream, queue, fill buffer,
-eviction entry, staging buffer, counter and register, sets the log position
+eviction entry, staging buffer, counter and APB register, sets the log position
 and committed head to zero, and then runs the 256-cycle sweep. The index
 table and log in DRAM keep their contents. The AXI link is reset with it,
 because the mesh stop's port takes ``rst_n`` as ARESETn. The pclk side stays
@@ -663,19 +694,20 @@ Table 9 gives what each port does while the logic behind it is in reset.
 
 .. table:: Table 9. Ports in reset
 
-   ================================================  =============  ==============================================
-   Ports                                             Reset          Value
-   ================================================  =============  ==============================================
-   ``trig_ready``                                    rst and sweep  0
-   ``pf_valid``                                      rst            0, with ``pf_addr`` and ``pf_tag`` undefined
-   ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``  rst and sweep  0
-   ``axi_rready``, ``axi_bready``                    rst            0
-   AXI address, data and ID outputs                  rst and sweep  Undefined (qualified by the valids)
-   ``apb_pready``, ``apb_pslverr``, ``apb_prdata``   prst           0 from the third ``pclk`` edge after
-                                                                    ``presetn`` falls
-   ``fill_out_ctrl``, ``fill_out_data``              any            Pass through, two cycles late
-   ``scan_out``                                      any            Chain outputs, no function in func mode
-   ================================================  =============  ==============================================
+   ================================================  ==========================  ==============================================
+   Ports                                             Reset                       Value
+   ================================================  ==========================  ==============================================
+   ``trig_ready``                                    rst and sweep               0
+   ``pf_valid``                                      rst                         0, with ``pf_addr`` and ``pf_tag`` undefined
+   ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``  From the fall of ``rst_n``  0
+                                                     to the end of the sweep
+   ``axi_rready``, ``axi_bready``                    rst                         0
+   AXI address, data and ID outputs                  rst and sweep               Undefined (qualified by the valids)
+   ``apb_pready``, ``apb_pslverr``, ``apb_prdata``   prst                        0 from the third ``pclk`` edge after
+                                                                                 ``presetn`` falls
+   ``fill_out_ctrl``, ``fill_out_data``              any                         Pass through, two cycles late
+   ``scan_out``                                      any                         Chain outputs, no function in func mode
+   ================================================  ==========================  ==============================================
 
 Modes
 -----
@@ -1062,22 +1094,25 @@ block after the 30 ps setup uncertainty.
 
 .. table:: Table 15. Port budgets
 
-   ===============  ==========  ================  ==========================================
+   ===============  ==========  ================  ============================================
    Group            External    Inside the block  Path inside
-   ===============  ==========  ================  ==========================================
+   ===============  ==========  ================  ============================================
    Trigger          380 ps      542 ps            Pin to input register and to its gate enable
    Prefetch         380 ps      542 ps            Output register to pin
-   AXI4             475 ps      447 ps            Registers at both ends, no pin-to-pin path
+   AXI4             475 ps      447 ps            Registers at both ends, and ``rst_n`` to the
+                                                  three valids through one gate (477 ps)
    Fill in          430 ps      492 ps            Pin to stage 1 and to its gate enable
    Fill out         430 ps      492 ps            Stage 2 to pin
    APB (10 ns)      4 ns        5.97 ns           Pin to pclk registers and back
-   ===============  ==========  ================  ==========================================
+   ===============  ==========  ================  ============================================
 
 The two gates enabled from ports (trigger input and fill stage 1) see their
 clock earlier than the registers behind them, so their enable paths have
-less than the table's share, by the gate's insertion delay and setup. No
-path runs combinationally from one port to another. Fill stage 1 to stage 2
-is a full 952 ps register path over about 200 um of M6.
+less than the table's share, by the gate's insertion delay and setup. The
+only path from one port to another is ``rst_n`` through the gates of the
+three AXI valids, bounded by one ``clk`` period less the AXI output budget.
+Fill stage 1 to stage 2 is a full 952 ps register path over about 200 um of
+M6.
 
 IR drop
 -------
