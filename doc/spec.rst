@@ -1169,11 +1169,11 @@ a leaf of its unit's branch at the depth of the unit's registers.
 Targets
 -------
 
-Table 15 gives the targets of the tree. The slew limit is sign-off's for
+Table 16 gives the targets of the tree. The slew limit is sign-off's for
 ASAP7. The skew limit counts every register and macro clock pin of ``clk``
 at each corner and is derived below.
 
-.. table:: Table 15. Clock tree targets
+.. table:: Table 16. Clock tree targets
 
    ==========================================  ==========  ==============================================
    Figure                                      Limit       Where it is judged
