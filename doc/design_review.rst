@@ -328,3 +328,76 @@ design covers these cases.
        880 ps of 952.
      - Low
      - The read is decided a cycle ahead and registered at the chunk.
+
+Review of the repaired rules
+============================
+
+Four rules changed with the repairs of the row landing, the victim choice,
+the chunk read against the log write and the reset behaviour of the AXI
+valids and the APB acknowledge. The changed specification and interface were
+reviewed by a reviewer who got only the requirements and those two
+documents. Table 4 gives the findings, D1 to D7, each with its fix. Each
+case was then simulated on the RTL outside the bench, and in each the RTL
+behaved as the fix states, so the fixes are to the documents.
+
+.. list-table:: Table 4. Findings on the repaired rules
+   :header-rows: 1
+   :widths: 8 34 9 31 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A stream retires with lines in flight, whose beats are discarded. If
+       a line stays outstanding until its entries land in the chunk, it
+       never stops, and the log write of that line waits for ever.
+     - High
+     - A line is outstanding until its eighth entry leaves the refill
+       buffer, written or discarded (Specification, Section 9.2).
+     - Simulation of the case outside the bench; no bench run
+   * - D2
+     - An urgent landing is written at the E3 of a trigger that hit
+       another row, or of a trigger with CTRL.learn 0. Two rows claim the
+       row register at one edge.
+     - Medium
+     - The trigger in cycle 3 counts as the newest. A hit keeps its own row,
+       and a trigger with learn 0 ends the update context (Section 7.3,
+       rule 4).
+     - Simulation of the case outside the bench; no bench run
+   * - D3
+     - A trigger in cycle 1 hits the row that an urgent landing gave to a
+       pending trigger P. Whether the row bypass applies was open.
+     - Medium
+     - P counts as a hit for the row bypass (Section 7.1).
+     - Simulation of the case outside the bench; test=landing_progress
+       reaches urgent landings
+   * - D4
+     - A pulse on rst_n across one clk edge leaves an AXI valid high after
+       the pin has risen.
+     - Medium
+     - None needed. The integration notes require rst_n low for at least
+       three clk cycles and free of glitches, and the valid flops clear by
+       the third edge.
+     - test=axi_reset_valid
+   * - D5
+     - An APB request raised from a stale ready status after rst_n falls
+       could be performed during the sweep behind an error.
+     - Medium
+     - None needed. The clock domain takes no access in reset or in the
+       sweep and ignores a request still high when its reset ends.
+     - Simulation of the case outside the bench; test=apb_reset_read
+   * - D6
+     - The interface's row on a landing and the triggers on its row left
+       out a cycle-3 update of the row that is dropped.
+     - Low
+     - The row lists it (Interface, Table 10).
+     - test=landing_progress
+   * - D7
+     - The cycle in which CTRL.learn is sampled for a trigger was not
+       stated.
+     - Low
+     - A trigger takes CTRL.learn in its cycle 1 (Specification, Section 3,
+       and Interface, Table 8).
+     - test=learn_gap

@@ -265,7 +265,8 @@ effect. A write completes with ``apb_prdata`` = 0.
    0x004   CTRL             [0]      learn          RW      1            1: triggers are logged and look up and update
                                                                          rows. 0: triggers are still accepted and
                                                                          matched against the streams, but not logged,
-                                                                         looked up or used for a row update
+                                                                         looked up or used for a row update. A
+                                                                         trigger takes the value in its cycle 1
    \                        [1]      prefetch       RW      1            1: a candidate match or a fill may start a
                                                                          stream. 0: no stream starts, fill start
                                                                          requests are discarded without a count, and
@@ -370,7 +371,8 @@ Zaurak-TPF Temporal Prefetcher Specification.
                                        buffer while the match unit still holds it (Section 7.3).
    Fill landing and row register       If the newest trigger that has passed its cycle 3 missed on the buffer
                                        or was pending on it, the landed row also enters the row register, and
-                                       the next trigger's update proceeds as for a hit.
+                                       the next trigger's update proceeds as for a hit. A trigger in cycle 3
+                                       at the landing edge counts as the newest.
    Row bypass                          A lookup of P's row (same set and way, P a hit) takes P's updated row
                                        at E3, whether that update was written or queued.
    Queue bypass                        A lookup or a victim read of a set and way with a queued update takes
@@ -381,16 +383,19 @@ Zaurak-TPF Temporal Prefetcher Specification.
                                        (ROW_HITS).
    Fill landing and triggers on        Waits for a trigger in cycle 2 and for a merge into its buffer up to
    its row                             the merging trigger's cycle 6. For its first 8 cycles at the head of the
-                                       row landing it also waits for cycle-1 and cycle-3 triggers on its
-                                       buffer, and after that those triggers hit the written row. Written at
-                                       most 14 cycles after it reaches the head (Section 7.3).
+                                       row landing it also waits for a cycle-1 lookup of its row, a cycle-3
+                                       trigger pending on its buffer and a cycle-3 trigger whose update of its
+                                       row is dropped. After that the lookup and the pending trigger hit the
+                                       written row, and a dropped update stays counted in UPDATE_DROPS.
+                                       Written at most 14 cycles after it reaches the head (Section 7.3).
    Eviction and read of one row        The row read waits in its fill buffer until the eviction's write
                                        response returns.
    Victim choice                       Never a way with an occupied fill buffer, never the way held in the row
                                        register. No way left: counted in FILL_DROPS.
    Log line and chunk read             A chunk read of a line and its log write are never outstanding together.
                                        No open line is requested (Section 11), and a log write waits while a
-                                       stream has its line granted and not landed. While a write waits, entries
+                                       stream has its line granted and its last entry not yet out of the
+                                       refill buffer, also while the stream drains. While a write waits, entries
                                        that find staging full are dropped and counted in LOG_DROPS. A stream
                                        whose lines stay in staging waits and may retire.
    Log entry and busy staging buffer   The entry is dropped and counted in LOG_DROPS, the position does not

@@ -94,6 +94,7 @@ and a tag macro is never read and written at one edge by two triggers.
 A trigger is compared with the candidates of earlier triggers only, because
 its own set is registered one edge before its match stage.
 
+A trigger is learned or not by the value of CTRL.learn in its cycle 1.
 When CTRL.learn is 0 a trigger is accepted and matched against the streams,
 but it is not logged, no tag or data macro is read for it and no row is
 updated. An update that P's row would have received from T is then dropped
@@ -281,7 +282,8 @@ trigger field equals sig(T).
 A lookup whose set and way match a queued update takes the queued row instead
 of the macro data (queue bypass). If T's row is P's row (same set and way, P
 a hit), T's row register takes P's updated row at E3 (row bypass). The row
-bypass applies whether P's update is written at E3 or queued.
+bypass applies whether P's update is written at E3 or queued. P counts as a
+hit also when an urgent landing made it one at its E3 (Section 7.3).
 
 Misses and fill buffers
 -----------------------
@@ -343,7 +345,10 @@ trigger after it.
 4. If the newest trigger that has passed its cycle 3 missed on this buffer
    or was pending on it, the written row is also loaded into the row
    register, so that the next trigger's update at its cycle 3 proceeds as
-   for a hit.
+   for a hit. A trigger in its cycle 3 at F counts as the newest. If it hit
+   another row, the row register takes that row instead, and its update of
+   the buffer's row has been dropped and counted. If it was accepted with
+   CTRL.learn = 0, the update context still ends at F (Section 3).
 5. The buffer is freed at F.
 
 A fill start after a stream hit of B would replay the history that the
@@ -473,8 +478,9 @@ refill buffer one entry per cycle into its slot, and a line slot is free again
 when its eight entries have been read into the head entries or discarded.
 
 A line is outstanding for its stream from the grant of its request until its
-eighth entry has landed in the chunk, also while the engine drains. The log
-write of an outstanding line waits (Section 11).
+eighth entry leaves the refill buffer, whether it is written into the chunk
+or, while the engine drains, discarded. The log write of an outstanding line
+waits (Section 11).
 
 Head, skip and requests
 -----------------------
