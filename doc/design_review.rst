@@ -336,9 +336,11 @@ Four rules changed with the repairs of the row landing, the victim choice,
 the chunk read against the log write and the reset behaviour of the AXI
 valids and the APB acknowledge. The changed specification and interface were
 reviewed by a reviewer who got only the requirements and those two
-documents. Table 4 gives the findings, D1 to D7, each with its fix. Each
-case was then simulated on the RTL outside the bench, and in each the RTL
-behaved as the fix states, so the fixes are to the documents.
+documents. Table 4 gives the findings, D1 to D7, each with its fix. Cases
+D1, D2, D3, D5 and D7 were then simulated on the RTL outside the bench, and
+in each the RTL behaved as the fix states, so those fixes are to the
+documents. D4 rests on the integration notes' reset pulse and was not
+simulated, and D6 is a wording fault.
 
 .. list-table:: Table 4. Findings on the repaired rules
    :header-rows: 1
