@@ -1305,6 +1305,8 @@ module tb_zaurak_tpf;
     presetn = 0;
     reset_models();
     u_memory.clear();
+    u_memory.r_errors_sent = 0;
+    u_memory.b_errors_sent = 0;
     credit_check = 1;
     strict_rows = 1;
     quiet_window = 0;

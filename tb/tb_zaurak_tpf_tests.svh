@@ -1403,6 +1403,8 @@
     u_memory.hold_b = 0;
     u_memory.hold_w = 0;
     u_memory.trap_w = 0;
+    u_memory.ready_percent = 100;
+    u_memory.hold_chunk_reads = 0;
     warm_history = 0;
   endtask
 
@@ -2126,23 +2128,23 @@
 
   task automatic run_test(string name);
     case (name)
-      "workload":        test_workload();
-      "partial":         test_partial();
-      "idle":            test_idle();
-      "reset_clk":       test_reset_clk();
-      "reset_apb":       test_reset_apb();
-      "registers":       test_registers();
-      "axi_stress":      test_axi_stress();
-      "fill_pipe":       test_fill_pipe();
-      "filter":          test_filter();
-      "row_hazards":     test_row_hazards();
-      "streams":         test_streams();
-      "slot0":           test_slot0();
-      "fill_merge":      test_fill_merge();
-      "fill_skip":       test_fill_skip();
-      "candidate_sets":  test_candidate_sets();
-      "stream_priority": test_stream_priority();
-      "stream_rate":     test_stream_rate();
-      default:           fail($sformatf("unknown test %s", name));
+      "workload":         test_workload();
+      "partial":          test_partial();
+      "idle":             test_idle();
+      "reset_clk":        test_reset_clk();
+      "reset_apb":        test_reset_apb();
+      "registers":        test_registers();
+      "axi_stress":       test_axi_stress();
+      "fill_pipe":        test_fill_pipe();
+      "filter":           test_filter();
+      "row_hazards":      test_row_hazards();
+      "streams":          test_streams();
+      "slot0":            test_slot0();
+      "fill_merge":       test_fill_merge();
+      "fill_skip":        test_fill_skip();
+      "candidate_sets":   test_candidate_sets();
+      "stream_priority":  test_stream_priority();
+      "stream_rate":      test_stream_rate();
+      default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask

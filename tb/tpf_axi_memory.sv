@@ -41,24 +41,26 @@ module tpf_axi_memory (
   // Settings, written by the testbench
   // ================================================================
 
-  int read_latency   = 100;
-  int read_jitter    = 0;
-  int write_latency  = 20;
-  int write_jitter   = 0;
-  int stall_percent  = 0;
-  bit reorder        = 0;
-  bit late_writes    = 0;
-  int r_errors       = 0;
-  int b_errors       = 0;
-  bit trap_w         = 0;
-  int trap_skip      = 0;
-  bit hold_b         = 0;
-  bit hold_w         = 0;
+  int read_latency     = 100;
+  int read_jitter      = 0;
+  int write_latency    = 20;
+  int write_jitter     = 0;
+  int stall_percent    = 0;
+  bit reorder          = 0;
+  bit late_writes      = 0;
+  int r_errors         = 0;
+  int b_errors         = 0;
+  bit trap_w           = 0;
+  int trap_skip        = 0;
+  bit hold_b           = 0;
+  bit hold_w           = 0;
+  int ready_percent    = 100;
+  bit hold_chunk_reads = 0;
 
-  bit trap_fired     = 0;
-  bit debug          = 0;
-  int r_errors_sent  = 0;
-  int b_errors_sent  = 0;
+  bit trap_fired       = 0;
+  bit debug            = 0;
+  int r_errors_sent    = 0;
+  int b_errors_sent    = 0;
 
   // ================================================================
   // State
@@ -91,6 +93,10 @@ module tpf_axi_memory (
   longint cycle;
   longint order_count;
   bit     w_trapped;
+  logic   ar_open;
+
+  // A held chunk read waits at ARREADY while row reads still pass
+  assign arready = ar_open && !(hold_chunk_reads && arid != 4'd0);
 
   function automatic logic [255:0] read_beat(logic [51:0] addr);
     return storage.exists(addr[51:5]) ? storage[addr[51:5]] : '0;
@@ -171,6 +177,11 @@ module tpf_axi_memory (
     return stall_percent > 0 && $urandom_range(99) < stall_percent;
   endfunction
 
+  // AR, AW and W ready in ready_percent of the cycles
+  function automatic bit address_ready();
+    return ready_percent >= 100 || $urandom_range(99) < ready_percent;
+  endfunction
+
   // ================================================================
   // Channels
   // ================================================================
@@ -189,7 +200,7 @@ module tpf_axi_memory (
       w_trapped = 0;
       awready <= 0;
       wready <= 0;
-      arready <= 0;
+      ar_open <= 0;
       rvalid <= 0;
       bvalid <= 0;
       rlast <= 0;
@@ -206,7 +217,7 @@ module tpf_axi_memory (
         b.order = order_count++;
         reads.push_back(b);
       end
-      arready <= !stall();
+      ar_open <= !stall() && address_ready();
 
       // Read data
       if (rvalid && rready) begin
@@ -247,7 +258,7 @@ module tpf_axi_memory (
         b.order = order_count++;
         writes_open.push_back(b);
       end
-      awready <= !stall();
+      awready <= !stall() && address_ready();
 
       // Write data
       if (wvalid && wready) begin
@@ -273,7 +284,7 @@ module tpf_axi_memory (
         responses.push_back(w);
         void'(writes_open.pop_front());
       end
-      wready <= !w_trapped && !hold_w && !stall();
+      wready <= !w_trapped && !hold_w && !stall() && address_ready();
 
       // Write response, applied here when writes land late
       if (bvalid && bready) begin
@@ -304,7 +315,7 @@ module tpf_axi_memory (
     order_count = 0;
     awready = 0;
     wready = 0;
-    arready = 0;
+    ar_open = 0;
     rvalid = 0;
     bvalid = 0;
     rid = 0;
