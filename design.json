@@ -39,9 +39,9 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=reset_clk",
-                 "+test=reset_apb", "+test=registers", "+test=axi_stress", "+test=fill_pipe,fill_skip",
-                 "+test=filter,candidate_sets", "+test=row_hazards,fill_merge", "+test=streams,stream_priority",
-                 "+test=slot0"]
+                 "+test=reset_apb", "+test=registers", "+test=axi_stress",
+                 "+test=fill_pipe,fill_skip", "+test=filter,candidate_sets,chunk_hold", "+test=row_hazards,fill_merge",
+                 "+test=streams,stream_priority", "+test=slot0"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tpf_model_pkg.sv",

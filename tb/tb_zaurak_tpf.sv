@@ -247,6 +247,7 @@ module tb_zaurak_tpf;
     watch_triggers();
     watch_prefetches();
     watch_prefetch_port();
+    watch_log_order();
     watch_memory_port();
     watch_fill_bus();
   end
@@ -490,14 +491,10 @@ module tb_zaurak_tpf;
   int     fill_pending = 0;
   longint age_count = 0;
   int     age_bank = 0;
-  longint count_lag [2];
 
   bit trig_taken_before = 0;
 
   task automatic watch_triggers();
-    count_lag[1] = count_lag[0];
-    count_lag[0] = log_model.count;
-
     // Out of the sweep trig_ready is low only in the cycle after a handshake
     if (rst_n && seen_ready && cycle != first_ready_cycle && trig_ready !== !trig_taken_before) begin
       fail($sformatf("trig_ready %b %s a handshake", trig_ready, trig_taken_before ? "in the cycle after" : "without"));
@@ -682,8 +679,6 @@ module tb_zaurak_tpf;
   address_t     aw_open [$];
   logic [255:0] w_beats [$];
   logic [51:0]  evictions_pending [$];
-  longint       log_pending [$];
-  longint       committed_lines;
   row_t         row_fetched [logic [51:0]];
   logic [51:0]  row_read_order [$];
   int           line_generation [longint];
@@ -701,8 +696,6 @@ module tb_zaurak_tpf;
     aw_open.delete();
     w_beats.delete();
     evictions_pending.delete();
-    log_pending.delete();
-    committed_lines = 0;
     row_fetched.delete();
     row_read_order.delete();
     line_generation.delete();
@@ -748,7 +741,6 @@ module tb_zaurak_tpf;
           end
         end
       end
-      log_pending.push_back(line_number);
       log_lines_written++;
       if (open_entries.size() == 0) check_deferred_rows();
     end else begin
@@ -828,10 +820,6 @@ module tb_zaurak_tpf;
       end
 
       if (axi_bvalid && axi_bready) begin
-        if (axi_bid == 4'd1 && log_pending.size() > 0) begin
-          committed_lines++;
-          void'(log_pending.pop_front());
-        end
         if (axi_bid == 4'd0 && evictions_pending.size() > 0) void'(evictions_pending.pop_front());
       end
 
@@ -863,28 +851,83 @@ module tb_zaurak_tpf;
           end
           if (address_in_flight(axi_araddr, 1)) fail($sformatf("row read at %0h while its eviction awaits its write response", axi_araddr));
         end else begin
-          longint line_number;
           offset = axi_araddr - regs.log_base();
-          line_number = longint'(offset >> 6);
           chunk_read_count++;
-          if (axi_araddr < regs.log_base() || line_number >= (log_model.ring() >> 3)) begin
+          if (axi_araddr < regs.log_base() || longint'(offset >> 6) >= (log_model.ring() >> 3)) begin
             fail($sformatf("chunk read at %0h outside the log", axi_araddr));
-          end else begin
-            longint lines;
-            longint head_line;
-            lines = log_model.ring() >> 3;
-            head_line = count_lag[1] >> 3;
-            for (longint a = committed_lines; a <= head_line; a++) begin
-              if (a % lines == line_number) begin
-                fail($sformatf("stream %0d read log line %0d, which is in staging or awaits its write response (%0d lines committed, next position %0d)",
-                               axi_arid - 1, line_number, committed_lines, count_lag[1]));
-                break;
-              end
-            end
           end
         end
       end
     end
+  endtask
+
+  // ================================================================
+  // Log line ordering
+  // ================================================================
+
+  // A chunk read is open from the first cycle its AR is presented to its
+  // last R beat, and a log write from its AW to its write response. A
+  // response in the sampled cycle still counts as open, because the block
+  // decided on that cycle's valids without it.
+  logic [51:0]  chunk_reads_taken [16][$];
+  logic [51:0]  log_writes_taken [$];
+  logic [255:0] chunk_first_beat [16];
+  bit           order_reported [logic [52:0]];
+  bit           replay_as_read = 0;
+  longint       replay_lap = 0;
+
+  function automatic longint log_line_of(logic [51:0] addr);
+    return longint'((addr - regs.log_base()) >> 6);
+  endfunction
+
+  // Entries of a chunk as read stand at the earlier lap's positions, so
+  // the chain follows what memory held when the read was taken
+  function automatic void note_chunk(logic [51:0] addr, log_line_t data);
+    for (int j = 0; j < 8; j++) begin
+      log_model.preload(replay_lap + 8 * log_line_of(addr) + j, data[64 * j +: 46], data[64 * j + 46]);
+    end
+  endfunction
+
+  task automatic watch_log_order();
+    if (!rst_n) begin
+      for (int i = 0; i < 16; i++) chunk_reads_taken[i].delete();
+      log_writes_taken.delete();
+      order_reported.delete();
+      return;
+    end
+
+    if (axi_arvalid === 1'b1 && axi_arid != 4'd0) begin
+      bit open;
+      open = axi_awvalid === 1'b1 && axi_awid == 4'd1 && axi_awaddr == axi_araddr;
+      foreach (log_writes_taken[i]) if (log_writes_taken[i] == axi_araddr) open = 1;
+      if (open && !order_reported.exists({1'b0, axi_araddr})) begin
+        fail($sformatf("chunk read of log line %0d presented while its log write has no write response", log_line_of(axi_araddr)));
+        order_reported[{1'b0, axi_araddr}] = 1;
+      end
+    end
+    if (axi_awvalid === 1'b1 && axi_awid == 4'd1) begin
+      bit open;
+      open = axi_arvalid === 1'b1 && axi_arid != 4'd0 && axi_araddr == axi_awaddr;
+      for (int id = 1; id < 16; id++) begin
+        for (int i = 0; i < chunk_reads_taken[id].size(); i++) if (chunk_reads_taken[id][i] == axi_awaddr) open = 1;
+      end
+      if (open && !order_reported.exists({1'b1, axi_awaddr})) begin
+        fail($sformatf("log write of line %0d presented while a chunk read of it is open", log_line_of(axi_awaddr)));
+        order_reported[{1'b1, axi_awaddr}] = 1;
+      end
+    end
+
+    if (axi_arvalid && axi_arready && axi_arid != 4'd0) chunk_reads_taken[axi_arid].push_back(axi_araddr);
+    if (axi_rvalid && axi_rready && axi_rid != 4'd0 && chunk_reads_taken[axi_rid].size() > 0) begin
+      if (!axi_rlast) begin
+        chunk_first_beat[axi_rid] = axi_rdata;
+      end else begin
+        if (replay_as_read) note_chunk(chunk_reads_taken[axi_rid][0], {axi_rdata, chunk_first_beat[axi_rid]});
+        void'(chunk_reads_taken[axi_rid].pop_front());
+      end
+    end
+    if (axi_awvalid && axi_awready && axi_awid == 4'd1) log_writes_taken.push_back(axi_awaddr);
+    if (axi_bvalid && axi_bready && axi_bid == 4'd1 && log_writes_taken.size() > 0) void'(log_writes_taken.pop_front());
   endtask
 
   // ================================================================
@@ -1316,6 +1359,7 @@ module tb_zaurak_tpf;
     lone_open = 0;
     window_open = 0;
     rate_open = 0;
+    replay_as_read = 0;
     for (int k = 0; k < preloaded; k++) preload_stream(k);
     idle(8);
     @(negedge pclk);

@@ -2123,6 +2123,74 @@
   endtask
 
   // ================================================================
+  // Chunk read held at ARREADY
+  // ================================================================
+
+  // A stream starts on line 3 of an earlier lap while the log position is
+  // in line 0, and the slave holds its chunk read while the staging buffer
+  // that holds line 3 fills and is written out. The stream replays what
+  // memory held when each read was taken.
+  task automatic test_chunk_hold();
+    line_t earlier [$];
+    line_t x;
+    int tag;
+    int waited;
+    memory_defaults();
+    power_on();
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_LOG_SIZE, 12);
+    reg_write(REG_RETIRE, 65535);
+    clear_log(12);
+    replay_lap = -(longint'(1) << 12);
+    for (int i = 0; i < 200; i++) begin
+      earlier.push_back(spare_address());
+      log_model.preload(replay_lap + 24 + i, earlier[i], 0);
+      u_memory.poke_entry(regs.log_base() + 52'((24 + i) * 8), log_entry(earlier[i], 0));
+    end
+    x = owner_address();
+    place_row(x, make_row(signature(x), '{signature(earlier[0])}, '{24}));
+    reg_write(REG_CTRL, 32'h3);
+    replay_as_read = 1;
+    u_memory.hold_chunk_reads = 1;
+
+    send_trigger(x);
+    send_trigger(earlier[0]);
+    waited = 0;
+    while (!(axi_arvalid === 1'b1 && axi_arid != 4'd0) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 400) fail("no chunk read presented after the pair");
+    else if (log_line_of(axi_araddr) != 3) fail($sformatf("first chunk read of the fill start is line %0d, expected 3", log_line_of(axi_araddr)));
+
+    // Into line 5, then on until staging buffer 0 is written out
+    repeat (40) send_trigger(spare_address());
+    repeat (30) send_trigger(spare_address());
+    idle(300);
+    u_memory.hold_chunk_reads = 0;
+
+    wait_new_chain(0, 1000, tag);
+    if (tag < 0) begin
+      fail("no prefetch from the held stream after ARREADY rose");
+      return;
+    end
+
+    // The next staging buffer goes out, so the stream can run to its credit
+    pad_spare();
+    waited = 0;
+    while (issued[tag] < regs.distance() && waited < 1500) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (issued[tag] < regs.distance()) fail($sformatf("stream issued %0d prefetches after its lines were written, expected %0d", issued[tag], regs.distance()));
+    $display("chunk_hold: stream %0d began at log position %0d and issued %0d prefetches", tag,
+             (chain_first_position[tag] < 0) ? chain_first_position[tag] - replay_lap : chain_first_position[tag], issued[tag]);
+    wait_quiet(300, 3000);
+    replay_as_read = 0;
+    check_counters();
+  endtask
+
+  // ================================================================
   // Dispatch
   // ================================================================
 
@@ -2145,6 +2213,7 @@
       "candidate_sets":   test_candidate_sets();
       "stream_priority":  test_stream_priority();
       "stream_rate":      test_stream_rate();
+      "chunk_hold":       test_chunk_hold();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
