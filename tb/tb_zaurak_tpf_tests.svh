@@ -2123,6 +2123,58 @@
   endtask
 
   // ================================================================
+  // Reset during an APB read
+  // ================================================================
+
+  // rst_n falls 16 to 36 ns into the access phase of a read and rises
+  // three clk cycles later. The read ends with pslverr or with the
+  // register's value, never with other data.
+  task automatic test_apb_reset_read();
+    logic [11:0] targets [2] = '{REG_DISTANCE, REG_ID};
+    logic [31:0] values [2] = '{32'd5, ID_VALUE};
+    int normal_ends;
+    int error_ends;
+    memory_defaults();
+    power_on();
+    normal_ends = 0;
+    error_ends = 0;
+    foreach (targets[t]) begin
+      for (int delay = 16; delay <= 36; delay++) begin
+        logic [31:0] data;
+        logic        slverr;
+        int          length;
+        reg_write(REG_DISTANCE, 5);
+        fork
+          apb_access(0, targets[t], 0, data, slverr, length);
+          begin
+            @(posedge apb_penable);
+            @(posedge pclk);
+            #(delay);
+            rst_n = 0;
+            reset_models();
+            repeat (3) @(negedge clk);
+            rst_n = 1;
+          end
+        join
+        if (length < 0) begin
+          fail($sformatf("read of %03h with rst_n falling %0d ns into the access did not complete", targets[t], delay));
+        end else if (slverr === 1'b1) begin
+          error_ends++;
+        end else if (slverr === 1'b0 && data === values[t]) begin
+          normal_ends++;
+        end else begin
+          fail($sformatf("read of %03h with rst_n falling %0d ns into the access ended with pslverr %b and data %08h, expected pslverr or %08h",
+                         targets[t], delay, slverr, data, values[t]));
+        end
+        wait_ready();
+      end
+    end
+    $display("apb_reset_read: %0d reads ended normally and %0d with pslverr", normal_ends, error_ends);
+    reg_expect(REG_DISTANCE, 16, " after the resets");
+    check_counters();
+  endtask
+
+  // ================================================================
   // Chunk read held at ARREADY
   // ================================================================
 
@@ -2213,6 +2265,7 @@
       "candidate_sets":   test_candidate_sets();
       "stream_priority":  test_stream_priority();
       "stream_rate":      test_stream_rate();
+      "apb_reset_read":   test_apb_reset_read();
       "chunk_hold":       test_chunk_hold();
       default:            fail($sformatf("unknown test %s", name));
     endcase
