@@ -2175,6 +2175,83 @@
   endtask
 
   // ================================================================
+  // Landing under a steady trigger pattern
+  // ================================================================
+
+  // One line that keeps missing while its row is in flight, alternating
+  // with confirmations of a running stream, at the full trigger rate. The
+  // row landing must drain, so R stays open and the stream keeps issuing.
+  task automatic test_landing_progress();
+    line_t history [$];
+    line_t x;
+    int tag;
+    longint start;
+    longint triggers_before;
+    longint last_seen;
+    int rready_low;
+    int longest_low;
+    longint longest_gap;
+    bit pattern_done;
+    memory_defaults();
+    u_memory.read_latency = 20;
+    u_memory.read_jitter = 40;
+    power_on();
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_INDEX_SIZE, 14);
+    reg_write(REG_LOG_SIZE, 14);
+    reg_write(REG_RETIRE, 4096);
+    clear_log(14);
+    for (int i = 0; i < 400; i++) begin
+      history.push_back(spare_address());
+      place_entry(4096 + i, history[i]);
+    end
+    place_row(history[0], make_row(signature(history[0]), '{signature(history[1])}, '{4097}));
+    x = owner_address();
+    reg_write(REG_CTRL, 32'h3);
+
+    send_trigger(history[0]);
+    send_trigger(history[1]);
+    wait_chain(history[2], 800, tag);
+    if (tag < 0) begin
+      fail("stream of the placed history did not start");
+      return;
+    end
+
+    // X alternates with the stream's next line, a trigger every two cycles
+    start = cycle;
+    triggers_before = trig_count;
+    pattern_done = 0;
+    rready_low = 0;
+    longest_low = 0;
+    longest_gap = 0;
+    last_seen = cycle;
+    fork
+      begin
+        while (cycle < start + 1200) begin
+          send_trigger(x);
+          if (lookahead[tag].size() > 0) send_trigger(lookahead[tag][0], 1);
+          else send_trigger(spare_address());
+        end
+        pattern_done = 1;
+      end
+      while (!pattern_done) begin
+        @(negedge clk);
+        rready_low = (axi_rready === 1'b1) ? 0 : rready_low + 1;
+        if (rready_low > longest_low) longest_low = rready_low;
+        if (last_prefetch[tag] > last_seen) last_seen = last_prefetch[tag];
+        if (cycle - last_seen > longest_gap) longest_gap = cycle - last_seen;
+      end
+    join
+    $display("landing_progress: %0d triggers in %0d cycles, rready low for at most %0d cycles in a row, longest stream gap %0d",
+             trig_count - triggers_before, cycle - start, longest_low, longest_gap);
+    if (longest_low > 64) fail($sformatf("axi_rready low for %0d cycles in a row under the trigger pattern", longest_low));
+    if (longest_gap > 200) fail($sformatf("stream %0d issued nothing for %0d cycles under the trigger pattern", tag, longest_gap));
+    if ((trig_count - triggers_before) * 2 < cycle - start - 2) fail($sformatf("%0d triggers taken in %0d cycles at the full rate", trig_count - triggers_before, cycle - start));
+    wait_quiet(300, 4000);
+    check_counters();
+  endtask
+
+  // ================================================================
   // Chunk read held at ARREADY
   // ================================================================
 
@@ -2266,6 +2343,7 @@
       "stream_priority":  test_stream_priority();
       "stream_rate":      test_stream_rate();
       "apb_reset_read":   test_apb_reset_read();
+      "landing_progress": test_landing_progress();
       "chunk_hold":       test_chunk_hold();
       default:            fail($sformatf("unknown test %s", name));
     endcase
