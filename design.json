@@ -38,7 +38,7 @@
     "data": [],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=reset_clk",
+    "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=reset_clk,axi_reset_valid",
                  "+test=reset_apb,apb_reset_read", "+test=registers", "+test=axi_stress,landing_progress",
                  "+test=fill_pipe,fill_skip", "+test=filter,candidate_sets,chunk_hold", "+test=row_hazards,fill_merge",
                  "+test=streams,stream_priority", "+test=slot0"]

@@ -300,6 +300,31 @@ module tb_zaurak_tpf;
     if (!rst_n && cycle - fall_cycle >= 2) powered = 1;
   endtask
 
+  // AXI valids from the fall of rst_n to the third edge after its rise,
+  // checked just after the fall and at every rise of a valid, so that a
+  // valid that follows the pin late is seen between edges too. Armed by
+  // run axi_reset_valid.
+  bit reset_valid_check = 0;
+  bit valid_reset_window = 0;
+
+  always @(negedge rst_n) begin
+    if (reset_valid_check && powered) begin
+      valid_reset_window = 1;
+      #0.001;
+      if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) begin
+        fail($sformatf("AXI valids ar %b aw %b w %b just after rst_n fell at %0.3f ns", axi_arvalid, axi_awvalid, axi_wvalid, $realtime - 0.001));
+      end
+    end
+  end
+
+  always @(posedge axi_arvalid or posedge axi_awvalid or posedge axi_wvalid) begin
+    if (valid_reset_window) fail($sformatf("AXI valid rose at %0.3f ns in reset (ar %b aw %b w %b)", $realtime, axi_arvalid, axi_awvalid, axi_wvalid));
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && cycle - rise_cycle >= 3) valid_reset_window = 0;
+  end
+
   // ================================================================
   // Log staging model
   // ================================================================
@@ -1360,6 +1385,7 @@ module tb_zaurak_tpf;
     window_open = 0;
     rate_open = 0;
     replay_as_read = 0;
+    reset_valid_check = 0;
     for (int k = 0; k < preloaded; k++) preload_stream(k);
     idle(8);
     @(negedge pclk);

@@ -2252,6 +2252,58 @@
   endtask
 
   // ================================================================
+  // AXI valids at the fall of rst_n
+  // ================================================================
+
+  // Slow AR, AW and W ready keep valids waiting. rst_n falls between
+  // edges while the chosen valid is high, in turn on each channel.
+  task automatic test_axi_reset_valid();
+    string names [3] = '{"arvalid", "awvalid", "wvalid"};
+    bit traffic_done;
+    memory_defaults();
+    power_on();
+    reset_valid_check = 1;
+    for (int round = 0; round < 9; round++) begin
+      int channel;
+      bit found;
+      channel = round % 3;
+      u_memory.ready_percent = 10;
+      traffic_done = 0;
+      found = 0;
+      fork
+        begin
+          for (int i = 0; i < 300 && !abort_triggers; i++) send_trigger(misc_address());
+          traffic_done = 1;
+        end
+      join_none
+      while (!found && !traffic_done) begin
+        @(negedge clk);
+        case (channel)
+          0:       found = axi_arvalid === 1'b1;
+          1:       found = axi_awvalid === 1'b1;
+          default: found = axi_wvalid === 1'b1;
+        endcase
+      end
+      if (!found) fail($sformatf("%s never high in 300 triggers", names[channel]));
+      abort_triggers = 1;
+      #(period_ns * (0.1 + 0.3 * $urandom_range(100) / 100.0));
+      rst_n = 0;
+      reset_models();
+      wait (traffic_done);
+      idle(4);
+      abort_triggers = 0;
+      u_memory.ready_percent = 100;
+      rst_n = 1;
+      wait_ready();
+    end
+    reset_valid_check = 0;
+    repeat (100) send_trigger(misc_address());
+    pad_log();
+    wait_quiet(300, 3000);
+    check_counters();
+  endtask
+
+  // ================================================================
   // Chunk read held at ARREADY
   // ================================================================
 
@@ -2344,6 +2396,7 @@
       "stream_rate":      test_stream_rate();
       "apb_reset_read":   test_apb_reset_read();
       "landing_progress": test_landing_progress();
+      "axi_reset_valid":  test_axi_reset_valid();
       "chunk_hold":       test_chunk_hold();
       default:            fail($sformatf("unknown test %s", name));
     endcase
