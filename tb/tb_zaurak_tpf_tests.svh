@@ -2372,6 +2372,53 @@
   endtask
 
   // ================================================================
+  // Victim choice beside the row register
+  // ================================================================
+
+  // Four rows fill set S and leave the victim counter at way 0. Each round
+  // hits the row in the counter's way, whose row the next trigger updates,
+  // and then misses with a new row, which must take the next way.
+  task automatic test_victim_choice();
+    line_t ways [4];
+    int set;
+    memory_defaults();
+    power_on();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_RETIRE, 65535);
+    set = 77;
+    for (int w = 0; w < 4; w++) begin
+      ways[w] = fresh_address(set, 1000 + w);
+      send_trigger(ways[w]);
+      idle(300);
+    end
+    for (int round = 0; round < 4; round++) begin
+      line_t newcomer;
+      longint reads_before;
+      longint evictions_before;
+      int expected;
+      int evicted;
+      reads_before = row_reads_of(ways[round]);
+      send_trigger(ways[round]);
+      idle(300);
+      if (row_reads_of(ways[round]) != reads_before) fail($sformatf("round %0d: row of way %0d read again, expected a hit", round, round));
+      newcomer = fresh_address(set, 1010 + round);
+      evictions_before = eviction_count;
+      send_trigger(newcomer);
+      idle(300);
+      expected = (round + 1) % 4;
+      evicted = -1;
+      foreach (ways[w]) if (last_eviction_addr == row_address(ways[w])) evicted = w;
+      if (eviction_count != evictions_before + 1) begin
+        fail($sformatf("round %0d: %0d evictions for one miss in a full set", round, eviction_count - evictions_before));
+      end else if (evicted != expected) begin
+        fail($sformatf("round %0d: miss after a hit on way %0d evicted way %0d, expected way %0d", round, round, evicted, expected));
+      end
+      ways[(evicted >= 0) ? evicted : expected] = newcomer;
+    end
+    check_counters();
+  endtask
+
+  // ================================================================
   // Dispatch
   // ================================================================
 
@@ -2398,6 +2445,7 @@
       "landing_progress": test_landing_progress();
       "axi_reset_valid":  test_axi_reset_valid();
       "chunk_hold":       test_chunk_hold();
+      "victim_choice":    test_victim_choice();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
