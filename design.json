@@ -40,8 +40,9 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=reset_clk,axi_reset_valid",
                  "+test=reset_apb,apb_reset_read", "+test=registers", "+test=axi_stress,landing_progress",
-                 "+test=fill_pipe,fill_skip", "+test=filter,candidate_sets,chunk_hold", "+test=row_hazards,fill_merge,victim_choice",
-                 "+test=streams,stream_priority", "+test=slot0"]
+                 "+test=fill_pipe,fill_skip", "+test=filter,candidate_sets,chunk_hold",
+                 "+test=row_hazards,fill_merge,victim_choice,learn_gap", "+test=streams,stream_priority",
+                 "+test=slot0"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tpf_model_pkg.sv",

@@ -2419,6 +2419,88 @@
   endtask
 
   // ================================================================
+  // Update after unlearned triggers
+  // ================================================================
+
+  // Triggers with CTRL.learn 0 between P and T. T's successor must not
+  // reach P's row, whether P missed or hit.
+  task automatic evict_row(line_t a, int tag_base);
+    int set;
+    set = int'(row_set(row_index(a, regs.index_size())));
+    evicted_rows.delete(row_address(a));
+    for (int i = 0; i < 8 && !evicted_rows.exists(row_address(a)); i++) begin
+      send_trigger(fresh_address(set, tag_base + i));
+      idle(40);
+    end
+    idle(200);
+  endtask
+
+  task automatic learn_gap(line_t t);
+    reg_write(REG_CTRL, 32'h2);
+    repeat (3) begin
+      send_trigger(spare_address());
+      idle(5);
+    end
+    reg_write(REG_CTRL, 32'h3);
+    send_trigger(t);
+    idle(300);
+  endtask
+
+  function automatic bit holds_successor(row_t row, line_t a);
+    for (int j = 0; j < 4; j++) if (!row_succ_empty(row, j) && row_succ_sig(row, j) == signature(a)) return 1;
+    return 0;
+  endfunction
+
+  task automatic test_learn_gap();
+    line_t a;
+    line_t p;
+    line_t q;
+    line_t t;
+    row_t placed;
+    memory_defaults();
+    power_on();
+    reg_write(REG_RETIRE, 65535);
+
+    // P misses and its row lands before the gap
+    a = spare_address();
+    p = owner_address();
+    t = spare_address();
+    placed = '0;
+    placed[31:0] = signature(p);
+    place_row(p, placed);
+    send_trigger(a);
+    idle(300);
+    send_trigger(p);
+    idle(300);
+    learn_gap(t);
+    evict_row(p, 3000);
+    if (!evicted_rows.exists(row_address(p))) fail("row of P not written back after eight misses in its set");
+    else if (evicted_rows[row_address(p)] !== placed) begin
+      fail($sformatf("row of P written back as %064h, expected it unchanged as %064h%s", evicted_rows[row_address(p)], placed,
+                     holds_successor(evicted_rows[row_address(p)], t) ? ", it holds T" : ""));
+    end
+
+    // P hits, its row holding Q from an earlier pass
+    p = owner_address();
+    q = spare_address();
+    t = spare_address();
+    send_trigger(p);
+    idle(300);
+    send_trigger(q);
+    idle(300);
+    send_trigger(p);
+    idle(300);
+    learn_gap(t);
+    evict_row(p, 3100);
+    if (!evicted_rows.exists(row_address(p))) fail("row of hit P not written back after eight misses in its set");
+    else if (holds_successor(evicted_rows[row_address(p)], t)) fail("row of hit P written back with T as a successor after unlearned triggers");
+    else if (!holds_successor(evicted_rows[row_address(p)], q)) fail("row of hit P written back without Q, its learned successor");
+    pad_spare();
+    wait_quiet(300, 3000);
+    check_counters();
+  endtask
+
+  // ================================================================
   // Dispatch
   // ================================================================
 
@@ -2446,6 +2528,7 @@
       "axi_reset_valid":  test_axi_reset_valid();
       "chunk_hold":       test_chunk_hold();
       "victim_choice":    test_victim_choice();
+      "learn_gap":        test_learn_gap();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
