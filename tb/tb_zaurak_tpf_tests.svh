@@ -2126,9 +2126,9 @@
   // Reset during an APB read
   // ================================================================
 
-  // rst_n falls 16 to 36 ns into the access phase of a read and rises
-  // three clk cycles later. The read ends with pslverr or with the
-  // register's value, never with other data.
+  // rst_n falls 0 to 36 ns into the access phase of a read and rises
+  // three clk cycles later, so that both outcomes occur. The read ends
+  // with pslverr or with the register's value, never with other data.
   task automatic test_apb_reset_read();
     logic [11:0] targets [2] = '{REG_DISTANCE, REG_ID};
     logic [31:0] values [2] = '{32'd5, ID_VALUE};
@@ -2139,7 +2139,7 @@
     normal_ends = 0;
     error_ends = 0;
     foreach (targets[t]) begin
-      for (int delay = 16; delay <= 36; delay++) begin
+      for (int delay = 0; delay <= 36; delay++) begin
         logic [31:0] data;
         logic        slverr;
         int          length;
