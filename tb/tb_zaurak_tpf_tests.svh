@@ -2143,7 +2143,7 @@
         logic [31:0] data;
         logic        slverr;
         int          length;
-        reg_write(REG_DISTANCE, 5);
+        if (targets[t] == REG_DISTANCE) reg_write(REG_DISTANCE, 5);
         fork
           apb_access(0, targets[t], 0, data, slverr, length);
           begin
