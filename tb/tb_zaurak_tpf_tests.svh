@@ -2307,15 +2307,19 @@
   // Chunk read held at ARREADY
   // ================================================================
 
-  // A stream starts on line 3 of an earlier lap while the log position is
-  // in line 0, and the slave holds its chunk read while the staging buffer
-  // that holds line 3 fills and is written out. The stream replays what
-  // memory held when each read was taken.
+  // Streams replay lines of an earlier lap. The first reads line 15 with
+  // nothing held and must replay that lap. The second starts on line 3
+  // while the log position is in line 0, and the slave holds its chunk
+  // read while the staging buffer that holds line 3 fills and is written
+  // out. Each stream replays what memory held when its reads were taken.
   task automatic test_chunk_hold();
     line_t earlier [$];
     line_t x;
+    line_t early_owner;
+    int early_tag;
     int tag;
     int waited;
+    longint chains_before;
     memory_defaults();
     power_on();
     reg_write(REG_CTRL, 32'h0);
@@ -2328,12 +2332,35 @@
       log_model.preload(replay_lap + 24 + i, earlier[i], 0);
       u_memory.poke_entry(regs.log_base() + 52'((24 + i) * 8), log_entry(earlier[i], 0));
     end
+    early_owner = owner_address();
+    place_row(early_owner, make_row(signature(early_owner), '{signature(earlier[96])}, '{120}));
     x = owner_address();
     place_row(x, make_row(signature(x), '{signature(earlier[0])}, '{24}));
     reg_write(REG_CTRL, 32'h3);
     replay_as_read = 1;
-    u_memory.hold_chunk_reads = 1;
 
+    // Earlier lap, read at once
+    send_trigger(early_owner);
+    send_trigger(earlier[96]);
+    wait_chain(earlier[97], 800, early_tag);
+    if (early_tag < 0) begin
+      fail("no stream on line 15 of the earlier lap");
+    end else begin
+      if (chain_first_position[early_tag] != replay_lap + 121) begin
+        fail($sformatf("stream on the earlier lap began at position %0d, expected 121", chain_first_position[early_tag] - replay_lap));
+      end
+      waited = 0;
+      while (issued[early_tag] < regs.distance() && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (issued[early_tag] < regs.distance()) fail($sformatf("stream on the earlier lap issued %0d prefetches, expected %0d", issued[early_tag], regs.distance()));
+    end
+    idle(300);
+
+    // Line 3 held at ARREADY
+    u_memory.hold_chunk_reads = 1;
+    chains_before = chains_seen();
     send_trigger(x);
     send_trigger(earlier[0]);
     waited = 0;
@@ -2350,7 +2377,7 @@
     idle(300);
     u_memory.hold_chunk_reads = 0;
 
-    wait_new_chain(0, 1000, tag);
+    wait_new_chain(chains_before, 1000, tag);
     if (tag < 0) begin
       fail("no prefetch from the held stream after ARREADY rose");
       return;
@@ -2364,7 +2391,7 @@
       waited++;
     end
     if (issued[tag] < regs.distance()) fail($sformatf("stream issued %0d prefetches after its lines were written, expected %0d", issued[tag], regs.distance()));
-    $display("chunk_hold: stream %0d began at log position %0d and issued %0d prefetches", tag,
+    $display("chunk_hold: held stream %0d began at log position %0d and issued %0d prefetches", tag,
              (chain_first_position[tag] < 0) ? chain_first_position[tag] - replay_lap : chain_first_position[tag], issued[tag]);
     wait_quiet(300, 3000);
     replay_as_read = 0;
