@@ -2256,14 +2256,15 @@
   // ================================================================
 
   // Slow AR, AW and W ready keep valids waiting. rst_n falls between
-  // edges while the chosen valid is high, in turn on each channel.
+  // edges while the chosen valid is high, in turn on each channel, in the
+  // low and the high phase of clk alternately.
   task automatic test_axi_reset_valid();
     string names [3] = '{"arvalid", "awvalid", "wvalid"};
     bit traffic_done;
     memory_defaults();
     power_on();
     reset_valid_check = 1;
-    for (int round = 0; round < 9; round++) begin
+    for (int round = 0; round < 12; round++) begin
       int channel;
       bit found;
       channel = round % 3;
@@ -2286,7 +2287,7 @@
       end
       if (!found) fail($sformatf("%s never high in 300 triggers", names[channel]));
       abort_triggers = 1;
-      #(period_ns * (0.1 + 0.3 * $urandom_range(100) / 100.0));
+      #(period_ns * (0.05 + 0.4 * $urandom_range(100) / 100.0 + ((round / 3) % 2) * 0.5));
       rst_n = 0;
       reset_models();
       wait (traffic_done);
