@@ -2181,6 +2181,7 @@
   // One line that keeps missing while its row is in flight, alternating
   // with confirmations of a running stream, at the full trigger rate. The
   // row landing must drain, so R stays open and the stream keeps issuing.
+  // A second phase alternates another such line with fresh lines.
   task automatic test_landing_progress();
     line_t history [$];
     line_t x;
@@ -2217,36 +2218,42 @@
       return;
     end
 
-    // X alternates with the stream's next line, a trigger every two cycles
-    start = cycle;
-    triggers_before = trig_count;
-    pattern_done = 0;
-    rready_low = 0;
-    longest_low = 0;
-    longest_gap = 0;
-    last_seen = cycle;
-    fork
-      begin
-        while (cycle < start + 1200) begin
-          send_trigger(x);
-          if (lookahead[tag].size() > 0) send_trigger(lookahead[tag][0], 1);
-          else send_trigger(spare_address());
+    // X alternates with the stream's next line, a trigger every two cycles,
+    // and then a second fixed line with lines that no stream holds
+    for (int phase = 0; phase < 2; phase++) begin
+      start = cycle;
+      triggers_before = trig_count;
+      pattern_done = 0;
+      rready_low = 0;
+      longest_low = 0;
+      longest_gap = 0;
+      last_seen = cycle;
+      if (phase == 1) x = owner_address();
+      fork
+        begin
+          while (cycle < start + ((phase == 0) ? 1200 : 600)) begin
+            send_trigger(x);
+            if (phase == 0 && lookahead[tag].size() > 0) send_trigger(lookahead[tag][0], 1);
+            else send_trigger(spare_address());
+          end
+          pattern_done = 1;
         end
-        pattern_done = 1;
+        while (!pattern_done) begin
+          @(negedge clk);
+          rready_low = (axi_rready === 1'b1) ? 0 : rready_low + 1;
+          if (rready_low > longest_low) longest_low = rready_low;
+          if (last_prefetch[tag] > last_seen) last_seen = last_prefetch[tag];
+          if (cycle - last_seen > longest_gap) longest_gap = cycle - last_seen;
+        end
+      join
+      $display("landing_progress: phase %0d, %0d triggers in %0d cycles, rready low for at most %0d cycles in a row, longest stream gap %0d",
+               phase, trig_count - triggers_before, cycle - start, longest_low, longest_gap);
+      if (longest_low > 64) fail($sformatf("axi_rready low for %0d cycles in a row in phase %0d of the trigger pattern", longest_low, phase));
+      if (phase == 0 && longest_gap > 200) fail($sformatf("stream %0d issued nothing for %0d cycles under the trigger pattern", tag, longest_gap));
+      if ((trig_count - triggers_before) * 2 < cycle - start - 2) begin
+        fail($sformatf("%0d triggers taken in %0d cycles at the full rate", trig_count - triggers_before, cycle - start));
       end
-      while (!pattern_done) begin
-        @(negedge clk);
-        rready_low = (axi_rready === 1'b1) ? 0 : rready_low + 1;
-        if (rready_low > longest_low) longest_low = rready_low;
-        if (last_prefetch[tag] > last_seen) last_seen = last_prefetch[tag];
-        if (cycle - last_seen > longest_gap) longest_gap = cycle - last_seen;
-      end
-    join
-    $display("landing_progress: %0d triggers in %0d cycles, rready low for at most %0d cycles in a row, longest stream gap %0d",
-             trig_count - triggers_before, cycle - start, longest_low, longest_gap);
-    if (longest_low > 64) fail($sformatf("axi_rready low for %0d cycles in a row under the trigger pattern", longest_low));
-    if (longest_gap > 200) fail($sformatf("stream %0d issued nothing for %0d cycles under the trigger pattern", tag, longest_gap));
-    if ((trig_count - triggers_before) * 2 < cycle - start - 2) fail($sformatf("%0d triggers taken in %0d cycles at the full rate", trig_count - triggers_before, cycle - start));
+    end
     wait_quiet(300, 4000);
     check_counters();
   endtask
