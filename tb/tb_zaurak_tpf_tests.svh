@@ -1403,6 +1403,8 @@
     u_memory.hold_b = 0;
     u_memory.hold_w = 0;
     u_memory.trap_w = 0;
+    u_memory.ready_percent = 100;
+    u_memory.hold_chunk_reads = 0;
     warm_history = 0;
   endtask
 
@@ -2121,28 +2123,447 @@
   endtask
 
   // ================================================================
+  // Reset during an APB read
+  // ================================================================
+
+  // rst_n falls 0 to 36 ns into the access phase of a read and rises
+  // three clk cycles later, so that both outcomes occur. The read ends
+  // with pslverr or with the register's value, never with other data.
+  task automatic test_apb_reset_read();
+    logic [11:0] targets [2] = '{REG_DISTANCE, REG_ID};
+    logic [31:0] values [2] = '{32'd5, ID_VALUE};
+    int normal_ends;
+    int error_ends;
+    memory_defaults();
+    power_on();
+    normal_ends = 0;
+    error_ends = 0;
+    foreach (targets[t]) begin
+      for (int delay = 0; delay <= 36; delay++) begin
+        logic [31:0] data;
+        logic        slverr;
+        int          length;
+        if (targets[t] == REG_DISTANCE) reg_write(REG_DISTANCE, 5);
+        fork
+          apb_access(0, targets[t], 0, data, slverr, length);
+          begin
+            @(posedge apb_penable);
+            @(posedge pclk);
+            #(delay);
+            rst_n = 0;
+            reset_models();
+            repeat (3) @(negedge clk);
+            rst_n = 1;
+          end
+        join
+        if (length < 0) begin
+          fail($sformatf("read of %03h with rst_n falling %0d ns into the access did not complete", targets[t], delay));
+        end else if (slverr === 1'b1) begin
+          error_ends++;
+        end else if (slverr === 1'b0 && data === values[t]) begin
+          normal_ends++;
+        end else begin
+          fail($sformatf("read of %03h with rst_n falling %0d ns into the access ended with pslverr %b and data %08h, expected pslverr or %08h",
+                         targets[t], delay, slverr, data, values[t]));
+        end
+        wait_ready();
+      end
+    end
+    $display("apb_reset_read: %0d reads ended normally and %0d with pslverr", normal_ends, error_ends);
+    reg_expect(REG_DISTANCE, 16, " after the resets");
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Landing under a steady trigger pattern
+  // ================================================================
+
+  // One line that keeps missing while its row is in flight, alternating
+  // with confirmations of a running stream, at the full trigger rate. The
+  // row landing must drain, so R stays open and the stream keeps issuing.
+  // A second phase alternates another such line with fresh lines.
+  task automatic test_landing_progress();
+    line_t history [$];
+    line_t x;
+    int tag;
+    longint start;
+    longint triggers_before;
+    longint last_seen;
+    int rready_low;
+    int longest_low;
+    longint longest_gap;
+    bit pattern_done;
+    memory_defaults();
+    u_memory.read_latency = 20;
+    u_memory.read_jitter = 40;
+    power_on();
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_INDEX_SIZE, 14);
+    reg_write(REG_LOG_SIZE, 14);
+    reg_write(REG_RETIRE, 4096);
+    clear_log(14);
+    for (int i = 0; i < 400; i++) begin
+      history.push_back(spare_address());
+      place_entry(4096 + i, history[i]);
+    end
+    place_row(history[0], make_row(signature(history[0]), '{signature(history[1])}, '{4097}));
+    x = owner_address();
+    reg_write(REG_CTRL, 32'h3);
+
+    send_trigger(history[0]);
+    send_trigger(history[1]);
+    wait_chain(history[2], 800, tag);
+    if (tag < 0) begin
+      fail("stream of the placed history did not start");
+      return;
+    end
+
+    // X alternates with the stream's next line, a trigger every two cycles,
+    // and then a second fixed line with lines that no stream holds
+    for (int phase = 0; phase < 2; phase++) begin
+      start = cycle;
+      triggers_before = trig_count;
+      pattern_done = 0;
+      rready_low = 0;
+      longest_low = 0;
+      longest_gap = 0;
+      last_seen = cycle;
+      if (phase == 1) x = owner_address();
+      fork
+        begin
+          while (cycle < start + ((phase == 0) ? 1200 : 600)) begin
+            send_trigger(x);
+            if (phase == 0 && lookahead[tag].size() > 0) send_trigger(lookahead[tag][0], 1);
+            else send_trigger(spare_address());
+          end
+          pattern_done = 1;
+        end
+        while (!pattern_done) begin
+          @(negedge clk);
+          rready_low = (axi_rready === 1'b1) ? 0 : rready_low + 1;
+          if (rready_low > longest_low) longest_low = rready_low;
+          if (last_prefetch[tag] > last_seen) last_seen = last_prefetch[tag];
+          if (cycle - last_seen > longest_gap) longest_gap = cycle - last_seen;
+        end
+      join
+      $display("landing_progress: phase %0d, %0d triggers in %0d cycles, rready low for at most %0d cycles in a row, longest stream gap %0d",
+               phase, trig_count - triggers_before, cycle - start, longest_low, longest_gap);
+      if (longest_low > 64) fail($sformatf("axi_rready low for %0d cycles in a row in phase %0d of the trigger pattern", longest_low, phase));
+      if (phase == 0 && longest_gap > 200) fail($sformatf("stream %0d issued nothing for %0d cycles under the trigger pattern", tag, longest_gap));
+      if ((trig_count - triggers_before) * 2 < cycle - start - 2) begin
+        fail($sformatf("%0d triggers taken in %0d cycles at the full rate", trig_count - triggers_before, cycle - start));
+      end
+    end
+    wait_quiet(300, 4000);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // AXI valids at the fall of rst_n
+  // ================================================================
+
+  // Slow AR, AW and W ready keep valids waiting. rst_n falls between
+  // edges while the chosen valid is high, in turn on each channel, in the
+  // low and the high phase of clk alternately.
+  task automatic test_axi_reset_valid();
+    string names [3] = '{"arvalid", "awvalid", "wvalid"};
+    bit traffic_done;
+    memory_defaults();
+    power_on();
+    reset_valid_check = 1;
+    for (int round = 0; round < 12; round++) begin
+      int channel;
+      bit found;
+      channel = round % 3;
+      u_memory.ready_percent = 10;
+      traffic_done = 0;
+      found = 0;
+      fork
+        begin
+          for (int i = 0; i < 300 && !abort_triggers; i++) send_trigger(misc_address());
+          traffic_done = 1;
+        end
+      join_none
+      while (!found && !traffic_done) begin
+        @(negedge clk);
+        case (channel)
+          0:       found = axi_arvalid === 1'b1;
+          1:       found = axi_awvalid === 1'b1;
+          default: found = axi_wvalid === 1'b1;
+        endcase
+      end
+      if (!found) fail($sformatf("%s never high in 300 triggers", names[channel]));
+      abort_triggers = 1;
+      #(period_ns * (0.05 + 0.4 * $urandom_range(100) / 100.0 + ((round / 3) % 2) * 0.5));
+      rst_n = 0;
+      reset_models();
+      wait (traffic_done);
+      idle(4);
+      abort_triggers = 0;
+      u_memory.ready_percent = 100;
+      rst_n = 1;
+      wait_ready();
+    end
+    reset_valid_check = 0;
+    repeat (100) send_trigger(misc_address());
+    pad_log();
+    wait_quiet(300, 3000);
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Chunk read held at ARREADY
+  // ================================================================
+
+  // Streams replay lines of an earlier lap. The first reads line 15 with
+  // nothing held and must replay that lap. The second starts on line 3
+  // while the log position is in line 0, and the slave holds its chunk
+  // read while the staging buffer that holds line 3 fills and is written
+  // out. Each stream replays what memory held when its reads were taken.
+  task automatic test_chunk_hold();
+    line_t earlier [$];
+    line_t x;
+    line_t early_owner;
+    int early_tag;
+    int tag;
+    int waited;
+    longint chains_before;
+    memory_defaults();
+    power_on();
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_LOG_SIZE, 12);
+    reg_write(REG_RETIRE, 65535);
+    clear_log(12);
+    replay_lap = -(longint'(1) << 12);
+    for (int i = 0; i < 200; i++) begin
+      earlier.push_back(spare_address());
+      log_model.preload(replay_lap + 24 + i, earlier[i], 0);
+      u_memory.poke_entry(regs.log_base() + 52'((24 + i) * 8), log_entry(earlier[i], 0));
+    end
+    early_owner = owner_address();
+    place_row(early_owner, make_row(signature(early_owner), '{signature(earlier[96])}, '{120}));
+    x = owner_address();
+    place_row(x, make_row(signature(x), '{signature(earlier[0])}, '{24}));
+    reg_write(REG_CTRL, 32'h3);
+    replay_as_read = 1;
+
+    // Earlier lap, read at once
+    send_trigger(early_owner);
+    send_trigger(earlier[96]);
+    wait_chain(earlier[97], 800, early_tag);
+    if (early_tag < 0) begin
+      fail("no stream on line 15 of the earlier lap");
+    end else begin
+      if (chain_first_position[early_tag] != replay_lap + 121) begin
+        fail($sformatf("stream on the earlier lap began at position %0d, expected 121", chain_first_position[early_tag] - replay_lap));
+      end
+      waited = 0;
+      while (issued[early_tag] < regs.distance() && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (issued[early_tag] < regs.distance()) fail($sformatf("stream on the earlier lap issued %0d prefetches, expected %0d", issued[early_tag], regs.distance()));
+    end
+    idle(300);
+
+    // Line 3 held at ARREADY
+    u_memory.hold_chunk_reads = 1;
+    chains_before = chains_seen();
+    send_trigger(x);
+    send_trigger(earlier[0]);
+    waited = 0;
+    while (!(axi_arvalid === 1'b1 && axi_arid != 4'd0) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 400) fail("no chunk read presented after the pair");
+    else if (log_line_of(axi_araddr) != 3) fail($sformatf("first chunk read of the fill start is line %0d, expected 3", log_line_of(axi_araddr)));
+
+    // Into line 5, then on until staging buffer 0 is written out
+    repeat (40) send_trigger(spare_address());
+    repeat (30) send_trigger(spare_address());
+    idle(300);
+    u_memory.hold_chunk_reads = 0;
+
+    wait_new_chain(chains_before, 1000, tag);
+    if (tag < 0) begin
+      fail("no prefetch from the held stream after ARREADY rose");
+      return;
+    end
+
+    // The next staging buffer goes out, so the stream can run to its credit
+    pad_spare();
+    waited = 0;
+    while (issued[tag] < regs.distance() && waited < 1500) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (issued[tag] < regs.distance()) fail($sformatf("stream issued %0d prefetches after its lines were written, expected %0d", issued[tag], regs.distance()));
+    $display("chunk_hold: held stream %0d began at log position %0d and issued %0d prefetches", tag,
+             (chain_first_position[tag] < 0) ? chain_first_position[tag] - replay_lap : chain_first_position[tag], issued[tag]);
+    wait_quiet(300, 3000);
+    replay_as_read = 0;
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Victim choice beside the row register
+  // ================================================================
+
+  // Four rows fill set S and leave the victim counter at way 0. Each round
+  // hits the row in the counter's way, whose row the next trigger updates,
+  // and then misses with a new row, which must take the next way.
+  task automatic test_victim_choice();
+    line_t ways [4];
+    int set;
+    memory_defaults();
+    power_on();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_RETIRE, 65535);
+    set = 77;
+    for (int w = 0; w < 4; w++) begin
+      ways[w] = fresh_address(set, 1000 + w);
+      send_trigger(ways[w]);
+      idle(300);
+    end
+    for (int round = 0; round < 4; round++) begin
+      line_t newcomer;
+      longint reads_before;
+      longint evictions_before;
+      int expected;
+      int evicted;
+      reads_before = row_reads_of(ways[round]);
+      send_trigger(ways[round]);
+      idle(300);
+      if (row_reads_of(ways[round]) != reads_before) fail($sformatf("round %0d: row of way %0d read again, expected a hit", round, round));
+      newcomer = fresh_address(set, 1010 + round);
+      evictions_before = eviction_count;
+      send_trigger(newcomer);
+      idle(300);
+      expected = (round + 1) % 4;
+      evicted = -1;
+      foreach (ways[w]) if (last_eviction_addr == row_address(ways[w])) evicted = w;
+      if (eviction_count != evictions_before + 1) begin
+        fail($sformatf("round %0d: %0d evictions for one miss in a full set", round, eviction_count - evictions_before));
+      end else if (evicted != expected) begin
+        fail($sformatf("round %0d: miss after a hit on way %0d evicted way %0d, expected way %0d", round, round, evicted, expected));
+      end
+      ways[(evicted >= 0) ? evicted : expected] = newcomer;
+    end
+    check_counters();
+  endtask
+
+  // ================================================================
+  // Update after unlearned triggers
+  // ================================================================
+
+  // Triggers with CTRL.learn 0 between P and T. T's successor must not
+  // reach P's row, whether P missed or hit.
+  task automatic evict_row(line_t a, int tag_base);
+    int set;
+    set = int'(row_set(row_index(a, regs.index_size())));
+    evicted_rows.delete(row_address(a));
+    for (int i = 0; i < 8 && !evicted_rows.exists(row_address(a)); i++) begin
+      send_trigger(fresh_address(set, tag_base + i));
+      idle(40);
+    end
+    idle(200);
+  endtask
+
+  task automatic learn_gap(line_t t);
+    reg_write(REG_CTRL, 32'h2);
+    repeat (3) begin
+      send_trigger(spare_address());
+      idle(5);
+    end
+    reg_write(REG_CTRL, 32'h3);
+    send_trigger(t);
+    idle(300);
+  endtask
+
+  function automatic bit holds_successor(row_t row, line_t a);
+    for (int j = 0; j < 4; j++) if (!row_succ_empty(row, j) && row_succ_sig(row, j) == signature(a)) return 1;
+    return 0;
+  endfunction
+
+  task automatic test_learn_gap();
+    line_t a;
+    line_t p;
+    line_t q;
+    line_t t;
+    row_t placed;
+    memory_defaults();
+    power_on();
+    reg_write(REG_RETIRE, 65535);
+
+    // P misses and its row lands before the gap
+    a = spare_address();
+    p = owner_address();
+    t = spare_address();
+    placed = '0;
+    placed[31:0] = signature(p);
+    place_row(p, placed);
+    send_trigger(a);
+    idle(300);
+    send_trigger(p);
+    idle(300);
+    learn_gap(t);
+    evict_row(p, 3000);
+    if (!evicted_rows.exists(row_address(p))) fail("row of P not written back after eight misses in its set");
+    else if (evicted_rows[row_address(p)] !== placed) begin
+      fail($sformatf("row of P written back as %064h, expected it unchanged as %064h%s", evicted_rows[row_address(p)], placed,
+                     holds_successor(evicted_rows[row_address(p)], t) ? ", it holds T" : ""));
+    end
+
+    // P hits, its row holding Q from an earlier pass
+    p = owner_address();
+    q = spare_address();
+    t = spare_address();
+    send_trigger(p);
+    idle(300);
+    send_trigger(q);
+    idle(300);
+    send_trigger(p);
+    idle(300);
+    learn_gap(t);
+    evict_row(p, 3100);
+    if (!evicted_rows.exists(row_address(p))) fail("row of hit P not written back after eight misses in its set");
+    else if (holds_successor(evicted_rows[row_address(p)], t)) fail("row of hit P written back with T as a successor after unlearned triggers");
+    else if (!holds_successor(evicted_rows[row_address(p)], q)) fail("row of hit P written back without Q, its learned successor");
+    pad_spare();
+    wait_quiet(300, 3000);
+    check_counters();
+  endtask
+
+  // ================================================================
   // Dispatch
   // ================================================================
 
   task automatic run_test(string name);
     case (name)
-      "workload":        test_workload();
-      "partial":         test_partial();
-      "idle":            test_idle();
-      "reset_clk":       test_reset_clk();
-      "reset_apb":       test_reset_apb();
-      "registers":       test_registers();
-      "axi_stress":      test_axi_stress();
-      "fill_pipe":       test_fill_pipe();
-      "filter":          test_filter();
-      "row_hazards":     test_row_hazards();
-      "streams":         test_streams();
-      "slot0":           test_slot0();
-      "fill_merge":      test_fill_merge();
-      "fill_skip":       test_fill_skip();
-      "candidate_sets":  test_candidate_sets();
-      "stream_priority": test_stream_priority();
-      "stream_rate":     test_stream_rate();
-      default:           fail($sformatf("unknown test %s", name));
+      "workload":         test_workload();
+      "partial":          test_partial();
+      "idle":             test_idle();
+      "reset_clk":        test_reset_clk();
+      "reset_apb":        test_reset_apb();
+      "registers":        test_registers();
+      "axi_stress":       test_axi_stress();
+      "fill_pipe":        test_fill_pipe();
+      "filter":           test_filter();
+      "row_hazards":      test_row_hazards();
+      "streams":          test_streams();
+      "slot0":            test_slot0();
+      "fill_merge":       test_fill_merge();
+      "fill_skip":        test_fill_skip();
+      "candidate_sets":   test_candidate_sets();
+      "stream_priority":  test_stream_priority();
+      "stream_rate":      test_stream_rate();
+      "apb_reset_read":   test_apb_reset_read();
+      "landing_progress": test_landing_progress();
+      "axi_reset_valid":  test_axi_reset_valid();
+      "chunk_hold":       test_chunk_hold();
+      "victim_choice":    test_victim_choice();
+      "learn_gap":        test_learn_gap();
+      default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
