@@ -302,9 +302,9 @@ module tb_zaurak_tpf;
 
   // AXI valids from the fall of rst_n to the third edge after its rise,
   // checked just after the fall and at every rise of a valid, so that a
-  // valid that follows the pin late is seen between edges too. Armed by
-  // run axi_reset_valid.
-  bit reset_valid_check = 0;
+  // valid that follows the pin late is seen between edges too. Armed in
+  // every run.
+  bit reset_valid_check = 1;
   bit valid_reset_window = 0;
 
   always @(negedge rst_n) begin
@@ -1385,7 +1385,7 @@ module tb_zaurak_tpf;
     window_open = 0;
     rate_open = 0;
     replay_as_read = 0;
-    reset_valid_check = 0;
+    reset_valid_check = 1;
     for (int k = 0; k < preloaded; k++) preload_stream(k);
     idle(8);
     @(negedge pclk);

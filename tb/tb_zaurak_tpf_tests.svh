@@ -2270,7 +2270,6 @@
     bit traffic_done;
     memory_defaults();
     power_on();
-    reset_valid_check = 1;
     for (int round = 0; round < 12; round++) begin
       int channel;
       bit found;
@@ -2304,7 +2303,6 @@
       rst_n = 1;
       wait_ready();
     end
-    reset_valid_check = 0;
     repeat (100) send_trigger(misc_address());
     pad_log();
     wait_quiet(300, 3000);
