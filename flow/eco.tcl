@@ -26,27 +26,32 @@ report_stage 6_eco_before
 # leaf buffer that drives the pin. Returns the nets whose wires are to
 # be routed again.
 proc clock_balance {move_gates} {
-  global block balance_window balance_step balance_buffer balance_gate_reach balance_leaf_reach
+  global block balance_percentile balance_window balance_step balance_buffer balance_gate_reach balance_leaf_reach
   set dbu [$block getDefUnits]
   set touched {}
 
-  # Latest flop, and the arrivals of each leaf net
+  # Latest flop, the arrival that the window hangs from, and the
+  # arrivals of each leaf net. A few late flops must not pull the window
+  # over the whole tree: with the latest flop 130 ps behind the earliest,
+  # run 76 buffered 1,762 leaf nets and then needed 6,000 hold buffers.
+  # The window therefore hangs from the flop at balance_percentile.
   set sink_pins [all_registers -clock clk -clock_pins]
-  set latest 0.0
+  set flop_arrivals {}
   foreach pin $sink_pins {
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival > $latest} {
-      set latest $arrival
-    }
+    lappend flop_arrivals [get_property $pin arrival_max_rise]
   }
+  set flop_arrivals [lsort -real $flop_arrivals]
+  set latest_flop [lindex $flop_arrivals end]
+  set latest [lindex $flop_arrivals \
+    [expr {int(floor($balance_percentile / 100.0 * ([llength $flop_arrivals] - 1)))}]]
   set window_start [expr {$latest - $balance_window}]
   set late_macro_pins {}
   foreach pin $sink_pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival > $latest} {
+    if {$arrival > $latest_flop} {
       lappend late_macro_pins [get_full_name $pin]
     }
     set net [get_full_name [get_nets -of_objects $pin]]
@@ -57,8 +62,8 @@ proc clock_balance {move_gates} {
       set leaf_earliest($net) $arrival
     }
   }
-  puts [format "clock balance: latest flop %.1f ps, window from %.1f ps, late macro pins: %s" \
-    $latest $window_start $late_macro_pins]
+  puts [format "clock balance: latest flop %.1f ps, %.1f ps at the percentile, window from %.1f ps, late macro pins: %s" \
+    $latest_flop $latest $window_start $late_macro_pins]
 
   # Early leaf nets
   set delayed 0
@@ -198,11 +203,13 @@ set eco_slew_buffer BUFx4_ASAP7_75t_R
 # slack in um, counts as a detour
 set eco_detour_ratio 3.0
 set eco_detour_slack 20.0
-# Clock balance in the first rounds: the window in ps below the latest
-# flop as timed here, with the 5% derate (45 ps without it), the least
+# Clock balance in the first rounds: the percentile of the flop arrivals
+# that the window hangs from, the window in ps below that arrival as
+# timed here, with the 5% derate (45 ps without it), the least
 # delay that a buffer adds, the cell, and the reach in um of a macro's
 # gate from its clock pin and from the leaf buffer beside the macro
 set balance_rounds     2
+set balance_percentile 99.0
 set balance_window     47.0
 set balance_step       10.0
 set balance_buffer     BUFx12_ASAP7_75t_R
