@@ -23,25 +23,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ==================================================================
-# Bump columns and rows
+# Bump array
 # ==================================================================
-# VDD bumps sit on a square grid centred on the die, and the VSS
-# columns 25 um east of the VDD columns. Every bump whose centre lies
-# on the die gets straps.
-proc bump_lines {centre extent pitch offset} {
+# One array of both nets on the bump pitch, centred on the die, with as
+# many columns and rows as have their whole pad on the die. The nets
+# alternate along rows and columns, VDD at the south-west bump, so every
+# bump's four nearest neighbours are of the other net.
+proc bump_lines {extent pitch pad} {
+  set count [expr {int(floor(($extent - $pad) / $pitch)) + 1}]
+  set first [expr {($extent - ($count - 1) * $pitch) / 2}]
   set lines {}
-  set first [expr {$centre + $offset - ceil(($centre + $offset) / $pitch) * $pitch}]
-  for {set position $first} {$position < $extent} {set position [expr {$position + $pitch}]} {
-    if {$position > 0} {
-      lappend lines $position
-    }
+  for {set index 0} {$index < $count} {incr index} {
+    lappend lines [expr {$first + $index * $pitch}]
   }
   return $lines
 }
-set vdd_columns [bump_lines [expr {$die_width / 2}] $die_width $bump_pitch 0]
-set vss_columns [bump_lines [expr {$die_width / 2}] $die_width $bump_pitch $bump_vss_offset]
-set bump_rows   [bump_lines [expr {$die_height / 2}] $die_height $bump_pitch 0]
-puts "Bumps: VDD columns $vdd_columns, VSS columns $vss_columns, rows $bump_rows"
+set bump_columns [bump_lines $die_width $bump_pitch $bump_pad_size]
+set bump_rows    [bump_lines $die_height $bump_pitch $bump_pad_size]
+puts "Bumps: columns $bump_columns, rows $bump_rows"
 
 # ==================================================================
 # Core grid
@@ -106,49 +105,49 @@ proc add_strap {layer net centre low high} {
     -number_of_straps 1
 }
 
-# M8 under each bump row, VDD and VSS straps alternating across the pad
+# M8 under each bump row and M9 under each bump column, VDD and VSS
+# straps alternating across the pad. A column's bumps alternate too, so
+# its first strap takes the net of its south bump, which gives that
+# net three of the five straps and the other net two.
 foreach row $bump_rows {
   for {set index 0} {$index < $m8_straps_per_row} {incr index} {
     set centre [expr {$row + ($index - ($m8_straps_per_row - 1) / 2.0) * $upper_strap_pitch}]
     add_strap M8 [lindex {VDD VSS} [expr {$index % 2}]] $centre $core_y0 $core_y1
   }
 }
-
-# M9 under each bump column, all straps of the column's own net
-foreach {net columns} [list VDD $vdd_columns VSS $vss_columns] {
-  foreach column $columns {
-    for {set index 0} {$index < $m9_straps_per_bump} {incr index} {
-      set centre [expr {$column + ($index - ($m9_straps_per_bump - 1) / 2.0) * $upper_strap_pitch}]
-      add_strap M9 $net $centre $core_x0 $core_x1
-    }
+set column_index 0
+foreach column $bump_columns {
+  for {set index 0} {$index < $m9_straps_per_bump} {incr index} {
+    set centre [expr {$column + ($index - ($m9_straps_per_bump - 1) / 2.0) * $upper_strap_pitch}]
+    add_strap M9 [lindex {VDD VSS} [expr {($column_index + $index) % 2}]] $centre $core_x0 $core_x1
   }
+  incr column_index
 }
 
-# Mesh between the bump lines. An M8 pair (VDD south, VSS north)
-# midway between bump rows and by the north and south edges, and one
-# M9 strap midway between columns (VDD east of a VDD column, VSS west
-# of it), which is all that fits between the column groups at the
-# strap spacing. No cell is then more than about 12 um from an M8
-# strap of each net. Without the mesh the chunk macros by the north
-# edge drew their current 24 um along M7.
-set mesh_rows {}
-foreach row $bump_rows {
-  foreach centre [list [expr {$row - $bump_pitch / 2}] [expr {$row + $bump_pitch / 2}]] {
-    if {$centre > $core_y0 + $upper_strap_pitch && $centre < $core_y1 - $upper_strap_pitch} {
-      lappend mesh_rows $centre
+# Mesh between the bump lines: evenly spaced pairs (VDD on the low
+# side) between neighbouring rows on M8 and neighbouring columns on M9.
+# A cell under a bump of one net is 50 um from the nearest bump of the
+# other, and the mesh carries that net to it from all four sides.
+proc mesh_centres {lines pairs} {
+  set centres {}
+  foreach low [lrange $lines 0 end-1] high [lrange $lines 1 end] {
+    for {set index 1} {$index <= $pairs} {incr index} {
+      lappend centres [expr {$low + ($high - $low) * $index / ($pairs + 1.0)}]
     }
   }
+  return $centres
 }
-set mesh_rows [lsort -real -unique $mesh_rows]
+set mesh_rows    [mesh_centres $bump_rows $m8_mesh_pairs]
+set mesh_columns [mesh_centres $bump_columns $m9_mesh_pairs]
 foreach centre $mesh_rows {
   add_strap M8 VDD [expr {$centre - $upper_strap_pitch / 2}] $core_y0 $core_y1
   add_strap M8 VSS [expr {$centre + $upper_strap_pitch / 2}] $core_y0 $core_y1
 }
-foreach column $vdd_columns {
-  add_strap M9 VDD [expr {$column + $bump_vss_offset / 2}] $core_x0 $core_x1
-  add_strap M9 VSS [expr {$column - $bump_vss_offset / 2}] $core_x0 $core_x1
+foreach centre $mesh_columns {
+  add_strap M9 VDD [expr {$centre - $upper_strap_pitch / 2}] $core_x0 $core_x1
+  add_strap M9 VSS [expr {$centre + $upper_strap_pitch / 2}] $core_x0 $core_x1
 }
-puts "Mesh: M8 pairs at $mesh_rows, M9 straps midway between the columns"
+puts "Mesh: M8 pairs at $mesh_rows, M9 pairs at $mesh_columns"
 
 # Vias. The cut pitches on V6 and V8 keep the arrays to the deck's
 # spacing, which the default arrays break.

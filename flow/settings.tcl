@@ -208,12 +208,14 @@ set fill_pin_bottom      5.0
 # Power grid
 # ==================================================================
 set bump_pitch          50.0
-set bump_vss_offset     25.0
 set bump_pad_size       16.0
 set upper_strap_width   1.6
 set upper_strap_pitch   4.0
 set m9_straps_per_bump  5
 set m8_straps_per_row   6
+# Strap pairs of the mesh between neighbouring bump lines
+set m9_mesh_pairs       2
+set m8_mesh_pairs       1
 
 # ==================================================================
 # Placement
