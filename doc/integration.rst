@@ -208,7 +208,9 @@ Supply and bumps
 The block takes VDD and VSS only, from bumps over it, and has no supply
 pins on its edges. Each rail's bumps lie on a 50 um square grid, with the
 VSS columns 25 um east of the VDD columns and the pattern centred on the
-die. Table 6 gives the bump positions in block coordinates. The chip's
+die. Neighbouring bumps of the two rails are therefore 25 um apart, against
+the 50 um pitch of the chip's bump array, which the block does not meet yet.
+Table 6 gives the bump positions in block coordinates. The chip's
 bump array must be aligned with the block so that these positions carry
 VDD and VSS bumps, each with a 16 um pad.
 
@@ -234,23 +236,23 @@ M1 to M9.
 The static drop limit is 3% per rail at 1.25 times full load, from the
 bumps to the cells, and the block and the levels above it share it, since
 their drops add. Table 7 gives the block's own share, measured from its
-bumps by the sign-off run 24 on the layout of run 23 at full load and
+bumps by the sign-off run 55 on the layout of run 54 at full load and
 scaled to 1.25 times full load, since static drop is linear in current.
 
-.. table:: Table 7. Static drop and the share left to the levels above (run 24)
+.. table:: Table 7. Static drop and the share left to the levels above (run 55)
 
    ====  ==============  ================  =====================  ================
    Rail  Full load       1.25 x full load  Left of 3% at 1.25 x   Of 0.70 V
    ====  ==============  ================  =====================  ================
-   VDD   1.92%           2.40%             0.60%                  4.2 mV
-   VSS   1.55%           1.94%             1.06%                  7.4 mV
+   VDD   1.39%           1.74%             1.26%                  8.8 mV
+   VSS   1.14%           1.43%             1.57%                  11.0 mV
    ====  ==============  ================  =====================  ================
 
 The block's limit at full load is 2.4% (3% at 1.25 times), which both rails
 meet. The package, the bumps and the top's grid together may therefore drop
-no more than 0.60% on VDD and 1.06% on VSS at 1.25 times full load. These
-are the figures of run 24. The drop of the final layout of run 45 has not
-been reported yet.
+no more than 1.26% on VDD and 1.57% on VSS at 1.25 times full load. These
+are the figures of run 55, whose layout is run 45's. The layout of run 76,
+with the repaired RTL, has not had its drop measured.
 
 Power
 =====

@@ -1013,6 +1013,8 @@ five VDD and six VSS columns and three rows. M9 straps run under the bump
 columns and M8 straps under the bump rows (VDD and VSS alternating), and the
 grid steps down through M7, M6 and M5 to the followpin rails and to grids on
 M5 over each macro. Each bump feeds the grid over its footprint.
+Neighbouring bumps of the two rails are 25 um apart, so the bumps do not yet
+lie on one array at the 50 um pitch that the requirements give.
 
 Between the bump lines the upper layers form a mesh. An M8 pair (VDD and
 VSS) runs midway between bump rows and near the north and south edges, and
@@ -1139,8 +1141,8 @@ Liberty twice that on its two clock pins (5.65 mW), so a register file
 accessed in more than about a fifth of the cycles already counts above its
 estimate and gets 0. A row-data macro gets at least 4.0 - 2.82 = 1.18 mW.
 
-With 15 bumps per rail each bump carries P / (0.70 V x 15) at full-load power
-P, 9.5 mA per 100 mW. The strap widths of M8 and M9 are set in the power grid
+With 15 VDD bumps each VDD bump carries P / (0.70 V x 15) at full-load power
+P, 9.5 mA per 100 mW (18 VSS bumps carry 7.9 mA each). The strap widths of M8 and M9 are set in the power grid
 script and held to the limit by sign-off's ir check on the full-load window.
 Every figure of this section rests on the typical-only fakeram Liberty and on
 estimates, and none of them is a measured result.

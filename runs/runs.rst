@@ -84,6 +84,11 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 71   final, GDS       -0.6       -2         10.1       300        0        14,704    20:16         67_clock_balance_eco
 72   final, GDS       0.7        0          10.2       643        0        14,604    08:25         72_whole_signoff
 73   sign-off of 72   7.7        0          9.1        643        0        14,604    08:25         72_whole_signoff
+74   ECO, stopped     9.5        0          5.3        870        444      14,486    22:49         74_repairs_bump_array
+75   ECO, stopped     -33.3      -129       6.6        3,754      92       14,526    23:26         74_repairs_bump_array
+76   final, GDS       -15.9      -32        11.9       3,755      0        15,728    00:26         74_repairs_bump_array
+77   final, GDS       -3.6       -4         10.2       3,755      0        14,650    00:26         74_repairs_bump_array
+78   final, GDS       0.7        0          10.1       3,754      0        14,621    23:26         74_repairs_bump_array
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -135,7 +140,11 @@ verdict (``SIGNOFF FAIL`` on a pending row of the clocks check alone).
 Run 56 is the next ``make signoff`` from a clean clone, again with run
 45's final DEF, and runs 57 and 58 its whole sign-off run and the
 release run on a second clone, which ran side by side and were cut off
-in the constraint audit. Run 72 is ``make signoff`` in a clean clone of commit fb78398, whose final DEF equals run 69's, and run 73 its whole sign-off run, cut off after its constraint audit had traced every port. Run 65 is the next clean rebuild, of commit
+in the constraint audit. Runs 74 and 75 stopped in the ECO stage, so their slack and area
+columns are those of the routed design and their DRC column counts the
+markers of the ECO stage's last route. Runs 77 and 78 are the ECO and
+final stages of runs 76 and 75 again with the clock balance window hung
+from the 99th percentile; run 78 is the main line. Run 72 is ``make signoff`` in a clean clone of commit fb78398, whose final DEF equals run 69's, and run 73 its whole sign-off run, cut off after its constraint audit had traced every port. Run 65 is the next clean rebuild, of commit
 88bd36d, with the same final DEF, and run 66 the release run on it, made
 without a second sign-off beside it, which was cut off in the constraint
 audit's second pass; its slack columns come from its timing reports.
