@@ -206,32 +206,31 @@ Supply and bumps
 ================
 
 The block takes VDD and VSS only, from bumps over it, and has no supply
-pins on its edges. Each rail's bumps lie on a 50 um square grid, with the
-VSS columns 25 um east of the VDD columns and the pattern centred on the
-die. Neighbouring bumps of the two rails are therefore 25 um apart, against
-the 50 um pitch of the chip's bump array, which the block does not meet yet.
-Table 6 gives the bump positions in block coordinates. The chip's
-bump array must be aligned with the block so that these positions carry
-VDD and VSS bumps, each with a 16 um pad.
+pins on its edges. The bumps of both rails lie on one array with a 50 um
+pitch, centred on the die, with the rails alternating along rows and
+columns, so the four nearest neighbours of every bump belong to the other
+rail. Table 6 gives the bump positions in block coordinates, 12 bumps a
+rail. The chip's bump array must be aligned with the block so that these
+positions carry VDD and VSS bumps, each with a 16 um pad. The pattern
+repeats every 100 um, so blocks placed at a pitch that is not a multiple
+of 100 um each need the chip's array aligned to them.
 
 .. table:: Table 6. Bump map
 
-   ====  ============================================  ========================  =====
-   Net   Columns, x (um)                               Rows, y (um)              Bumps
-   ====  ============================================  ========================  =====
-   VDD   33.542, 83.542, 133.542, 183.542, 233.542     34.375, 84.375, 134.375   15
-   VSS   8.542, 58.542, 108.542, 158.542, 208.542,     34.375, 84.375, 134.375   18
-         258.542
-   ====  ============================================  ========================  =====
+   ====================  ===========================  ===========================
+   Rows, y (um)          VDD columns, x (um)          VSS columns, x (um)
+   ====================  ===========================  ===========================
+   9.375, 109.375        8.542, 108.542, 208.542      58.542, 158.542, 258.542
+   59.375, 159.375       58.542, 158.542, 258.542     8.542, 108.542, 208.542
+   ====================  ===========================  ===========================
 
-Under each bump column lie five M9 straps of its net, 1.6 um wide on a
-4 um pitch, and under each bump row six M8 straps, VDD and VSS alternating.
-Between the bump lines an M8 pair runs midway between the rows and near
-the north and south edges, and one M9 strap of each net runs midway
-between neighbouring columns. The top must connect its bumps to the M9
-straps under them and nothing else. M8 and M9 over the block carry only
-the block's own grid, and nothing of the chip may route over the block on
-M1 to M9.
+Under each bump column lie five M9 straps and under each bump row six M8
+straps, 1.6 um wide on a 4 um pitch, VDD and VSS alternating. One M8 pair
+runs midway between neighbouring rows and two M9 pairs between
+neighbouring columns. The top must connect each bump to the M9 straps of
+its own rail under its pad and nothing else. M8 and M9 over the block
+carry only the block's own grid, and nothing of the chip may route over
+the block on M1 to M9.
 
 The static drop limit is 3% per rail at 1.25 times full load, from the
 bumps to the cells, and the block and the levels above it share it, since

@@ -1004,24 +1004,25 @@ Signals route on M1 to M7. M6 over the field is kept for the fill bus and M7
 carries the row data vertically, so the two do not compete. M8 and M9 carry
 only VDD and VSS.
 
-Each rail's bumps lie on a 50 um square grid, with the VSS columns 25 um east
-of the VDD columns and the pattern of both rails centred on the die. The VDD
-columns are at x = x_c + 50i and the VSS columns at x_c + 25 + 50i, the rows
-at y = y_c + 50j, where (x_c, y_c) is the die centre. Only bumps whose feed
-footprint lies inside the die are used, which on the frozen outline gives
-five VDD and six VSS columns and three rows. M9 straps run under the bump
-columns and M8 straps under the bump rows (VDD and VSS alternating), and the
-grid steps down through M7, M6 and M5 to the followpin rails and to grids on
-M5 over each macro. Each bump feeds the grid over its footprint.
-Neighbouring bumps of the two rails are 25 um apart, so the bumps do not yet
-lie on one array at the 50 um pitch that the requirements give.
+The bumps of both rails lie on one array with a 50 um pitch, centred on the
+die. The array takes as many columns and rows as have their whole 16 um pad
+on the die, which on the frozen outline gives six columns at
+x = 8.542 + 50i and four rows at y = 9.375 + 50j (i = 0 to 5, j = 0 to 3).
+The rails alternate along rows and columns, and a bump with i + j even is
+VDD, so each rail has 12 bumps and the four nearest neighbours of every bump
+belong to the other rail. Six M8 straps run under each bump row and five M9
+straps under each bump column, 1.6 um wide on a 4 um pitch, VDD and VSS
+alternating. The first M9 strap of a column takes the rail of its south
+bump, so a bump feeds three or two straps of its own rail. The grid steps
+down through M7, M6 and M5 to the followpin rails and to grids on M5 over
+each macro. Each bump feeds the grid over its footprint.
 
-Between the bump lines the upper layers form a mesh. An M8 pair (VDD and
-VSS) runs midway between bump rows and near the north and south edges, and
-one M9 strap runs midway between each VDD column and its neighbouring VSS
-columns, so that no cell is more than about 12 um from an M8 strap of each
-net. Row pieces shorter than 16 um between macros that stand side by side
-(the gaps between chunk macros and the pair channels) get extra M5 pairs
+Between the bump lines the upper layers form a mesh. One M8 pair runs
+midway between neighbouring rows and two M9 pairs run between neighbouring
+columns, at a third and two thirds of the spacing, so that no cell is more
+than about 9 um from an M8 strap of each rail. Row pieces shorter than
+16 um between macros that stand side by side (the gaps between chunk
+macros and the pair channels) get extra M5 pairs
 halfway between the regular 5.4 um straps, because a thin rail piece fed
 from one via stack gave the worst drop of the block (run 18, 17.6 mV on
 VSS between two chunk macros).
@@ -1141,8 +1142,8 @@ Liberty twice that on its two clock pins (5.65 mW), so a register file
 accessed in more than about a fifth of the cycles already counts above its
 estimate and gets 0. A row-data macro gets at least 4.0 - 2.82 = 1.18 mW.
 
-With 15 VDD bumps each VDD bump carries P / (0.70 V x 15) at full-load power
-P, 9.5 mA per 100 mW (18 VSS bumps carry 7.9 mA each). The strap widths of M8 and M9 are set in the power grid
+With 12 bumps per rail each bump carries P / (0.70 V x 12) at full-load power
+P, 11.9 mA per 100 mW. The strap widths of M8 and M9 are set in the power grid
 script and held to the limit by sign-off's ir check on the full-load window.
 Every figure of this section rests on the typical-only fakeram Liberty and on
 estimates, and none of them is a measured result.
