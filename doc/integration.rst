@@ -235,23 +235,22 @@ the block on M1 to M9.
 The static drop limit is 3% per rail at 1.25 times full load, from the
 bumps to the cells, and the block and the levels above it share it, since
 their drops add. Table 7 gives the block's own share, measured from its
-bumps by the sign-off run 55 on the layout of run 54 at full load and
-scaled to 1.25 times full load, since static drop is linear in current.
+bumps by the sign-off ir check of run 78 at full load and scaled to 1.25
+times full load, since static drop is linear in current.
 
-.. table:: Table 7. Static drop and the share left to the levels above (run 55)
+.. table:: Table 7. Static drop and the share left to the levels above (run 78)
 
    ====  ==============  ================  =====================  ================
    Rail  Full load       1.25 x full load  Left of 3% at 1.25 x   Of 0.70 V
    ====  ==============  ================  =====================  ================
-   VDD   1.39%           1.74%             1.26%                  8.8 mV
-   VSS   1.14%           1.43%             1.57%                  11.0 mV
+   VDD   1.72%           2.14%             0.86%                  6.0 mV
+   VSS   1.55%           1.93%             1.07%                  7.5 mV
    ====  ==============  ================  =====================  ================
 
 The block's limit at full load is 2.4% (3% at 1.25 times), which both rails
 meet. The package, the bumps and the top's grid together may therefore drop
-no more than 1.26% on VDD and 1.57% on VSS at 1.25 times full load. These
-are the figures of run 55, whose layout is run 45's. The layout of run 76,
-with the repaired RTL, has not had its drop measured.
+no more than 0.86% on VDD and 1.07% on VSS at 1.25 times full load. The
+worst points are chunk macros by the north edge (streams 6 and 2).
 
 Power
 =====

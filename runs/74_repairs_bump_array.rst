@@ -172,16 +172,52 @@ The ir check on run 78's final database is recorded in Section 5.
 5. Sign-off checks on run 78
 ============================
 
-The checks below ran on run 78 with ``signoff run --only``. The whole
-sign-off run has not been made on run 78, so the design is not signed
-off.
+The checks below ran on run 78 with ``signoff run --only``, beside the
+CI of commit d20b5b2, so their times are long. The whole sign-off run has
+not been made on run 78, so the design is not signed off.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2575 s
+   PASS  parasitics   3 of 3 items passed, 2578 s
+   PASS  slack        36 of 36 items passed, 2583 s
+   PASS  corners      11 of 11 items passed, 2584 s
+   setup/func/SS  +2.3 ps  u_fillpipe.stage1_data[131] to u_fillpipe.stage2_data[131]
+   hold/func/FF   +8.6 ps  u_rowcache.ev_data[92] to u_rowcache.ev_data[98]/SI
+   PASS  ir           2 of 2 items passed, 2284 s
+   drop/VDD 1.7154 % (at most 2.4), 12 mV at u_stream_gen[6].u_stream.u_chunk.u_macro
+   drop/VSS 1.547 % (at most 2.4), 10.8 mV at u_stream_gen[2].u_stream.u_chunk.u_macro
+
+The own checks on run 78 gave:
+
+.. code-block:: text
+
+   FIGURE gated_flop_pct 99.73          GATED FLOPS PASS
+   FIGURE slvt_pct 8.49                 VT SHARE PASS
+   FIGURE clock_skew_slow_ps 105.4      CLOCK REPORT FAIL (also 70.2 TT, 59.3 FF)
+   FIGURE clock_insertion_slow_ps 603.6
+   FIGURE clock_slew_typical_ps 68.7    2 clock pins over 60 ps
+   utilization: region west_logic 66.2%, west_north 66.2%, above 65.0%
+   RESET XCHECK PASS on the RTL
+   STILL UNKNOWN scan_out[17] after the sweep   (final netlist)
+   STILL UNKNOWN scan_out[21] after the sweep
+
+The clock report's late pins are twelve flops of
+``u_rowcache.fill_update_sig[1]``, on a subtree of their own below a
+register-level gate (605.8 ps after the tree against a mean of 543.8 ps),
+and the tag macro clock pins (568 to 574 ps). The clock balance leaves
+them alone now, since they lie above its percentile, and run 69 had met
+the clock targets with the RTL before the repairs. The two unknown scan
+outputs come from chains that now end on flops that load again from
+state without reset. Both stand in the pending list.
 
 6. What did not run
 ===================
 
 The whole sign-off run, the gate-level simulation, the power reports of
-the three workloads, the own checks other than those named above, and
-the hand-off views were not run on run 78. The chunk read that waits at
+the three workloads and their ratios, the SRAM enable check, the scan
+shift simulation, the DRC and LVS, the constraint audit and the hand-off
+views were not run on run 78. The chunk read that waits at
 ARREADY while its line is staged is checked only at the ports, and the
 bound of the row landing (14 cycles from the head) rests on reasoning,
 since no bench run reaches the merge window after a landing turns
