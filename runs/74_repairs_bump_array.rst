@@ -198,6 +198,8 @@ The own checks on run 78 gave:
    FIGURE clock_insertion_slow_ps 603.6
    FIGURE clock_slew_typical_ps 68.7    2 clock pins over 60 ps
    utilization: region west_logic 66.2%, west_north 66.2%, above 65.0%
+   workload cells 35.0327 mW, partial 13.7579 mW, idle 0.5686 mW (power check, typical)
+   FIGURE idle_power_pct 1.62  FIGURE partial_power_pct 39.27  POWER RATIO PASS
    SCAN SHIFT PASS: 32 chains, 715 cycles
    FIGURE sram_idle_enables 0           SRAM ENABLES PASS
    RESET XCHECK PASS on the RTL
@@ -217,7 +219,7 @@ state without reset. Both stand in the pending list.
 ===================
 
 The whole sign-off run, the gate-level simulation, the power reports of
-the three workloads and their ratios, the DRC and LVS, the constraint audit and the hand-off
+the three workloads in ``doc/power.rst``, the DRC and LVS, the constraint audit and the hand-off
 views were not run on run 78. The chunk read that waits at
 ARREADY while its line is staged is checked only at the ports, and the
 bound of the row landing (14 cycles from the head) rests on reasoning,
