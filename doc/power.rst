@@ -70,20 +70,20 @@ which the standard cells take |workload_cells_96|, partial load is
 
 The targets are checked (``make power-ratio``) on the sign-off power runs
 instead, which simulate the same three workloads over the same windows.
-Table 5 gives their standard-cell figures on the layout of run 45 (commit
-95028ff). Partial load takes 38.95% of full load and meets its 40% limit,
+Table 5 gives their standard-cell figures on the layout of run 78 (commit
+d20b5b2). Partial load takes 39.27% of full load and meets its 40% limit,
 and idle meets its limit too. These figures differ from the power reports
-of run 45 by up to 0.68 mW (full load), and the cause of the difference
-has not been traced.
+above by up to 0.67 mW (full load), and the cause of the difference has
+not been traced.
 
-.. table:: Table 5. Standard-cell power in the sign-off power runs (run 45)
+.. table:: Table 5. Standard-cell power in the sign-off power runs (run 78)
 
    ==============  ==============  ======  ======
    Workload        Standard cells  Limit   Ratio
    ==============  ==============  ======  ======
-   Full load       34.50 mW                100%
-   Partial         13.44 mW        40%     38.95%
-   Idle            0.60 mW         15%     1.73%
+   Full load       35.03 mW                100%
+   Partial         13.76 mW        40%     39.27%
+   Idle            0.57 mW         15%     1.62%
    ==============  ==============  ======  ======
 
 Method and estimates
