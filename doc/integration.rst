@@ -39,9 +39,9 @@ Pins
 Every signal pin lies on the edge that faces its neighbour. The spans and
 layers that the LEF must hold are given in the Zaurak-TPF Interface,
 Section 1 (Table 6), and the hand-off check holds the LEF to them. Table 1
-gives the pins of each edge in the LEF of run 45 (commit 95028ff).
+gives the pins of each edge in the LEF of run 78 (commit d20b5b2).
 
-.. table:: Table 1. Pins by edge (run 45)
+.. table:: Table 1. Pins by edge (run 78)
 
    =====  ==========================================  =====  ======  ====================================
    Edge   Ports                                       Pins   Layers  Neighbour
@@ -92,16 +92,16 @@ Zaurak-TPF Interface, Section 8, gives the APB outcomes under each reset.
 
 The clock reaches the registers through the block's own tree. Table 3 gives
 the mean clock arrival at the registers after the clock pin, measured on
-the final layout of run 45 (commit 95028ff) with its extracted parasitics.
+the final layout of run 78 (commit d20b5b2) with its extracted parasitics.
 The port budgets of Section 5 count from this arrival.
 
-.. table:: Table 3. Mean clock arrival at the registers (run 45)
+.. table:: Table 3. Mean clock arrival at the registers (run 78)
 
    ======  ===========  ===========  ===========  =========
    Clock   SS           TT           FF           Registers
    ======  ===========  ===========  ===========  =========
-   clk     455.0 ps     325.0 ps     251.3 ps     18,151
-   pclk    126.3 ps     92.1 ps      72.5 ps      86
+   clk     499.3 ps     359.1 ps     278.9 ps     18,170
+   pclk    97.8 ps      71.6 ps      56.7 ps      86
    ======  ===========  ===========  ===========  =========
 
 L2 controller
@@ -151,33 +151,33 @@ for every group.
 The only path from an input to an output is ``rst_n`` to the three AXI
 valids, through one gate each, bounded at 477 ps inside the block.
 ``axi_rready`` and ``pf_valid`` come from flops. Table 5 gives how much of
-each inside budget the Liberty view of run 45 uses at the slow corner, for
+each inside budget the Liberty view of run 78 uses at the slow corner, for
 the worst port of each group. Each figure is the view's setup time or
 clock-to-output delay, read at 10 ps slews and a 10 fF load and moved to the
 mean clock arrival of Table 3. Ports tied to a constant or not read (71, the
 same as the sign-off configuration allows) have no arc and are left out.
-The view of run 45 was made from a netlist without the three gates, so it
-holds no arc from ``rst_n`` to the valids.
+The view also holds the arc from ``rst_n`` to each of the three valids,
+232 ps at the slowest at these slews and load, against the bound of 477 ps.
 
-.. table:: Table 5. Inside budgets used by the timing view (run 45, SS)
+.. table:: Table 5. Inside budgets used by the timing view (run 78, SS)
 
    ============  ======================  ========  ========
    Group         Worst port              Used      Budget
    ============  ======================  ========  ========
-   Trigger in    ``trig_addr[13]``       352.2 ps  542 ps
-   Trigger out   ``trig_ready``          307.6 ps  542 ps
-   Prefetch in   ``pf_ready``            427.0 ps  542 ps
-   Prefetch out  ``pf_valid``            224.7 ps  542 ps
-   AXI4 in       ``axi_rdata[23]``       375.3 ps  447 ps
-   AXI4 out      ``axi_wdata[142]``      322.3 ps  447 ps
-   Fill in       ``fill_in_data[529]``   345.1 ps  492 ps
-   Fill out      ``fill_out_data[497]``  310.7 ps  492 ps
-   APB in        ``apb_psel``            323.2 ps  5.97 ns
-   APB out       ``apb_prdata[19]``      366.1 ps  5.97 ns
+   Trigger in    ``trig_valid``          320.7 ps  542 ps
+   Trigger out   ``trig_ready``          252.1 ps  542 ps
+   Prefetch in   ``pf_ready``            450.1 ps  542 ps
+   Prefetch out  ``pf_tag[2]``           261.2 ps  542 ps
+   AXI4 in       ``axi_rid[1]``          375.2 ps  447 ps
+   AXI4 out      ``axi_wdata[165]``      308.1 ps  447 ps
+   Fill in       ``fill_in_data[222]``   302.5 ps  492 ps
+   Fill out      ``fill_out_data[96]``   269.1 ps  492 ps
+   APB in        ``apb_penable``         327.2 ps  5.97 ns
+   APB out       ``apb_prdata[4]``       315.3 ps  5.97 ns
    ============  ======================  ========  ========
 
 At the fast corner the same view holds every port to a minimum delay of 0
-from the mean arrival with at least 21.7 ps to spare (``apb_paddr[8]``).
+from the mean arrival with at least 20.1 ps to spare (``axi_rlast``).
 The figures include the 5% on-chip variation of the block's constraints.
 
 Fill bus
@@ -279,14 +279,14 @@ Every flop is a scan flop, in 32 chains on ``scan_in[31:0]`` and
 ``clk`` and ``pclk`` at 10 ns (100 MHz), every clock gate is open and
 every SRAM is disabled. ``scan_en`` must be held low in functional mode.
 The chains are stitched after placement, so their order is delivered with
-the netlist. Table 9 gives the chains of run 45.
+the netlist. Table 9 gives the chains of run 78.
 
-.. table:: Table 9. Scan chains (run 45)
+.. table:: Table 9. Scan chains (run 78)
 
    ==========  =====  =========================
    Chains      Clock  Length (flops)
    ==========  =====  =========================
-   0 to 30     clk    585 to 586, 18,151 in all
+   0 to 30     clk    586 to 587, 18,170 in all
    31          pclk   86
    ==========  =====  =========================
 
@@ -322,40 +322,42 @@ each.
                                      cycles (``make stream-rate`` at commit 95028ff, the same as
                                      at 91b9aa6). A 32-entry chunk per memory round trip cannot
                                      carry that rate
-   Clock slew at the typical corner  82.4 ps against 60 ps on 8 clock gate and macro clock pins
-                                     (run 45, 7 pins and 76.6 ps in run 34), all in the row
-                                     cache. The worst is the clock pin of the way 0 tag gate
-                                     (``u_rowcache.g_way[0].u_tag.u_gate``). Every register
-                                     clock pin is at 48.3 ps or less (run 55)
-   Clock skew                        76.4 ps at SS (64.0 ps at TT, 64.3 ps at FF) across the
+   Clock slew at the typical corner  68.7 ps against 60 ps on 2 clock pins (run 78). The worst is
+                                     the clock pin of the way 2 tag macro, whose gate stands away
+                                     from the pin
+   Clock skew and insertion delay    105.4 ps at SS (70.2 ps at TT, 59.3 ps at FF) across the
                                      register and macro clock pins against the specification's
-                                     50 ps (run 45). The tag macros are the latest (527.2 ps at
-                                     SS, within the specification's 550 ps insertion delay) and
-                                     a flop of stream engine 6 the earliest (450.8 ps)
-   Region utilization                The west strip's fenced logic region fills 66.4% of its free
-                                     area against 65% (run 45)
-   Timing before the ECO stage       The routed design of run 45 misses setup by 39.2 ps at SS,
-                                     worst from the reset synchronizer to a tag macro's address
-                                     input, and hold by 0.01 ps at FF on one scan shift path. The
-                                     ECO stage repairs both, and the final layout has +4.1 ps of
-                                     setup slack and +10.1 ps of hold slack
+                                     50 ps, and an insertion delay of 603.6 ps at SS against
+                                     550 ps (run 78). Twelve flops of
+                                     ``u_rowcache.fill_update_sig[1]`` hang on a branch of their
+                                     own below a register-level gate (605.8 ps, against a mean of
+                                     543.8 ps), and the tag macro clock pins come at 568 to 574 ps
+   Region utilization                The west strip's fenced logic region and its north part each
+                                     fill 66.2% of their free area against 65% (run 78)
+   Timing before the ECO stage       The routed design of run 78 misses setup by 33.3 ps at SS in
+                                     the functional mode, on AXI and row-data paths. The ECO stage
+                                     repairs it, and the sign-off timing of the final layout has
+                                     +2.3 ps of setup slack at SS and +8.6 ps of hold slack at FF
+   Scan outputs after reset          In the four-state reset simulation of the final netlist of
+                                     run 78, ``scan_out[17]`` and ``scan_out[21]`` stay unknown
+                                     after the sweep. Their chains end on flops that reload after
+                                     the reset from state that has none. No other output is
+                                     unknown
    Macro models                      The SRAM and register file views are typical-only, so their
                                      timing at SS and FF and every power figure with macros is an
                                      estimate
    ================================  ==============================================================
 
-The figures of Table 10 are those of run 45's layout. The flow now
-balances the routed clock tree in the ECO stage, and on its layout (run
-69) the clock report meets both clock limits at every corner: skew of
-44.7, 38.9 and 43.6 ps at SS, TT and FF, and 52.1 ps of clock pin slew at
-TT at most. That layout has not yet had a whole sign-off run, and the
-west strip's north part fills 65.1% of its free area there.
+The figures of Table 10 are those of run 78's layout. On the layout of run
+69, with the RTL before its last repairs, the clock report met both clock
+limits at every corner (skew of 44.7, 38.9 and 43.6 ps at SS, TT and FF,
+and 52.1 ps of clock pin slew at TT at most).
 
 Two limits of earlier runs are closed. The DRC markers at the macros' M4
 pin edges (332 in run 24) came from the macros' LEF shapes in the GDS.
 With the macros written as empty cells the sign-off deck found no marker
 on the layout of run 25. Partial-load standard-cell power, 44.56% of full
-load in run 34, is 38.95% against 40% in the sign-off power runs of run 45
-(13.44 of 34.50 mW, idle 1.73%). Timing before the ECO stage was met in
+load in run 34, is 39.27% against 40% in the sign-off power runs of run 78
+(13.76 of 35.03 mW, idle 1.62%). Timing before the ECO stage was met in
 run 28 (+27.1 ps setup, +4.8 ps hold), but not in run 34 (hold -3.9 ps)
-or run 45, so it is listed in Table 10.
+or runs 45 and 78, so it is listed in Table 10.
