@@ -21,12 +21,14 @@ report_stage 6_eco_before
 # tag and log staging macros, whose gates stand far from their clock
 # pins or from the leaf buffers beside them, which come late. Each leaf
 # net whose sinks all come before the window below the latest flop
-# takes a buffer beside its driver. On the first call a macro pin later
-# than every flop has its far gate moved beside the pin, or beside the
-# leaf buffer that drives the pin. Returns the nets whose wires are to
-# be routed again.
+# takes a buffer beside its driver. A register-level gate with a sink
+# after the window takes its best size, and so does each tree buffer
+# below it. On the first call a macro pin after the window has its far
+# gate moved beside the pin, or beside the leaf buffer that drives the
+# pin. Returns the nets whose wires are to be routed again.
 proc clock_balance {move_gates} {
   global block balance_percentile balance_window balance_step balance_buffer balance_gate_reach balance_leaf_reach
+  global balance_gate_sinks balance_gate_sizes cts_buffer
   set dbu [$block getDefUnits]
   set touched {}
 
@@ -48,13 +50,17 @@ proc clock_balance {move_gates} {
   set latest [lindex $flop_arrivals \
     [expr {int(floor($balance_percentile / 100.0 * ([llength $flop_arrivals] - 1)))}]]
   set window_start [expr {$latest - $balance_window}]
+  # A macro pin is late from the window's top on. Tested against the
+  # latest flop, the tag macros of run 78 hid behind a branch of twelve
+  # flops at 634 ps.
   set late_macro_pins {}
   foreach pin $sink_pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival > $latest_flop} {
+    if {$arrival > $latest && [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend late_macro_pins [get_full_name $pin]
     }
     set net [get_full_name [get_nets -of_objects $pin]]
+    incr leaf_sinks($net)
     if {![info exists leaf_latest($net)] || $arrival > $leaf_latest($net)} {
       set leaf_latest($net) $arrival
     }
@@ -89,6 +95,69 @@ proc clock_balance {move_gates} {
       $leaf_earliest($net) $leaf_latest($net) [get_full_name $buffer]]
     lappend touched $db_net
     incr delayed
+  }
+
+  # Nearest clock gate above each leaf net. A gate with another gate
+  # below it belongs to a unit and is left as the tree built it.
+  foreach net [array names leaf_latest] {
+    set gate [gate_above [get_nets $net]]
+    if {$gate eq ""} {
+      continue
+    }
+    lappend gate_leaves($gate) $net
+    incr gate_sinks($gate) $leaf_sinks($net)
+    if {![info exists gate_latest($gate)] || $leaf_latest($net) > $gate_latest($gate)} {
+      set gate_latest($gate) $leaf_latest($net)
+    }
+  }
+  foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+    set parent [gate_above [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]]
+    set gate_sinks($parent) [expr {$balance_gate_sinks + 1}]
+  }
+
+  # Late register-level gates and the buffers below them. A gate tries
+  # only the sizes with the small clock pin, since a DC cell loads its
+  # leaf with 5.9 fF against 2.2 fF. On run 78's final layout a dozen DC
+  # gates on one leaf made other sinks of that leaf late.
+  set cells_sized 0
+  foreach gate [lsort [array names gate_latest]] {
+    if {$gate_latest($gate) <= $latest || $gate_sinks($gate) > $balance_gate_sinks} {
+      continue
+    }
+    set cell [get_cells $gate]
+    set master [get_property $cell ref_name]
+    set arrival $gate_latest($gate)
+    if {[regexp {^(ICG[^_]+)_(.*)$} $master -> size flavor]} {
+      set step [lsearch -exact $balance_gate_sizes $size]
+      if {$step >= 0} {
+        set masters [lmap size [lrange $balance_gate_sizes $step end] {string cat ${size}_ $flavor}]
+        set arrival [best_size $cell $masters $gate_leaves($gate)]
+      }
+    }
+    set changes [list "$master to [get_property $cell ref_name]"]
+    set nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    while {[llength $nets]} {
+      set below {}
+      foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+        set buffer [get_cells -of_objects $load]
+        set buffer_master [get_property $buffer ref_name]
+        if {$buffer_master ni $cts_buffer} {
+          continue
+        }
+        set arrival [best_size $buffer $cts_buffer $gate_leaves($gate)]
+        if {[get_property $buffer ref_name] ne $buffer_master} {
+          lappend changes "[get_full_name $buffer] to [get_property $buffer ref_name]"
+        }
+        lappend below [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+      }
+      set nets $below
+    }
+    if {[get_property $cell ref_name] eq $master} {
+      set changes [lrange $changes 1 end]
+    }
+    incr cells_sized [llength $changes]
+    puts [format "clock balance: gate %s of %d sinks from %.1f to %.1f ps: %s" \
+      $gate $gate_sinks($gate) $gate_latest($gate) $arrival [join $changes ", "]]
   }
 
   # Late macro pins
@@ -172,8 +241,61 @@ proc clock_balance {move_gates} {
     puts "clock balance: gate [$driver getName] of $name moved from $gate_x $gate_y to $x $y"
     incr gates_moved
   }
-  puts "clock balance: $delayed leaf nets delayed, $gates_moved macro gates moved"
+  puts "clock balance: $delayed leaf nets delayed, $cells_sized clock cells sized, $gates_moved macro gates moved"
   return $touched
+}
+
+# Nearest clock gate above a clock net, through the tree's buffers
+proc gate_above {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  while {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return [get_full_name $cell]
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  }
+  return ""
+}
+
+# Sizes a clock cell to whichever of the masters brings the latest sink
+# on the nets earliest, and returns that arrival
+proc best_size {cell masters nets} {
+  set original [get_property $cell ref_name]
+  set best $original
+  set best_latest [latest_arrival $nets]
+  foreach master $masters {
+    if {$master eq $original} {
+      continue
+    }
+    replace_cell $cell $master
+    set arrival [latest_arrival $nets]
+    if {$arrival < $best_latest} {
+      set best $master
+      set best_latest $arrival
+    }
+  }
+  replace_cell $cell $best
+  return $best_latest
+}
+
+# Latest sink arrival on the given nets
+proc latest_arrival {nets} {
+  set latest 0.0
+  foreach net $nets {
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
 }
 
 # ==================================================================
@@ -205,16 +327,22 @@ set eco_detour_ratio 3.0
 set eco_detour_slack 20.0
 # Clock balance in the first rounds: the percentile of the flop arrivals
 # that the window hangs from, the window in ps below that arrival as
-# timed here, with the 5% derate (45 ps without it), the least
+# timed here, with the 5% derate (40 ps without it), the least
 # delay that a buffer adds, the cell, and the reach in um of a macro's
-# gate from its clock pin and from the leaf buffer beside the macro
+# gate from its clock pin and from the leaf buffer beside the macro.
+# The window leaves 10 ps of the 50 ps skew limit to the sinks above the
+# percentile, which stood up to 8 ps above it on run 78 once its late
+# gates were sized.
 set balance_rounds     2
 set balance_percentile 99.0
-set balance_window     47.0
+set balance_window     42.0
 set balance_step       10.0
 set balance_buffer     BUFx12_ASAP7_75t_R
 set balance_gate_reach 45
 set balance_leaf_reach 10
+# Late gates of at most this many sinks take the best of these sizes
+set balance_gate_sinks 32
+set balance_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set block [ord::get_db_block]
 set slow [sta::find_corner slow]
 set fast [sta::find_corner fast]
