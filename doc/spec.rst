@@ -1231,10 +1231,17 @@ The builder balances the tree in its own model, which the routed wires do
 not follow. Register-level gates that drive their flops directly come
 about one buffer level early, and macro gates far from their macro come
 late. The ECO stage therefore balances the routed tree on its extracted
-wires at the slow corner before its repair rounds. In each of its first
-two rounds, every leaf net whose sinks all arrive more than 45 ps before
-the latest flop, and which has room for 10 ps more, takes a BUFx12 beside
-its driver. In the first round, a macro clock pin that arrives after every
-flop has its gate moved beside the pin when the gate stands over 45 um
-from it, or beside the leaf buffer that drives the pin when the gate
-stands over 10 um from that buffer.
+wires at the slow corner before its repair rounds. Its reference is the
+99th percentile of the flop arrivals, so that a few late flops cannot pull
+the whole tree after them. In each of its first two rounds, every leaf net
+whose sinks all arrive more than 40 ps before the reference, and which has
+room for 10 ps more, takes a BUFx12 beside its driver. That leaves 10 ps
+of the skew limit to the sinks above the reference. A register-level gate
+with no gate below it, at most 32 sinks and a sink after the reference
+takes the fastest of ICGx1 to ICGx5 on the extracted wires, and each tree
+buffer below it the faster of BUFx12 and BUFx16f. The larger gates with
+the 5.9 fF clock pin are not used there, because they slow the other
+sinks of a shared leaf. In the first round, a macro clock pin that arrives
+after the reference has its gate moved beside the pin when the gate
+stands over 45 um from it, or beside the leaf buffer that drives the pin
+when the gate stands over 10 um from that buffer.

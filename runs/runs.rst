@@ -89,6 +89,8 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 76   final, GDS       -15.9      -32        11.9       3,755      0        15,728    00:26         74_repairs_bump_array
 77   final, GDS       -3.6       -4         10.2       3,755      0        14,650    00:26         74_repairs_bump_array
 78   final, GDS       0.7        0          10.1       3,754      0        14,621    23:26         74_repairs_bump_array
+79   sign-off of 78   2.3        0          8.6        3,754      0        14,621    04:57         79_whole_signoff
+80   final, GDS       0.0        0          8.6        3,754      0        14,636    23:26         80_late_clock_gates
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -144,7 +146,11 @@ in the constraint audit. Runs 74 and 75 stopped in the ECO stage, so their slack
 columns are those of the routed design and their DRC column counts the
 markers of the ECO stage's last route. Runs 77 and 78 are the ECO and
 final stages of runs 76 and 75 again with the clock balance window hung
-from the 99th percentile; run 78 is the main line. Run 72 is ``make signoff`` in a clean clone of commit fb78398, whose final DEF equals run 69's, and run 73 its whole sign-off run, cut off after its constraint audit had traced every port. Run 65 is the next clean rebuild, of commit
+from the 99th percentile. Run 79 is ``make signoff`` in a clean clone of
+commit b1bad13, whose stages found their inputs unchanged and kept run
+78's layout, and its whole sign-off run, cut off in the constraint audit.
+Run 80 is the ECO and final stages of run 78 again, with the clock balance
+that sizes late register-level gates, and is the main line. Run 72 is ``make signoff`` in a clean clone of commit fb78398, whose final DEF equals run 69's, and run 73 its whole sign-off run, cut off after its constraint audit had traced every port. Run 65 is the next clean rebuild, of commit
 88bd36d, with the same final DEF, and run 66 the release run on it, made
 without a second sign-off beside it, which was cut off in the constraint
 audit's second pass; its slack columns come from its timing reports.
