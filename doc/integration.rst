@@ -39,9 +39,9 @@ Pins
 Every signal pin lies on the edge that faces its neighbour. The spans and
 layers that the LEF must hold are given in the Zaurak-TPF Interface,
 Section 1 (Table 6), and the hand-off check holds the LEF to them. Table 1
-gives the pins of each edge in the LEF of run 78 (commit d20b5b2).
+gives the pins of each edge in the LEF of run 80 (commit a805d36).
 
-.. table:: Table 1. Pins by edge (run 78)
+.. table:: Table 1. Pins by edge (run 80)
 
    =====  ==========================================  =====  ======  ====================================
    Edge   Ports                                       Pins   Layers  Neighbour
@@ -92,15 +92,15 @@ Zaurak-TPF Interface, Section 8, gives the APB outcomes under each reset.
 
 The clock reaches the registers through the block's own tree. Table 3 gives
 the mean clock arrival at the registers after the clock pin, measured on
-the final layout of run 78 (commit d20b5b2) with its extracted parasitics.
+the final layout of run 80 (commit a805d36) with its extracted parasitics.
 The port budgets of Section 5 count from this arrival.
 
-.. table:: Table 3. Mean clock arrival at the registers (run 78)
+.. table:: Table 3. Mean clock arrival at the registers (run 80)
 
    ======  ===========  ===========  ===========  =========
    Clock   SS           TT           FF           Registers
    ======  ===========  ===========  ===========  =========
-   clk     499.3 ps     359.1 ps     278.9 ps     18,170
+   clk     498.9 ps     358.9 ps     278.7 ps     18,170
    pclk    97.8 ps      71.6 ps      56.7 ps      86
    ======  ===========  ===========  ===========  =========
 
@@ -151,7 +151,7 @@ for every group.
 The only path from an input to an output is ``rst_n`` to the three AXI
 valids, through one gate each, bounded at 477 ps inside the block.
 ``axi_rready`` and ``pf_valid`` come from flops. Table 5 gives how much of
-each inside budget the Liberty view of run 78 uses at the slow corner, for
+each inside budget the Liberty view of run 80 uses at the slow corner, for
 the worst port of each group. Each figure is the view's setup time or
 clock-to-output delay, read at 10 ps slews and a 10 fF load and moved to the
 mean clock arrival of Table 3. Ports tied to a constant or not read (71, the
@@ -159,21 +159,21 @@ same as the sign-off configuration allows) have no arc and are left out.
 The view also holds the arc from ``rst_n`` to each of the three valids,
 232 ps at the slowest at these slews and load, against the bound of 477 ps.
 
-.. table:: Table 5. Inside budgets used by the timing view (run 78, SS)
+.. table:: Table 5. Inside budgets used by the timing view (run 80, SS)
 
    ============  ======================  ========  ========
    Group         Worst port              Used      Budget
    ============  ======================  ========  ========
-   Trigger in    ``trig_valid``          320.7 ps  542 ps
-   Trigger out   ``trig_ready``          252.1 ps  542 ps
-   Prefetch in   ``pf_ready``            450.1 ps  542 ps
-   Prefetch out  ``pf_tag[2]``           261.2 ps  542 ps
-   AXI4 in       ``axi_rid[1]``          375.2 ps  447 ps
-   AXI4 out      ``axi_wdata[165]``      308.1 ps  447 ps
-   Fill in       ``fill_in_data[222]``   302.5 ps  492 ps
-   Fill out      ``fill_out_data[96]``   269.1 ps  492 ps
-   APB in        ``apb_penable``         327.2 ps  5.97 ns
-   APB out       ``apb_prdata[4]``       315.3 ps  5.97 ns
+   Trigger in    ``trig_valid``          321.3 ps  542 ps
+   Trigger out   ``trig_ready``          251.8 ps  542 ps
+   Prefetch in   ``pf_ready``            449.7 ps  542 ps
+   Prefetch out  ``pf_tag[2]``           261.6 ps  542 ps
+   AXI4 in       ``axi_rid[1]``          375.4 ps  447 ps
+   AXI4 out      ``axi_wdata[165]``      321.7 ps  447 ps
+   Fill in       ``fill_in_data[222]``   304.1 ps  492 ps
+   Fill out      ``fill_out_data[96]``   269.4 ps  492 ps
+   APB in        ``apb_penable``         328.0 ps  5.97 ns
+   APB out       ``apb_prdata[4]``       314.4 ps  5.97 ns
    ============  ======================  ========  ========
 
 At the fast corner the same view holds every port to a minimum delay of 0
@@ -279,9 +279,9 @@ Every flop is a scan flop, in 32 chains on ``scan_in[31:0]`` and
 ``clk`` and ``pclk`` at 10 ns (100 MHz), every clock gate is open and
 every SRAM is disabled. ``scan_en`` must be held low in functional mode.
 The chains are stitched after placement, so their order is delivered with
-the netlist. Table 9 gives the chains of run 78.
+the netlist. Table 9 gives the chains of run 80.
 
-.. table:: Table 9. Scan chains (run 78)
+.. table:: Table 9. Scan chains (run 80)
 
    ==========  =====  =========================
    Chains      Clock  Length (flops)
@@ -306,10 +306,11 @@ learning and prefetching on and the log at 4 GiB.
 Known limits
 ============
 
-The block is not signed off. Every check of the sign-off command passed
-its items on the final layout (run 55), and the targets in Table 10 stay
-open. Table 10 gives them with their figures and the run that measured
-each.
+The block is not signed off. On the present RTL every check of the
+sign-off command outside its constraint audit passed (runs 79 and 80),
+and the audit last passed on run 55, with the RTL before its last repairs.
+The targets in Table 10 stay open. Table 10 gives them with their
+figures and the run that measured each.
 
 .. table:: Table 10. Known limits
 
@@ -322,24 +323,14 @@ each.
                                      cycles (``make stream-rate`` at commit 95028ff, the same as
                                      at 91b9aa6). A 32-entry chunk per memory round trip cannot
                                      carry that rate
-   Clock slew at the typical corner  68.7 ps against 60 ps on 2 clock pins (run 78). The worst is
-                                     the clock pin of the way 2 tag macro, whose gate stands away
-                                     from the pin
-   Clock skew and insertion delay    105.4 ps at SS (70.2 ps at TT, 59.3 ps at FF) across the
-                                     register and macro clock pins against the specification's
-                                     50 ps, and an insertion delay of 603.6 ps at SS against
-                                     550 ps (run 78). Twelve flops of
-                                     ``u_rowcache.fill_update_sig[1]`` hang on a branch of their
-                                     own below a register-level gate (605.8 ps, against a mean of
-                                     543.8 ps), and the tag macro clock pins come at 568 to 574 ps
    Region utilization                The west strip's fenced logic region and its north part each
-                                     fill 66.2% of their free area against 65% (run 78)
-   Timing before the ECO stage       The routed design of run 78 misses setup by 33.3 ps at SS in
-                                     the functional mode, on AXI and row-data paths. The ECO stage
-                                     repairs it, and the sign-off timing of the final layout has
-                                     +2.3 ps of setup slack at SS and +8.6 ps of hold slack at FF
+                                     fill 66.2% of their free area against 65% (run 80)
+   Timing before the ECO stage       The routed design of runs 78 and 80 misses setup by 33.3 ps at
+                                     SS in the functional mode, on AXI and row-data paths. The ECO
+                                     stage repairs it, and the sign-off timing of the final layout
+                                     has +7.5 ps of setup slack at SS and +8.6 ps of hold slack at FF
    Scan outputs after reset          In the four-state reset simulation of the final netlist of
-                                     run 78, ``scan_out[17]`` and ``scan_out[21]`` stay unknown
+                                     run 80, ``scan_out[17]`` and ``scan_out[21]`` stay unknown
                                      after the sweep. Their chains end on flops that reload after
                                      the reset from state that has none. No other output is
                                      unknown
@@ -348,16 +339,16 @@ each.
                                      estimate
    ================================  ==============================================================
 
-The figures of Table 10 are those of run 78's layout. On the layout of run
-69, with the RTL before its last repairs, the clock report met both clock
-limits at every corner (skew of 44.7, 38.9 and 43.6 ps at SS, TT and FF,
-and 52.1 ps of clock pin slew at TT at most).
+The figures of Table 10 are those of run 80's layout. Its clock tree
+meets the specification's targets: skew of 47.9, 41.0 and 39.4 ps at SS,
+TT and FF, an insertion delay of 548.8 ps at SS and 42.4 ps of clock pin
+slew at TT at most.
 
 Two limits of earlier runs are closed. The DRC markers at the macros' M4
 pin edges (332 in run 24) came from the macros' LEF shapes in the GDS.
 With the macros written as empty cells the sign-off deck found no marker
 on the layout of run 25. Partial-load standard-cell power, 44.56% of full
-load in run 34, is 39.27% against 40% in the sign-off power runs of run 78
-(13.76 of 35.03 mW, idle 1.62%). Timing before the ECO stage was met in
+load in run 34, is 39.25% against 40% in the sign-off power runs of run 80
+(13.76 of 35.05 mW, idle 1.63%). Timing before the ECO stage was met in
 run 28 (+27.1 ps setup, +4.8 ps hold), but not in run 34 (hold -3.9 ps)
-or runs 45 and 78, so it is listed in Table 10.
+or runs 45, 78 and 80, so it is listed in Table 10.
