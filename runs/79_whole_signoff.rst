@@ -18,7 +18,7 @@ priority.
 Run 79 has no verdict. Every check outside the constraint audit passed
 (23 checks, and three with nothing to judge). The audit had finished its
 first census and was in its second when the run was stopped at the end of
-its working window, at about 10:30, so the checks that wait on it (sdc,
+its working window, at 10:07, so the checks that wait on it (sdc,
 constrained, exceptions, clocks, goals) and the record check did not
 report, and ``--record`` wrote nothing. The lines of the checks that
 ended read:
@@ -80,10 +80,12 @@ exceptions began at about 06:45, had traced 1,008 of the 2,067 timed
 ports (of 2,141) by 08:03 and every one by 08:51. That is about 17 ports a
 minute in each mode, as in run 73, against 24 in run 55.
 
-The second census had written rows for 192 ports of the functional mode
-and 216 of the shift mode by 09:20, and 235 and 216 by 09:29, far slower
-than the first. At that rate it could not end within the working window,
-which is recorded in ``signoff/pending`` as ``signoff_run_time``.
+The second census began at about 08:51. It had written rows for 192
+ports of the functional mode and 216 of the shift mode by 09:20, and 407
+and 387 by 10:07, about 5 ports a minute, so it would have needed about
+five hours more. The audit would thus have taken about eight hours and
+the whole run about nine and a half, which ``signoff/pending`` records as
+``signoff_run_time``.
 
 4. Own checks
 =============
