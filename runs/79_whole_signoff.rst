@@ -10,7 +10,8 @@ every layout stage found its inputs unchanged and kept run 78's layout
 started at 04:59 in both modes and every group, with ``-j 5 --record``.
 Beside it ran the power reports of run 78, the ECO trial of run 80 and
 the checks of run 80 (``runs/80_late_clock_gates.rst``), each at a lower
-priority.
+priority, and from 09:32 the CI of commit 5721587. The audit's processes
+kept a core each throughout, so how much these slowed it is not known.
 
 1. Verdict
 ==========
