@@ -367,8 +367,8 @@ Zaurak-TPF Temporal Prefetcher Specification.
    Fill landing with candidates        If the buffer holds the next trigger B's update and B's match stage found
                                        no stream hit and no matching candidate, the fetched successors are
                                        compared with sig(B) and a match starts a stream. If the buffer holds no
-                                       update, they are loaded into the newest candidate set tagged with the
-                                       buffer while the match unit still holds it (Section 7.3).
+                                       update, they are loaded into every candidate set tagged with the buffer
+                                       that the match unit still holds (Section 7.3).
    Fill landing and row register       If the newest trigger that has passed its cycle 3 missed on the buffer
                                        or was pending on it, the landed row also enters the row register, and
                                        the next trigger's update proceeds as for a hit. A trigger in cycle 3

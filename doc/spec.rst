@@ -336,9 +336,9 @@ trigger after it.
    the next logged trigger would get. The skip is 0 when B's own entry was
    dropped, since ptr(B) is then p_next.
 2. If the buffer holds no update, the fetched candidates are loaded at edge
-   F into the newest candidate set tagged with this buffer's id, when the
-   match unit still holds that set (the new set, set A or set B), and are
-   seen from cycle F + 1.
+   F into every candidate set tagged with this buffer's id that the match
+   unit still holds (the new set, set A or set B), and are seen from cycle
+   F + 1.
 3. The row written is the fetched row updated with B's successor (the update
    rule of the index-row format, with owner sig(X)), or the fetched row
    unchanged when no update is held.
