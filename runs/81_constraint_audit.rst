@@ -98,7 +98,9 @@ bench,placement,goals`` (15:15 to 15:34) passed every goal:
 4. Not checked
 ==============
 
-The record check needs a whole run with ``--record`` and did not run.
-Every other check of the command has a verdict on the present RTL and
-layout from runs 79, 80 and 81. The SRAM macros have typical-only views,
+The record check did not run. ``runs/signoff.csv`` then held run 55's
+figures, of the RTL before the repairs and run 45's layout, and run 82
+renewed it (``runs/82_record_renewal.rst``). Every other check of the
+command has a verdict on the present RTL and layout from runs 79, 80 and
+81. The SRAM macros have typical-only views,
 so the clock figures at the macros are estimates.

@@ -92,6 +92,7 @@ Run  Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC      Area 
 79   sign-off of 78   2.3        0          8.6        3,754      0        14,621    04:57         79_whole_signoff
 80   final, GDS       0.0        0          8.6        3,754      0        14,636    23:26         80_late_clock_gates
 81   audit of 80      7.5        0          8.6        3,754      0        14,636    23:26         81_constraint_audit
+82   record of 80     7.5        0          8.6        3,754      0        14,636    23:26         82_record_renewal
 ===  ===============  =========  =========  =========  =========  =======  ========  ============  ======================
 
 Run 01 gives its timing after the clock tree, since its global route
@@ -153,8 +154,9 @@ commit b1bad13, whose stages found their inputs unchanged and kept run
 Run 80 is the ECO and final stages of run 78 again, with the clock balance
 that sizes late register-level gates, and is the main line. Run 81 is
 the checks that wait on the constraint audit, run alone on run 80's
-layout, which passed. Its slack and area columns are run 80's sign-off
-figures. Run 72 is ``make signoff`` in a clean clone of commit fb78398, whose final DEF equals run 69's, and run 73 its whole sign-off run, cut off after its constraint audit had traced every port. Run 65 is the next clean rebuild, of commit
+layout, which passed, and run 82 renews ``runs/signoff.csv`` on that
+layout with ``--record``. The slack and area columns of both are run
+80's sign-off figures. Run 72 is ``make signoff`` in a clean clone of commit fb78398, whose final DEF equals run 69's, and run 73 its whole sign-off run, cut off after its constraint audit had traced every port. Run 65 is the next clean rebuild, of commit
 88bd36d, with the same final DEF, and run 66 the release run on it, made
 without a second sign-off beside it, which was cut off in the constraint
 audit's second pass; its slack columns come from its timing reports.
