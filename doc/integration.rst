@@ -307,9 +307,8 @@ Known limits
 ============
 
 The block is not signed off. On the present RTL every check of the
-sign-off command but record has passed (runs 79, 80 and 81), but no
-single whole run has given a verdict, since one takes about six and a
-half hours on this design.
+sign-off command has passed (runs 79 to 82), but no single whole run
+has given a verdict, since one takes six hours or more on this design.
 The targets in Table 10 stay open. Table 10 gives them with their
 figures and the run that measured each.
 
